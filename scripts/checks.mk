@@ -125,3 +125,41 @@ check-idle-power: $(POWER)/workload.power $(POWER)/idle.power
 		--windows $(POWER)/windows.txt --limit $(POWER_LIMIT) --min-annotated $(POWER_MIN_ANNOTATED) \
 		--supply-v $(POWER_SUPPLY_V) \
 		> $(POWER)/idle_power.txt; status=$$?; cat $(POWER)/idle_power.txt; exit $$status
+
+# repair cells of each routed level by the endpoints they feed
+# The layouts and the partitions' timing views are read where the flow left them, so that
+# the count never starts the flow, and a missing file fails it.
+HOLD_CELLS_LIBERTY = $(CELL_LIBERTY) $(foreach sram,$(PNR_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib) \
+	$(foreach level,$(PNR_PARTITIONS),$(BUILD)/pnr/$(level)/abstract/$(level)_TT.lib)
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/hold_cells.csv
+	@test -n "$(CELL_LIBERTY)" || { echo "no Liberty files under $(FLOW_HOME)/platforms/asap7/lib/NLDM"; exit 1; }
+	python3 scripts/hold_cells.py --def $(foreach level,$(CHECK_LEVELS),$(BUILD)/pnr/$(level)/10_finish.def) \
+		--liberty $(HOLD_CELLS_LIBERTY) --srams $(PNR_SRAMS) --partitions $(PNR_PARTITIONS) \
+		--csv $(CHECKS)/hold_cells.csv > $(CHECKS)/hold_cells.txt; status=$$?; cat $(CHECKS)/hold_cells.txt; exit $$status
+
+# pins of the final revision against the base
+PINS_BASE ?= $(BUILD)/pnr
+PINS_FINAL ?= $(BUILD)/pnr-final
+pins_views = $(foreach level,$(CHECK_LEVELS),--lef $(1)/$(level)/abstract/$(level).lef $(2)/$(level)/abstract/$(level).lef) \
+	--def $(1)/ukiah_ls/10_finish.def $(2)/ukiah_ls/10_finish.def
+
+.PHONY: check-pins check-pins-bad
+check-pins:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/pins.txt
+	python3 scripts/compare_pins.py $(call pins_views,$(PINS_BASE),$(PINS_FINAL)) --report $(CHECKS)/pins.txt
+
+# The scheduler's clk pin is moved north by one M6 track (0.064 um) in a copy of its view,
+# and the comparison must fail on that pin alone.
+PINS_BAD := $(CHECKS)/pins_bad
+check-pins-bad:
+	@rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
+	awk '$$1 == "PIN" { inside = ($$2 == "clk") } inside && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.064); \
+		$$5 = sprintf("%.3f", $$5 + 0.064) } { print }' $(PINS_BASE)/ls_sched/abstract/ls_sched.lef > $(PINS_BAD)/ls_sched.lef
+	! python3 scripts/compare_pins.py --lef $(PINS_BASE)/ls_sched/abstract/ls_sched.lef $(PINS_BAD)/ls_sched.lef \
+		--report $(PINS_BAD)/pins.txt
+	test "$$(grep -c ' moved from ' $(PINS_BAD)/pins.txt)" = 1 && grep -q '^ls_sched: pin clk moved from ' $(PINS_BAD)/pins.txt \
+		&& test "$$(tail -1 $(PINS_BAD)/pins.txt)" = FAIL
+	@echo "the moved pin was found"
