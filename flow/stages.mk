@@ -14,8 +14,6 @@ PNR_KIT_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_2201
 PICTURE_RESOLUTION ?= 0.15
 
 PNR_COMMON := flow/setup.tcl flow/util.tcl flow/settings/common.tcl
-PNR_SETTINGS_ls_sched := flow/settings/outline.tcl
-PNR_SETTINGS_ukiah_ls := flow/settings/outline.tcl
 PNR_STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_groute 9_droute 10_finish
 PNR_SCRIPT_1_floorplan := flow/floorplan.tcl flow/pins.tcl
 PNR_SCRIPT_2_grid := flow/grid.tcl
@@ -23,7 +21,7 @@ PNR_SCRIPT_3_scan_swap := flow/scan_swap.tcl
 PNR_SCRIPT_4_global_place := flow/global_place.tcl
 PNR_SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
 PNR_SCRIPT_6_place := flow/place.tcl
-PNR_SCRIPT_7_cts := flow/cts.tcl
+PNR_SCRIPT_7_cts := flow/cts.tcl flow/scan_restitch.tcl
 PNR_SCRIPT_8_groute := flow/global_route.tcl
 PNR_SCRIPT_9_droute := flow/detail_route.tcl
 PNR_SCRIPT_10_finish := flow/finish.tcl

@@ -153,13 +153,14 @@ proc violation_count {report} {
   return $count
 }
 
-# Nets that join a port straight to a partition's pin. Their hold belongs to the partition
-# and to the clock tree, since a buffer on them would stand away from both pins.
+# Nets that join a partition's output straight to a port. A buffer on them would stand away
+# from both pins. Inputs are left to repair, which puts the delay cells of the scheduler's
+# request inputs into the channel between the west edge and the scheduler.
 proc boundary_nets {} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net == "NULL"} {
+    if {$net == "NULL" || [$bterm getIoType] != "OUTPUT"} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -171,4 +172,23 @@ proc boundary_nets {} {
     }
   }
   return $nets
+}
+
+# Endpoints that the lead decides, the SRAM inputs and the read registers behind them,
+# with less hold slack than the repair margin at either corner.
+proc lead_misses {srams} {
+  global hold_margin
+  set misses 0
+  foreach sram $srams {
+    set bank [join [lrange [split [$sram getName] .] 0 end-2] .]
+    set pins [get_pins -quiet "[$sram getName]/*" -filter "direction == input"]
+    lappend pins {*}[get_pins -quiet "$bank.read_data*/D"]
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {$slack != "INF" && $slack < $hold_margin} {
+        incr misses
+      }
+    }
+  }
+  return $misses
 }

@@ -129,6 +129,39 @@ check-clock-tree: $(LAYOUT_CHECK_CLOCK)
 		--results $(LAYOUT_CHECK_CLOCK) --logs $(LAYOUT_CHECK_CLOCK:.txt=.log) > $(LAYOUT_CHECK_DIR)/clock_tree.md; \
 		status=$$?; cat $(LAYOUT_CHECK_DIR)/clock_tree.md; exit $$status
 
+# hold of the partitions flat and alone, and the earliest arrival at their inputs
+# These figures set the hold margin of the flow and the partitions' minimum input budgets.
+$(LAYOUT_CHECK_DIR)/hold/flat.txt: $(call layout_check_flat_inputs,FF) constraints/$(LAYOUT_CHECK_TOP)/func.sdc scripts/hold_gap.tcl
+	$(call layout_check_flat,hold,FF,scripts/hold_gap.tcl,VIEW=flat)
+
+$(LAYOUT_CHECK_DIR)/hold/arrivals.txt: $(call layout_check_flat_inputs,FF) constraints/$(LAYOUT_CHECK_TOP)/func.sdc \
+		scripts/port_arrival.tcl
+	$(call layout_check_flat,hold,FF,scripts/port_arrival.tcl,MODE=func)
+
+define layout_check_hold_block
+$$(LAYOUT_CHECK_DIR)/hold/$(1).txt: $$(call layout_check_flat_inputs,FF) constraints/$(1)/func.sdc scripts/hold_gap.tcl
+	$$(call layout_check_flat,hold,FF,scripts/hold_gap.tcl,VIEW=block LEVEL=$(1))
+endef
+$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(eval $(call layout_check_hold_block,$(level))))
+
+.PHONY: hold-budget
+hold-budget: $(LAYOUT_CHECK_DIR)/hold/flat.txt $(LAYOUT_CHECK_DIR)/hold/arrivals.txt \
+		$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(LAYOUT_CHECK_DIR)/hold/$(level).txt)
+	$(LAYOUT_CHECK_PYTHON) scripts/hold_budget.py --flat $(LAYOUT_CHECK_DIR)/hold/flat.txt \
+		--blocks $(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(LAYOUT_CHECK_DIR)/hold/$(level).txt) \
+		--arrivals $(LAYOUT_CHECK_DIR)/hold/arrivals.txt > $(LAYOUT_CHECK_DIR)/hold_budget.md; \
+		status=$$?; cat $(LAYOUT_CHECK_DIR)/hold_budget.md; exit $$status
+
+# setup slack of the scheduler's grant loop, with its worst path
+.PHONY: arbiter-loop
+arbiter-loop: $(LAYOUT_CHECK_INPUTS)/ls_sched.v $(LAYOUT_CHECK_INPUTS)/ls_sched_SS.spef scripts/arbiter_loop.tcl
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	LEVEL=ls_sched CORNER=SS $(call layout_check_env,loop) NETLIST=$(LAYOUT_CHECK_INPUTS)/ls_sched.v \
+		SPEF=$(LAYOUT_CHECK_INPUTS)/ls_sched_SS.spef $(LAYOUT_CHECK_STA) -threads $(LAYOUT_CHECK_THREADS) -no_init -no_splash \
+		-exit scripts/arbiter_loop.tcl > $(LAYOUT_CHECK_DIR)/arbiter_loop.log 2>&1 || { tail -20 $(LAYOUT_CHECK_DIR)/arbiter_loop.log; exit 1; }
+	grep -v '^Warning' $(LAYOUT_CHECK_DIR)/arbiter_loop.log | sed -n '/^Startpoint/,/slack/p' > $(LAYOUT_CHECK_DIR)/arbiter_loop.txt
+	grep -q slack $(LAYOUT_CHECK_DIR)/arbiter_loop.txt && tail -1 $(LAYOUT_CHECK_DIR)/arbiter_loop.txt
+
 # threshold voltage mix of each level's netlist
 .PHONY: check-vt
 check-vt: $(LAYOUT_CHECK_NETLISTS) scripts/vt_share.py

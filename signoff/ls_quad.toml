@@ -25,7 +25,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -33,7 +33,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.03, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -27,7 +27,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "rd*_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.06, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
@@ -38,7 +38,7 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = "wr_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.06, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
@@ -52,6 +52,36 @@ load_ff = 4
 [[timing.port]]
 name = "wr_req_*"
 load_ff = 4
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.06, 0.45]
+
+[[timing.port]]
+name = "rst_in"
+modes = ["func"]
+input_ns = [0.06, 0.45]
+
+[[timing.port]]
+name = "rd*_req_*"
+modes = ["shift"]
+input_ns = [0.06, 3.0]
+
+[[timing.port]]
+name = "wr_req_*"
+modes = ["shift"]
+input_ns = [0.06, 3.0]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.06, 3.0]
+
+[[timing.port]]
+name = "rst_in"
+modes = ["shift"]
+input_ns = [0.06, 3.0]
 
 [[timing.port]]
 name = "*"

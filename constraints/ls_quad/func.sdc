@@ -29,10 +29,12 @@ set core_clock [at_mean_arrival clk]
 
 # spine registers to bank registers
 # The top's spine registers lie up to 250 um from these pins and take 450 ps, which
-# leaves 760 ps for the spread to the bank registers and clock gates.
+# leaves 760 ps for the spread to the bank registers and clock gates. The earliest of
+# these inputs reached the pins 40 ps after the quadrant's mean clock arrival at the fast
+# corner, flat across the hierarchy, so 30 ps is budgeted and the top keeps 10 ps in hand.
 set spine_inputs [get_ports -filter "direction == input" {rst_in rd* wr* scan_in*}]
 set_input_delay {*}$core_clock -max 450 $spine_inputs
-set_input_delay {*}$core_clock -min 0 $spine_inputs
+set_input_delay {*}$core_clock -min 30 $spine_inputs
 
 # output-select registers to merge registers
 # The output-select registers stand at the pins, so the top's merge and its wire to the

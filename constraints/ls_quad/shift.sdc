@@ -29,9 +29,10 @@ set shift_clock [at_mean_arrival clk]
 
 # every port
 # The tester takes 2 ns of the shift period at the top's pins and the top's wires up to
-# 1 ns more.
+# 1 ns more. Every input comes from the top's spine registers, whose earliest arrival is
+# budgeted as in mission mode.
 set clocked_inputs [get_ports -filter "direction == input" {rst_in rd* wr* scan_in*}]
 set_input_delay {*}$shift_clock -max 3000 $clocked_inputs
-set_input_delay {*}$shift_clock -min 0 $clocked_inputs
+set_input_delay {*}$shift_clock -min 30 $clocked_inputs
 set_output_delay {*}$shift_clock -max 3000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]

@@ -23,9 +23,14 @@ set core_clock [at_mean_arrival clk]
 
 # core ports
 # They pass the top's port buffers on the west edge, 50 ps on top of the 500 ps budget.
+# The write queue's data slots and most other request registers are clocked behind clock
+# gates, up to 60 ps after the scheduler's mean clock arrival at the fast corner, while
+# the top's ports may change 18 ps before it. The top holds the requests back by delay
+# cells in its west channel, where there is room, so that they reach these pins at least
+# 60 ps after the scheduler's mean clock arrival.
 set request_inputs [get_ports -filter "direction == input" {rd0_req_* rd1_req_* wr_req_*}]
 set_input_delay {*}$core_clock -max 550 $request_inputs
-set_input_delay {*}$core_clock -min 0 $request_inputs
+set_input_delay {*}$core_clock -min 60 $request_inputs
 set port_outputs [get_ports {rd0_req_ready rd1_req_ready wr_req_ready rd0_rsp_* rd1_rsp_*}]
 set_output_delay {*}$core_clock -max 550 $port_outputs
 set_output_delay {*}$core_clock -min 0 $port_outputs
@@ -37,8 +42,15 @@ set issue_outputs [get_ports {iss_* evt_* busy scan_out*}]
 set_output_delay {*}$core_clock -max 800 $issue_outputs
 set_output_delay {*}$core_clock -min 0 $issue_outputs
 
-# merge registers, reset pipeline and scan from the top
-# The merge registers drive the returned data back along the spine in 450 ps.
-set top_inputs [get_ports {ret_rd0_data* ret_rd1_data* rst_in scan_in*}]
+# merge registers and reset pipeline
+# The merge registers drive the returned data back along the spine in 450 ps. The
+# response registers are clocked behind clock gates, so these inputs are also held back
+# by the top, to at least 60 ps after the scheduler's mean clock arrival.
+set top_inputs [get_ports {ret_rd0_data* ret_rd1_data* rst_in}]
 set_input_delay {*}$core_clock -max 450 $top_inputs
-set_input_delay {*}$core_clock -min 0 $top_inputs
+set_input_delay {*}$core_clock -min 60 $top_inputs
+
+# scan from the top's ports
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_clock -max 450 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs

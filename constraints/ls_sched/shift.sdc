@@ -26,6 +26,9 @@ set shift_clock [at_mean_arrival clk]
 # 1 ns more.
 set clocked_inputs [get_ports -filter "direction == input" {rd* wr* ret_* rst_in scan_in*}]
 set_input_delay {*}$shift_clock -max 3000 $clocked_inputs
-set_input_delay {*}$shift_clock -min 0 $clocked_inputs
+set_input_delay {*}$shift_clock -min 0 [get_ports scan_in*]
+
+# requests, merge registers and reset pipeline, budgeted as in mission mode
+set_input_delay {*}$shift_clock -min 60 [get_ports -filter "direction == input" {rd* wr* ret_* rst_in}]
 set_output_delay {*}$shift_clock -max 3000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]

@@ -10,8 +10,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # places the scheduler's spine pins at the height of its own spine. Each partition's core
 # lies 0.54 um inside its outline, so that only the M6 straps reach the edge as supply pins.
 set quad_die {196.344 147.96}
-set sched_die {20.52 294.84}
-set spine_height 40.0
+
+# The frozen netlist of the scheduler (14,978 cells) placed as 2,820 to 2,858 um2 of cells,
+# after scan flops, port buffers and repair, with 63.5 um2 of taps. At 49% of about
+# 2,900 um2 over rows of 293.76 um the core is 20.14 um wide, 373 sites, and the strip keeps
+# 0.54 um of margin on each side.
+set sched_die {21.222 294.84}
+
+# With the strip above the die is 447.660 um wide, so an aspect of 1.3 asks for 344.35 um of
+# height. Two quadrants and the margins take 300.24 um, which leaves the spine 44.11 um. The
+# nearest counts of rows put the north quadrants' spine edge against the top's own wires. At
+# 1,259 rows it stands 0.018 um above an M6 track, and routing left 131 markers at their
+# pins. At 1,260 rows it stands 0.012 um above an M6 strap, which left one. The core has
+# 1,261 rows (344.79 um die, 1.2984), so the spine is 44.55 um and its north edge clears the
+# straps by 0.28 um.
+set spine_height 44.55
 set site asap7sc7p5t
 set site_size {0.054 0.27}
 set tap_master TAPCELL_ASAP7_75t_R
@@ -38,9 +51,12 @@ set scan_buffer_fanout {24 8}
 set clock_wire_layer M5
 set cts_max_skew 30
 set sram_clock_pin clk
-set sram_clock_lead 60
-set sram_clock_driver BUFx4_ASAP7_75t_R
-set sram_clock_skew 10
+set sram_clock_lead 58
+set sram_clock_root BUFx16f_ASAP7_75t_R
+set sram_clock_roots {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set sram_clock_leaf BUFx12f_ASAP7_75t_R
+set sram_clock_group_gap 20.0
+set sram_clock_delays {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set sram_clock_tolerance 5
 
 # timing repair

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] outline.tcl]
-
 # floorplan
 set die_size $sched_die
 set core_margin 0.54

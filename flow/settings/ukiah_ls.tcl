@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] outline.tcl]
-
 # floorplan
 # Partition origins sit on the pin tracks (M5 across, M4 and M6 up), so that partition pins
 # meet the top's tracks.
