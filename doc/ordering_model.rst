@@ -10,6 +10,10 @@ smallest size at which requests meet on one address while other requests pass th
 one event at a time, without a clock. ``model/murphi/ls_pipeline.m`` is the pipeline model. One rule is one clock cycle
 of the scheduler, with the engine's inputs for that cycle chosen freely within the engine's rules.
 
+The constant ``FORWARD`` selects the revision. With ``FORWARD`` at 1 both models follow the final revision, which adds
+write-to-read forwarding as the interface specification states it in "Final revision: write-to-read forwarding". The
+base runs leave it at 0 and reach exactly the states that they reached before forwarding was added.
+
 Message model
 -------------
 
@@ -78,6 +82,29 @@ The version that a read must return follows from the rules and from nothing in t
   the write-back's version when the write-back is accepted. A held read that reaches the bank before that fails the
   check.
 
+Final revision
+--------------
+
+In the final revision a read in its port's window is eligible whether or not an older write of its address is queued.
+When it is performed while such a write is queued, it is forwarded: it takes the version of the youngest older queued
+write of its address, and its bank is not read. A held read is not a candidate, so it is never forwarded. A forwarded
+accumulation read becomes its reservation as any granted accumulation read does, and its write-back retires it.
+
+The version check needs no new rule. A read that is not held was given the number of pending writes of its address at
+its handshake, which is the version of the youngest older write, so a forwarded read must find that write queued with
+the same version. Both versions step down together as older writes of the address are performed.
+
+The message model adds forwarding to its "perform read" event. It has no entries and no path, so it checks the
+forwarding rules for every order of grants.
+
+The pipeline model adds the write queue's entries. Every write takes a free entry when it is accepted, and a
+forwarded read carries its source entry along the path and loads its data from it at the end of the path. An entry is
+in use while its write is queued or while a forwarded read in the path still names it. The write port is ready while an
+entry is free. A write that is accepted into an entry that a forwarded read in the path still names is an error,
+because the read would load the new write's data. Entries are a scalarset, so the model takes any free entry and not
+the next one of the ring. That allows every order of acceptance that the ring allows and some that it does not, so the
+checks cover the ring.
+
 Properties
 ----------
 
@@ -122,6 +149,22 @@ Properties
      - both
      - cover properties for both DR-1 sequences, a held read bound to a later write-back (DR-3) and two reservations of
        one address; rumur fails a run in which a cover is never reached
+   * - forwarded data, final revision
+     - both
+     - a forwarded read finds a queued older write of its address with the read's version, which is the youngest such
+       write
+   * - write-queue entry, final revision
+     - pipeline
+     - no write is accepted into an entry that a forwarded read in the path still names
+   * - DR-2 coverage, final revision
+     - both
+     - cover properties for a forwarded accumulation read that holds a younger read of its address while the write it
+       was forwarded from is still queued, for a forwarded plain read followed by an accumulation read and a read that
+       it holds, and for a read forwarded from a write behind the write head; in the pipeline model also for an entry
+       kept for a forwarded read after its write left the queue
+
+The cover properties of the final revision are written as ``FORWARD = 0 | ...``, so the base runs reach them at once
+and only the final runs test them.
 
 The deadlock check of the pipeline model is stronger than rumur's ``liveness``, because one fixed engine strategy must
 drain every state. It replaces ``liveness`` there because rumur's liveness pass takes far longer than five minutes on
@@ -131,6 +174,10 @@ last state of the trace.
 Both DR-1 sequences are shown to complete in the same way in both models. Each cover property is reached (its count is
 in the run log), and the deadlock check holds in every reachable state, including those. The pipeline model also
 reaches a read granted past two held reads of its own port, which is the grant that the first DR-1 sequence needs.
+
+Both DR-2 sequences are reached in every final run, and every read in them returns the version that the rules give, which
+is the outcome of the base. The deadlock checks hold in the final runs, so entries kept for forwarded reads never stop the
+store.
 
 Sizes
 -----
@@ -182,17 +229,29 @@ Sizes
 Port 0 needs three entries, because the first DR-1 sequence puts two held reads ahead of a third read. The engine's
 limit is the scoreboard size less two, as in the design.
 
+The message model runs the final revision at the size above. The pipeline model at that size reaches 1,592,985 states
+of the final revision and runs for about seven minutes on four checker threads, so its final runs are cut. The run
+``pipeline_final`` gives read port 1 one queue entry and keeps three on port 0, which keeps the first DR-1 sequence.
+The run ``pipeline_final_two_ports`` gives each read port two entries, which keeps a second read in the window of
+port 1 and loses the first DR-1 sequence, whose cover is waived in that run by its queue size. The broken-rule runs of
+the final revision use the first of these sizes.
+
 The models leave out the following:
 
 * reset, the AXI4-Lite registers and the conflict counters;
-* write-to-read forwarding of the final revision;
 * the engine holding valid while ready is low (the engine raises valid only when ready is high, which the interface
   allows);
 * in the message model, banks, cycles, the path to the bank and operand reads;
 * in the pipeline model, tags, because each response carries its request's record and responses of a port return in
   grant order at the fixed depth;
 * a read port 1 with more than one queue entry and one tag in the message model, and a path deeper than two stages in
-  the pipeline model, both cut to keep each run under five minutes.
+  the pipeline model, both cut to keep each run under five minutes;
+* in the final revision, the ring order of the write-queue entries (any free entry is taken), the relaxed engine of
+  ``messages_lax`` (not run with forwarding), and a pipeline model with three queue entries on port 0 and two on
+  port 1 together;
+* both read ports forwarding in one cycle, which two addresses cannot reach: the two reads need two queued writes to
+  two banks while neither write is granted, and the write head is granted whenever no older read of its address waits,
+  which then uses a port or the write's bank. The testbench covers it at full size.
 
 Decisions
 ---------
@@ -227,11 +286,16 @@ interface specification states that such a port stops accepting, but no engine r
 depending on that port. The rule has the same purpose for the queues as the limit of 30 open accumulation reads has for
 the scoreboard.
 
+The final revision's rules are taken as the interface specification states them. Two choices are the models' own. A
+forwarded read's version is checked at its grant, where the source is known, and the pipeline model then only checks
+that the entry still holds that write when the read loads. A write takes any free entry, as described above.
+
 Results
 -------
 
-The figures below are from ``make model`` with 8 checker threads. Run times depend on the load of the machine. State
-counts are exact for the runs that pass.
+The base runs below were timed by ``make model`` with 8 checker threads, and the final revision's runs with 4. Run
+times depend on the load of the machine. State counts are exact for the runs that pass, and the base runs give the same
+counts with the revision constant in the models.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +329,24 @@ counts are exact for the runs that pass.
      - 477,915
      - 4,396,215
      - 52 s
+     - no error
+   * - ``messages_final``
+     - message model, final revision
+     - 2,497,486
+     - 9,852,346
+     - 234 s
+     - no error
+   * - ``pipeline_final``
+     - pipeline model, final revision, read queues of 3 and 1
+     - 184,533
+     - 2,508,623
+     - 39 s
+     - no error
+   * - ``pipeline_final_two_ports``
+     - pipeline model, final revision, read queues of 2 and 2
+     - 374,046
+     - 6,389,809
+     - 87 s
      - no error
 
 Broken rules
@@ -305,12 +387,31 @@ Each run below breaks one rule and passes only when the checker reports the erro
      - the engine fills a port with reads held by an accumulation read whose write-back it has not sent
      - requests in flight do not complete
      - ``held_reads_fill_ports.txt``
+   * - ``messages_final_held``, ``pipeline_final_held``
+     - final revision: a held read is forwarded from an older queued write of its address
+     - read performed before the write-back that it waits for
+     - ``held_not_forwarded.txt``, ``dr2_forwarded_accumulation.txt``, ``dr2_forwarded_plain.txt``
+   * - ``messages_final_oldest``, ``pipeline_final_oldest``
+     - final revision: a read is forwarded from the oldest queued write of its address
+     - read returned the wrong version
+     - ``forwarding_youngest.txt``
+   * - ``pipeline_final_entry_freed``
+     - final revision: an entry is freed at its write's grant while a forwarded read still needs it
+     - write-queue entry refilled before its forwarded read loaded the data
+     - the testbench's full write queue in ``+test=forwarding``
 
 The ``pipeline_acc_limit`` trace is the deadlock that the engine's limit prevents. Two accumulation reads of one
 address are accepted, which leaves one of three entries free, so both read ports drop ready. The operand reads that
 both write-backs wait for are refused, and the engine can send nothing that frees an entry. The ``pipeline_entry_at_grant``
 trace is the second DR-1 sequence: the accumulation read waits in its queue for the one entry, a write of its address
 waits for it, and the write-back that would free the entry is queued behind that write.
+
+The ``messages_final_held`` trace is shorter than the DR-2 sequence: an accumulation read of A, a plain write of A and a
+plain read of A, which the reservation holds and which is forwarded from the plain write. The DR-2 files put the second
+accumulation read in that place. The ``pipeline_final_entry_freed`` trace needs the write queue to come around to the
+freed entry within the read's path, which at full size takes a full queue. The sequence format has no way to time that
+against grants, so the testbench builds it in ``+test=forwarding`` and checks every grant, every response edge and the
+write port's ready in every cycle against its own reference.
 
 Directed sequences
 ------------------
@@ -346,7 +447,10 @@ in handshake order, and lines starting with ``#`` are comments.
    * - ``expect counter NAME=V``
      - value of a counter register
 
-The expected data of every sequence agrees with the reference model of the store.
+The expected data of every sequence agrees with the reference model of the store. The testbench replays the sequences
+in ``+test=ordering`` on both revisions with the same expected data, because forwarding changes only when a read
+returns. The cycle model of the scheduler in the reference model runs the DR-2 and forwarding sequences on both
+revisions and shows the base's latencies and the final revision's forwarded ones (``tests/test_model.py``).
 
 Running
 -------

@@ -2,7 +2,9 @@
 
 The store model takes the accepted requests edge by edge, in handshake order, and
 gives the data of every read, the write-back that each accumulation read is retired
-by, the holds and the write-back errors.
+by, the holds and the write-back errors. The scheduler model runs the base or the
+final revision cycle by cycle and checks every response that it gives against the
+store model.
 """
 
 from dataclasses import dataclass, field
@@ -237,6 +239,255 @@ def run(sequence, initial=None):
     for edge, rd0, rd1, wr in sequence:
         store.accept(edge, rd0, rd1, wr)
     return store
+
+
+REVISIONS = ("base", "final")
+
+
+@dataclass
+class Access:
+    """One request as the cycle model sees it, from the engine's offer to its response."""
+
+    sequence: int
+    port: str
+    addr: int
+    acc: bool
+    data: int = 0
+    ready_edge: int = 0
+    accepted: int = None
+    granted: int = None
+    loaded: int = None
+    tag: int = None
+    logical: object = None
+    entry: int = None
+    source: object = None
+    value: int = None
+    good: bool = None
+
+    @property
+    def latency(self):
+        return None if self.loaded is None else self.loaded - self.accepted
+
+    @property
+    def forwarded(self):
+        return self.source is not None
+
+
+class Scheduler:
+    """Cycle model of the scheduler, for either revision.
+
+    Each cycle the arbiter takes the two oldest reads of each port that are not held and the
+    write head, and grants the eligible ones oldest first, one per port and one per bank. A
+    granted request reaches its bank at E4 (grant edge + 3) and a read loads its response at E8
+    (grant edge + 7). In the final revision a read granted while an older write of its address is
+    queued takes the youngest such write's data from its write-queue entry after E7, and the entry
+    stays occupied until every such read has loaded its response. The model keeps its own bank
+    contents and entries, and every response is checked against the Store's ordering rules.
+    """
+
+    def __init__(self, revision="base", banks=BANKS):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.banks = banks
+        self.store = Store()
+        self.edge = 0
+        self.offers = {port: [] for port in PORTS}
+        self.sequence = 0
+        self.read_queues = {"rd0": [], "rd1": []}
+        self.write_queue = []
+        self.entries = [None] * WRITE_QUEUE
+        self.keepers = [set() for _ in range(WRITE_QUEUE)]
+        self.tail = 0
+        self.scoreboard = 0
+        self.tags = {"rd0": set(), "rd1": set()}
+        self.in_flight = []
+        self.contents = {}
+        self.granted_writes = set()
+        self.accesses = []
+        self.ready = {"rd0": True, "rd1": True, "wr": True}
+        self.ready_log = []
+
+    @property
+    def final(self):
+        return self.revision == "final"
+
+    # engine side
+    def offer(self, port, addr, data=0, acc=False, edge=None):
+        """Presents a request from the cycle after edge (default: the current edge) on, behind
+        earlier offers of its port, and returns its record."""
+        access = Access(self.sequence, port, addr, bool(acc), data & DATA_MASK,
+                        self.edge if edge is None else edge)
+        self.sequence += 1
+        self.offers[port].append(access)
+        self.accesses.append(access)
+        return access
+
+    def initial_value(self, addr):
+        return (0x5A5A << 240) | addr
+
+    # rules that the broken variants in the tests replace
+    def forwardable(self, read):
+        return self.final and not self.held(read) and self.source_of(read) is not None
+
+    def source_of(self, read):
+        older = [write for write in self.write_queue if write.sequence < read.sequence and write.addr == read.addr]
+        return older[-1] if older else None
+
+    def entry_free(self, index):
+        return self.entries[index] is None and not self.keepers[index]
+
+    def held(self, read):
+        holder = read.logical.held_by
+        if holder is None:
+            return False
+        back = self.store.reads[holder].retired_by
+        return back is None or back not in self.granted_writes
+
+    # one clock cycle, ending at the next edge
+    def step(self):
+        edge = self.edge + 1
+        grants = self.arbitrate(edge)
+        self.edge = edge
+        for access in grants:
+            self.grant(access, edge)
+        self.bank_and_responses(edge)
+        self.accept(edge)
+        self.decide_ready()
+
+    def candidates(self):
+        chosen = []
+        for port in ("rd0", "rd1"):
+            window = [read for read in self.read_queues[port] if not self.held(read)][:2]
+            chosen += window
+        if self.final:
+            chosen += [read for port in ("rd0", "rd1") for read in self.read_queues[port]
+                       if self.held(read) and self.forwardable(read) and read not in chosen]
+        if self.write_queue:
+            chosen.append(self.write_queue[0])
+        return sorted(chosen, key=lambda access: access.sequence)
+
+    def eligible(self, access):
+        if access.port == "wr":
+            return not any(read.addr == access.addr and read.sequence < access.sequence and not self.held(read)
+                           for port in ("rd0", "rd1") for read in self.read_queues[port])
+        if self.final:
+            return not self.held(access) or self.forwardable(access)
+        return not any(write.addr == access.addr and write.sequence < access.sequence for write in self.write_queue)
+
+    def arbitrate(self, edge):
+        banks = set()
+        ports = set()
+        grants = []
+        for access in self.candidates():
+            bank_number = bank(access.addr, self.banks)
+            if self.eligible(access) and bank_number not in banks and access.port not in ports:
+                if access.port != "wr" and self.forwardable(access):
+                    access.source = self.source_of(access)
+                banks.add(bank_number)
+                ports.add(access.port)
+                grants.append(access)
+        return grants
+
+    def grant(self, access, edge):
+        access.granted = edge
+        if access.port == "wr":
+            self.write_queue.remove(access)
+            self.granted_writes.add(access.logical.number)
+            if access.logical.retires is not None:
+                self.scoreboard -= 1
+            self.entries[access.entry] = None
+            self.in_flight.append((edge + 3, "write", access))
+        else:
+            self.read_queues[access.port].remove(access)
+            if access.forwarded:
+                # the response register takes the entry's contents as they are after E7
+                self.keepers[access.source.entry].add(access.sequence)
+                self.in_flight.append((edge + 7, "forward", access))
+            else:
+                self.in_flight.append((edge + 3, "bank", access))
+            self.in_flight.append((edge + 7, "load", access))
+
+    def bank_and_responses(self, edge):
+        due = [item for item in self.in_flight if item[0] == edge]
+        self.in_flight = [item for item in self.in_flight if item[0] != edge]
+        for _, kind, access in due:
+            if kind == "write":
+                self.contents[access.addr] = access.data
+            elif kind == "bank":
+                access.value = self.contents.get(access.addr, self.initial_value(access.addr))
+            elif kind == "forward":
+                access.value = self.entry_data(access.source)
+            else:
+                access.loaded = edge
+                if access.forwarded:
+                    self.keepers[access.source.entry].discard(access.sequence)
+                self.tags[access.port].discard(access.tag)
+                read, access.good = self.store.respond(access.port, access.tag, access.value)
+                if read is not access.logical:
+                    raise AssertionError(f"response of {access.port} tag {access.tag} matched another read")
+
+    def entry_data(self, write):
+        holder = self.entries[write.entry]
+        return write.data if holder is None or holder is write else holder.data
+
+    def accept(self, edge):
+        taken = {}
+        for port in PORTS:
+            queue = self.offers[port]
+            if queue and self.ready[port] and queue[0].ready_edge < edge:
+                taken[port] = queue.pop(0)
+        for port in ("rd0", "rd1"):
+            if port in taken:
+                access = taken[port]
+                access.tag = min(set(range(32)) - self.tags[port])
+                self.tags[port].add(access.tag)
+        logical = self.store.accept(
+            edge,
+            *((taken[port].addr, taken[port].tag, taken[port].acc) if port in taken else None for port in ("rd0", "rd1")),
+            (taken["wr"].addr, taken["wr"].data, taken["wr"].acc) if "wr" in taken else None,
+        ) if taken else []
+        for access, record in zip([taken[port] for port in PORTS if port in taken], logical):
+            access.accepted = edge
+            access.logical = record
+            access.sequence = self.sequence
+            self.sequence += 1
+            if access.port == "wr":
+                access.entry = self.tail
+                if self.final and not self.entry_free(self.tail):
+                    raise AssertionError(f"write accepted at edge {edge} into occupied entry {self.tail}")
+                self.entries[self.tail] = access
+                self.tail = (self.tail + 1) % WRITE_QUEUE
+                self.write_queue.append(access)
+            else:
+                if access.acc:
+                    self.scoreboard += 1
+                self.read_queues[access.port].append(access)
+
+    def decide_ready(self):
+        free = RESERVATIONS - self.scoreboard
+        for port in ("rd0", "rd1"):
+            self.ready[port] = len(self.read_queues[port]) < READ_QUEUE and free >= 2
+        if self.final:
+            self.ready["wr"] = self.entry_free(self.tail)
+        else:
+            self.ready["wr"] = len(self.write_queue) < WRITE_QUEUE
+        self.ready_log.append((self.edge, self.ready["wr"]))
+
+    def idle(self):
+        return not (any(self.offers.values()) or any(self.read_queues.values()) or self.write_queue or self.in_flight)
+
+    def run(self, cycles=None, limit=2000):
+        """Steps for a number of cycles, or until every offer has been served."""
+        if cycles is not None:
+            for _ in range(cycles):
+                self.step()
+            return self
+        for _ in range(limit):
+            if self.idle():
+                return self
+            self.step()
+        raise AssertionError(f"not drained after {limit} cycles")
 
 
 class Registers:

@@ -10,10 +10,13 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS ?= 8
 MODEL_TIMEOUT ?= 300
 
-MODEL_PASSES := messages messages_lax pipeline pipeline_one_bank
+MODEL_PASSES := messages messages_lax pipeline pipeline_one_bank \
+	messages_final pipeline_final pipeline_final_two_ports
 MODEL_FAULTS := messages_no_hold messages_window messages_write_order \
 	pipeline_no_hold pipeline_window pipeline_write_order \
-	pipeline_entry_at_grant pipeline_acc_limit pipeline_held_limit
+	pipeline_entry_at_grant pipeline_acc_limit pipeline_held_limit \
+	messages_final_held messages_final_oldest \
+	pipeline_final_held pipeline_final_oldest pipeline_final_entry_freed
 
 # message model
 model_source_messages := ls_messages
@@ -52,6 +55,31 @@ model_expect_pipeline_acc_limit := requests in flight do not complete
 model_source_pipeline_held_limit := ls_pipeline
 model_set_pipeline_held_limit := ENGINE_HELD_LIMIT=0
 model_expect_pipeline_held_limit := requests in flight do not complete
+
+# final revision, with write-to-read forwarding
+# The pipeline model's final runs are cut to one queue entry on read port 1, or to two entries on
+# each read port, because the full size runs past five minutes.
+model_source_messages_final := ls_messages
+model_set_messages_final := FORWARD=1
+model_source_messages_final_held := ls_messages
+model_set_messages_final_held := FORWARD=1 RULE_HELD_NOT_FORWARDED=0
+model_expect_messages_final_held := read performed before the write-back that it waits for
+model_source_messages_final_oldest := ls_messages
+model_set_messages_final_oldest := FORWARD=1 RULE_FORWARD_YOUNGEST=0
+model_expect_messages_final_oldest := read returned the wrong version
+model_source_pipeline_final := ls_pipeline
+model_set_pipeline_final := FORWARD=1 READ_QUEUE_1=1
+model_source_pipeline_final_two_ports := ls_pipeline
+model_set_pipeline_final_two_ports := FORWARD=1 READ_QUEUE_0=2
+model_source_pipeline_final_held := ls_pipeline
+model_set_pipeline_final_held := FORWARD=1 READ_QUEUE_1=1 RULE_HELD_NOT_FORWARDED=0
+model_expect_pipeline_final_held := read performed before the write-back that it waits for
+model_source_pipeline_final_oldest := ls_pipeline
+model_set_pipeline_final_oldest := FORWARD=1 READ_QUEUE_1=1 RULE_FORWARD_YOUNGEST=0
+model_expect_pipeline_final_oldest := read returned the wrong version
+model_source_pipeline_final_entry_freed := ls_pipeline
+model_set_pipeline_final_entry_freed := FORWARD=1 READ_QUEUE_1=1 RULE_ENTRY_KEPT=0
+model_expect_pipeline_final_entry_freed := write-queue entry refilled before its forwarded read loaded the data
 
 model_deadlock = $(if $(filter ls_messages,$(model_source_$(1))),stuck,off)
 

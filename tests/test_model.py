@@ -1,3 +1,4 @@
+import random
 import sys
 from pathlib import Path
 
@@ -282,3 +283,293 @@ def test_counterexample_expectations_are_checked(tmp_path):
         counterexample_records(tmp_path, HELD_READ.replace("expect none rd1", "expect none rd0"))
     with pytest.raises(ValueError, match="cannot read"):
         counterexample_records(tmp_path, "edge rd2 addr=0x005 tag=0 acc=0\n")
+
+
+# final revision: cycle model of the scheduler
+class Traffic:
+    """Drives a Scheduler. Read port 1 can be kept streaming reads of banks that nothing else
+    uses, which after clog() leaves it a standing queue of seven reads, so a read of H offered
+    there waits seven cycles and keeps a younger write of H at the head of the write queue."""
+
+    def __init__(self, revision, seed=1, scheduler=ls_model.Scheduler):
+        self.s = scheduler(revision)
+        self.rng = random.Random(seed)
+        banks = list(range(ls_model.BANKS))
+        self.rng.shuffle(banks)
+        self.busy = banks[0]
+        self.spare = banks[1:12]
+        self.streamed = banks[12:]
+        self.rows = {}
+        self.stream = False
+
+    def addr(self, bank):
+        self.rows[bank] = self.rows.get(bank, 0) + 1
+        return (self.rows[bank] % 64) << 5 | bank
+
+    def step(self, cycles=1):
+        for _ in range(cycles):
+            if self.stream and not self.s.offers["rd1"]:
+                self.s.offer("rd1", self.addr(self.streamed[self.s.edge % len(self.streamed)]))
+            self.s.step()
+
+    def clog(self):
+        for _ in range(9):
+            for port in ls_model.PORTS:
+                self.s.offer(port, self.addr(self.busy), data=self.rng.getrandbits(256))
+            self.s.step()
+        self.stream = True
+        self.step(20)
+        assert len(self.s.read_queues["rd1"]) == 7
+
+    def write(self, addr, data=None):
+        return self.s.offer("wr", addr, data=self.rng.getrandbits(256) if data is None else data)
+
+    def blocked_head(self, addr):
+        """A read of addr on port 1 and a write of addr behind it, accepted at one edge."""
+        self.s.offer("rd1", addr)
+        return self.write(addr)
+
+    def finish(self):
+        self.stream = False
+        self.s.run()
+        reads = [access for access in self.s.accesses if access.port != "wr"]
+        assert all(read.good for read in reads), [hex(read.addr) for read in reads if not read.good]
+        return reads
+
+
+def queue_position(scheduler, read):
+    return scheduler.positions[read.sequence]
+
+
+class Positions(ls_model.Scheduler):
+    """Notes the source write's place in the write queue as each forwarded read's cycle starts."""
+
+    def __init__(self, revision):
+        super().__init__(revision)
+        self.positions = {}
+
+    def arbitrate(self, edge):
+        queue = list(self.write_queue)
+        grants = super().arbitrate(edge)
+        for access in grants:
+            if access.port != "wr" and access.forwarded:
+                self.positions[access.sequence] = queue.index(access.source) + 1
+        return grants
+
+
+def forward_at(revision, position, seed=1, scheduler=Positions):
+    traffic = Traffic(revision, seed, scheduler)
+    traffic.clog()
+    writes = [traffic.blocked_head(traffic.addr(traffic.spare[0]))]
+    read = None
+    for index in range(1, 8):
+        if index == position:
+            read = traffic.s.offer("rd0", writes[-1].addr, edge=traffic.s.edge + 1)
+        if index < 7:
+            writes.append(traffic.write(traffic.addr(traffic.spare[index])))
+        traffic.step()
+    traffic.finish()
+    return traffic.s, read, writes
+
+
+@pytest.mark.parametrize("position", range(1, 8))
+def test_forwarding_at_every_write_queue_position(position):
+    final, read, writes = forward_at("final", position)
+    assert read.forwarded and read.source is writes[position - 1]
+    assert queue_position(final, read) == position
+    assert read.latency == ls_model.READ_LATENCY
+    assert read.value == writes[position - 1].data
+    base, read, _ = forward_at("base", position)
+    assert not read.forwarded and read.latency > ls_model.UNBLOCKED_LATENCY_BOUND
+
+
+def test_forwarding_takes_the_youngest_write():
+    traffic = Traffic("final", 2)
+    traffic.clog()
+    y = traffic.addr(traffic.spare[1])
+    traffic.blocked_head(traffic.addr(traffic.spare[0]))
+    traffic.step()
+    first = traffic.write(y)
+    traffic.step()
+    middle = traffic.s.offer("rd0", y)
+    second = traffic.write(y)
+    traffic.step()
+    last = traffic.s.offer("rd0", y)
+    third = traffic.write(traffic.addr(traffic.spare[2]))
+    traffic.step(2)
+    traffic.finish()
+    assert middle.source is first and middle.value == first.data
+    assert last.source is second and last.value == second.data
+    assert third.granted > last.granted
+
+
+def test_both_ports_forward_in_one_cycle():
+    traffic = Traffic("final", 3)
+    s = traffic.s
+    for _ in range(5):
+        s.offer("rd0", traffic.addr(traffic.busy))
+        s.offer("rd1", traffic.addr(traffic.busy))
+        s.step()
+    writes = [traffic.write(traffic.addr(traffic.busy))]
+    for index in range(8):
+        writes.append(traffic.write(traffic.addr(traffic.spare[index])))
+        s.step()
+    one = s.offer("rd0", writes[-2].addr)
+    two = s.offer("rd1", writes[-3].addr)
+    s.step()
+    traffic.finish()
+    assert one.forwarded and two.forwarded and one.granted == two.granted
+    assert one.latency == two.latency == ls_model.READ_LATENCY
+
+
+class ForwardsHeldReads(Positions):
+    def forwardable(self, read):
+        return self.final and self.source_of(read) is not None
+
+
+class ForwardsOldest(Positions):
+    def source_of(self, read):
+        older = [write for write in self.write_queue if write.sequence < read.sequence and write.addr == read.addr]
+        return older[0] if older else None
+
+
+class FreesEntryAtGrant(Positions):
+    def entry_free(self, index):
+        return self.entries[index] is None
+
+
+def dr2(revision, scheduler=ls_model.Scheduler, plain_first=False):
+    """A zeroing write of Y waits at the head, then accumulation reads of Y on port 0 (the
+    first forwarded in the final revision, the second held by it), each answered by its
+    write-back, and a last read of Y."""
+    traffic = Traffic(revision, 4, scheduler)
+    s = traffic.s
+    traffic.clog()
+    y = traffic.addr(traffic.spare[0])
+    zero = traffic.blocked_head(y)
+    zero.data = 0
+    traffic.step()
+    reads = []
+    if plain_first:
+        reads.append(s.offer("rd0", y))
+    first = s.offer("rd0", y, acc=True)
+    second = s.offer("rd0", y, acc=True)
+    held = s.offer("rd0", y)
+    reads += [first, second, held]
+    for read in (first, second):
+        while read.loaded is None:
+            traffic.step()
+        s.offer("wr", y, data=read.value + 5, acc=True)
+    traffic.step(4)
+    reads.append(s.offer("rd0", y))
+    traffic.stream = False
+    s.run()
+    return reads
+
+
+@pytest.mark.parametrize("plain_first", [False, True])
+def test_dr2_forwarded_read_with_accumulation_and_held_reads(plain_first):
+    base = dr2("base", plain_first=plain_first)
+    final = dr2("final", plain_first=plain_first)
+    assert [read.value for read in final] == [read.value for read in base]
+    assert all(read.good for read in base + final)
+    assert final[0].forwarded and not any(read.forwarded for read in base)
+    assert final[0].latency == ls_model.READ_LATENCY and base[0].latency > ls_model.UNBLOCKED_LATENCY_BOUND
+    assert [read.value for read in final[-4:]] == [0, 5, 10, 10]
+    broken = dr2("final", ForwardsHeldReads, plain_first)
+    assert not all(read.good for read in broken)
+
+
+def test_forwarding_from_the_oldest_write_is_caught():
+    traffic = Traffic("final", 5, ForwardsOldest)
+    traffic.clog()
+    y = traffic.addr(traffic.spare[1])
+    traffic.blocked_head(y)
+    traffic.step()
+    traffic.write(y)
+    traffic.step()
+    read = traffic.s.offer("rd0", y)
+    traffic.step(3)
+    traffic.stream = False
+    traffic.s.run()
+    assert read.forwarded and not read.good
+
+
+def full_queue_with_forwarded_reads(revision, scheduler=Positions):
+    traffic = Traffic(revision, 6, scheduler)
+    s = traffic.s
+    traffic.clog()
+    head = s.edge + 1
+    addresses = [traffic.addr(bank) for bank in traffic.spare[:7]]
+    writes = [traffic.blocked_head(addresses[0])]
+
+    # each read is granted four cycles before its write, so the write's entry is needed after its grant
+    reads = [s.offer("rd0", addr, edge=head + 1 + index) for index, addr in enumerate(addresses)]
+    for addr in addresses[1:]:
+        traffic.step()
+        writes.append(traffic.write(addr))
+    for index in range(7):
+        traffic.write(traffic.addr(traffic.spare[index]))
+    traffic.stream = False
+    s.run()
+    return s, reads, writes
+
+
+def test_full_write_queue_with_forwarded_reads():
+    final, reads, writes = full_queue_with_forwarded_reads("final")
+    forwarded = [read for read in reads if read.forwarded]
+    assert len(forwarded) == 7
+    assert all(read.good for read in reads)
+
+    # each write's entry is kept until the last read forwarded from it has loaded
+    for write in writes:
+        keepers = [read.loaded for read in forwarded if read.source is write]
+        free = max(keepers + [write.granted])
+        refill = next(access for access in final.accesses
+                      if access.port == "wr" and access.entry == write.entry and access.accepted > write.accepted)
+        assert refill.accepted > free
+    assert any(max(read.loaded for read in forwarded if read.source is write) > write.granted
+               for write in writes if any(read.source is write for read in forwarded))
+    low = [edge for edge, ready in final.ready_log if not ready]
+    assert len(low) > 0
+
+    broken, reads, _ = full_queue_with_forwarded_reads("final", FreesEntryAtGrant)
+    assert not all(read.good for read in reads)
+
+
+def test_random_traffic_keeps_the_ordering_rules_on_both_revisions():
+    for revision in ls_model.REVISIONS:
+        rng = random.Random(7)
+        s = ls_model.Scheduler(revision)
+        answered = set()
+        for _ in range(60):
+            busy = rng.randrange(ls_model.BANKS)
+            written = []
+            steps = 6 + rng.randrange(7)
+            for step in range(steps):
+                for port in ls_model.PORTS:
+                    if rng.randrange(100) < (75 if port == "wr" else 95):
+                        choice = rng.randrange(100)
+                        if choice < 50:
+                            addr = rng.randrange(64) << 5 | busy
+                        elif port != "wr" and written and choice < 85:
+                            addr = rng.choice(written)
+                        else:
+                            addr = rng.randrange(ls_model.ADDRESSES)
+                        if port == "wr":
+                            written.append(addr)
+                        acc = port != "wr" and rng.randrange(100) < 10 and addr not in [a.addr for a in s.accesses if a.acc]
+                        s.offer(port, addr, data=rng.getrandbits(256), acc=acc, edge=s.edge + step)
+            s.run(60)
+            for access in [a for a in s.accesses if a.acc and a.port != "wr" and a.loaded is not None]:
+                if access.sequence not in answered:
+                    answered.add(access.sequence)
+                    s.offer("wr", access.addr, data=access.value ^ 1, acc=True)
+            s.run(40)
+        s.run()
+        reads = [access for access in s.accesses if access.port != "wr"]
+        assert all(read.good for read in reads)
+        assert sum(read.logical.held for read in reads) >= 20
+        if revision == "final":
+            assert sum(read.forwarded for read in reads) >= 10
+        assert s.store.wb_errors == 0

@@ -7,6 +7,9 @@ const
   TAGS_1: 1;
   LIST_SIZE: 9;
 
+  -- revision: 0 = base, 1 = final, with write-to-read forwarding
+  FORWARD: 0;
+
   -- engine rules, 1 = obeyed
   ENGINE_ACC_LIMIT: 1;
   ENGINE_WB_AFTER_DATA: 1;
@@ -16,6 +19,8 @@ const
   RULE_HOLD: 1;
   RULE_WINDOW_SKIPS_HELD: 1;
   RULE_WRITE_WAITS_FOR_READ: 1;
+  RULE_HELD_NOT_FORWARDED: 1;
+  RULE_FORWARD_YOUNGEST: 1;
 
 type
   addr_t: scalarset (2);
@@ -44,6 +49,8 @@ type
     matched: boolean;
     expect: version_t;
     version: version_t;
+    -- final revision: a reservation whose read took a queued write's data
+    forwarded: boolean;
   end;
 
   response_t: record
@@ -145,13 +152,28 @@ begin
   return ahead < 2;
 end;
 
+-- the queued write older than read i whose data a forwarded read takes, 0 if none
+function forward_source(i: index_t): count_t;
+var w: count_t;
+begin
+  w := 0;
+  for j: index_t do
+    if j < i & list[j].kind = WRITE & list[j].addr = list[i].addr then
+      if RULE_FORWARD_YOUNGEST = 1 | w = 0 then w := j; end;
+    end;
+  end;
+  return w;
+end;
+
 function read_eligible(i: index_t): boolean;
 begin
-  if !in_window(i) then return false; end;
-  for j: index_t do
-    if j < i & list[j].kind = WRITE & list[j].addr = list[i].addr then return false; end;
+  if FORWARD = 1 & RULE_HELD_NOT_FORWARDED = 0 then
+    if i <= used & list[i].kind = READ & list[i].phase = QUEUED & is_held(i) then
+      if forward_source(i) != 0 then return true; end;
+    end;
   end;
-  return true;
+  if !in_window(i) then return false; end;
+  return FORWARD = 1 | forward_source(i) = 0;
 end;
 
 function write_head(): count_t;
@@ -325,6 +347,37 @@ begin
   end;
 end;
 
+-- an accumulation read of the address of read i after it, and a read that it holds
+function dr2_after(i: index_t): boolean;
+begin
+  for k: index_t do
+    if k > i & k <= used & list[k].kind = READ & list[k].acc & list[k].addr = list[i].addr then
+      if exists m: index_t do m > k & m <= used & list[m].kind = READ & list[m].phase = QUEUED
+                              & list[m].addr = list[i].addr end then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a forwarded accumulation read holds a younger read of its address while its source is queued
+function dr2_accumulation(): boolean;
+begin
+  for i: index_t do
+    if i <= used & list[i].kind = READ & list[i].phase = RESERVED then
+      if list[i].forwarded then
+        if exists w: index_t do w < i & list[w].kind = WRITE & list[w].addr = list[i].addr end
+           & exists k: index_t do k > i & k <= used & list[k].kind = READ & list[k].phase = QUEUED
+                                  & list[k].addr = list[i].addr end then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function dr1_first_form(): boolean;
 var seen: 0 .. 3;
     y: addr_t;
@@ -425,17 +478,27 @@ ruleset i: index_t do
   ==>
   var p: port_t;
       t: tag_t;
+      w: count_t;
   begin
     p := list[i].port;
     t := list[i].tag;
+    w := forward_source(i);
     assert !isundefined(list[i].expect) "read performed before the write-back that it waits for";
-    assert list[i].expect = 0 "read returned the wrong version";
+    if w = 0 then
+      assert list[i].expect = 0 "read returned the wrong version";
+    else
+      assert list[i].expect = list[w].version "read returned the wrong version";
+    end;
+    cover "read forwarded from a write behind the write head" FORWARD = 0 | (w != 0 & w != write_head());
+    cover "DR-2 sequence with a forwarded plain read"
+      FORWARD = 0 | (w != 0 & !list[i].acc & dr2_after(i));
     assert !response[p][t].valid "tag reused before its response";
     response[p][t].valid := true;
     response[p][t].acc := list[i].acc;
     response[p][t].addr := list[i].addr;
     if list[i].acc then
       list[i].phase := RESERVED;
+      list[i].forwarded := w != 0;
       undefine list[i].tag;
       undefine list[i].expect;
     else
@@ -456,7 +519,9 @@ begin
   assert list[h].version = 1 "writes performed out of handshake order";
   for j: index_t do
     if j > h & j <= used & list[j].kind = READ & list[j].acc & list[j].addr = a & list[j].phase = RESERVED then
-      error "read performed before an older write of its address";
+      if !list[j].forwarded then
+        error "read performed before an older write of its address";
+      end;
     end;
   end;
   if list[h].acc then
@@ -526,6 +591,7 @@ invariant "a request that is not held can always be performed"
 
 cover "first DR-1 sequence" dr1_first_form();
 cover "second DR-1 sequence" dr1_second_form();
+cover "DR-2 sequence with a forwarded accumulation read" FORWARD = 0 | dr2_accumulation();
 cover "two reservations of one address"
   exists i: index_t do exists j: index_t do
     i < j & j <= used & list[i].kind = READ & list[i].acc & list[j].kind = READ & list[j].acc & list[i].addr = list[j].addr

@@ -8,6 +8,9 @@ const
   LIST_SIZE: 10;
   DRAIN_CYCLES: 40;
 
+  -- revision: 0 = base, 1 = final, with write-to-read forwarding
+  FORWARD: 0;
+
   -- engine rules, 1 = obeyed
   ENGINE_ACC_LIMIT: 1;
   ENGINE_HELD_LIMIT: 1;
@@ -17,6 +20,9 @@ const
   RULE_WINDOW_SKIPS_HELD: 1;
   RULE_WRITE_WAITS_FOR_READ: 1;
   RULE_ENTRY_AT_ACCEPT: 1;
+  RULE_HELD_NOT_FORWARDED: 1;
+  RULE_FORWARD_YOUNGEST: 1;
+  RULE_ENTRY_KEPT: 1;
 
 type
   addr_t: scalarset (2);
@@ -25,6 +31,7 @@ type
   index_t: 1 .. LIST_SIZE;
   count_t: 0 .. LIST_SIZE;
   credit_t: 0 .. SCOREBOARD;
+  entry_slot_t: scalarset (WRITE_QUEUE);
 
   -- a version counts the writes of the address not yet performed at the bank, up to and
   -- including that write; the bank holds version 0, and STALE marks a read that a younger
@@ -44,15 +51,21 @@ type
     phase: phase_t;
     matched: boolean;
     value: version_t;
+    -- final revision: a write's queue entry, and a granted accumulation read that was forwarded
+    entry: entry_slot_t;
+    forwarded: boolean;
   end;
 
-  -- one access on its way to the bank; acc marks an accumulation read or a write-back
+  -- one access on its way to the bank; acc marks an accumulation read or a write-back, and a
+  -- forwarded read loads its data from the write-queue entry named by source
   slot_t: record
     valid: boolean;
     operand: boolean;
     addr: addr_t;
     acc: boolean;
     value: version_t;
+    forwarded: boolean;
+    source: entry_slot_t;
   end;
 
   stage_contents_t: record
@@ -85,6 +98,45 @@ end;
 function is_read(j: index_t): boolean;
 begin
   return j <= used & list[j].kind = READ;
+end;
+
+-- a forwarded read on its way still needs the entry's data
+function referenced(e: entry_slot_t): boolean;
+begin
+  for s: stage_t do
+    for p: port_t do
+      if pipe[s].read[p].valid then
+        if pipe[s].read[p].forwarded then
+          if pipe[s].read[p].source = e then return true; end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function entry_written(e: entry_slot_t): boolean;
+begin
+  for j: index_t do
+    if j <= used then
+      if list[j].kind = WRITE then
+        if list[j].entry = e then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function entry_in_use(e: entry_slot_t): boolean;
+begin
+  if entry_written(e) then return true; end;
+  return RULE_ENTRY_KEPT = 1 & referenced(e);
+end;
+
+function write_ready(): boolean;
+begin
+  if FORWARD = 0 then return writes_queued < WRITE_QUEUE; end;
+  return exists e: entry_slot_t do !entry_in_use(e) end;
 end;
 
 function is_held(i: index_t): boolean;
@@ -237,10 +289,24 @@ procedure accept_write(a: addr_t; acc: boolean);
 var m: count_t;
     k: count_t;
     stop: boolean;
+    found: boolean;
+    chosen: entry_slot_t;
 begin
   assert used < LIST_SIZE "list overflow";
+  if FORWARD = 1 then
+    found := false;
+    for e: entry_slot_t do
+      if !found & !entry_in_use(e) then
+        found := true;
+        chosen := e;
+      end;
+    end;
+    assert found "write accepted with no free entry";
+    assert !referenced(chosen) "write-queue entry refilled before its forwarded read loaded the data";
+  end;
   used := used + 1;
   undefine list[used];
+  if FORWARD = 1 then list[used].entry := chosen; end;
   list[used].kind := WRITE;
   list[used].phase := QUEUED;
   list[used].addr := a;
@@ -321,6 +387,12 @@ var granted: array [index_t] of boolean;
     acc_ahead: array [addr_t] of boolean;
     write_ahead: array [addr_t] of boolean;
     read_ahead: array [addr_t] of boolean;
+    youngest_write: array [addr_t] of count_t;
+    oldest_write: array [addr_t] of count_t;
+    source_of: array [index_t] of count_t;
+    behind_head: boolean;
+    forwardable: boolean;
+    first_write: count_t;
     ahead: array [port_t] of count_t;
     held_ahead: array [port_t] of count_t;
     operand_bank: boolean;
@@ -337,7 +409,12 @@ var granted: array [index_t] of boolean;
     incoming: stage_contents_t;
 begin
   -- arbiter: window, eligibility and oldest-first bank-disjoint grant, in one pass by age
-  for j: index_t do granted[j] := false; end;
+  for j: index_t do
+    granted[j] := false;
+    source_of[j] := 0;
+  end;
+  behind_head := false;
+  first_write := 0;
   for q: port_t do
     port_taken[q] := false;
     ahead[q] := 0;
@@ -348,6 +425,8 @@ begin
     acc_ahead[b] := false;
     write_ahead[b] := false;
     read_ahead[b] := false;
+    youngest_write[b] := 0;
+    oldest_write[b] := 0;
   end;
   operand_bank := false;
   any_bank := false;
@@ -368,22 +447,33 @@ begin
       elsif list[j].kind = READ then
         a := list[j].addr;
         held := RULE_HOLD = 1 & acc_ahead[a];
+        -- final revision: a read with an older queued write of its address takes that write's data
+        forwardable := FORWARD = 1 & write_ahead[a] & (!held | RULE_HELD_NOT_FORWARDED = 0);
         if list[j].phase = QUEUED then
           p := list[j].port;
-          if held then
+          if held & !forwardable then
             held_ahead[p] := held_ahead[p] + 1;
             if RULE_WINDOW_SKIPS_HELD = 0 then ahead[p] := ahead[p] + 1; end;
           else
             if first_open = 0 then first_open := j; end;
             free_bank := !bank_taken[a] & !(ONE_BANK = 1 & any_bank);
-            if ahead[p] < 2 & !write_ahead[a] & !port_taken[p] & free_bank
+            if ahead[p] < 2 & (!write_ahead[a] | forwardable) & !port_taken[p] & free_bank
                & (RULE_ENTRY_AT_ACCEPT = 1 | !list[j].acc | new_entries < SCOREBOARD) then
               granted[j] := true;
               port_taken[p] := true;
               bank_taken[a] := true;
               any_bank := true;
               if RULE_ENTRY_AT_ACCEPT = 0 & list[j].acc then new_entries := new_entries + 1; end;
-              if held_ahead[p] >= 2 then cover "read granted past two held reads of its port" true; end;
+              -- a read queue of two never holds the first DR-1 sequence
+              cover "read granted past two held reads of its port" READ_QUEUE_0 < 3 | held_ahead[p] >= 2;
+              if forwardable then
+                if RULE_FORWARD_YOUNGEST = 1 then
+                  source_of[j] := youngest_write[a];
+                else
+                  source_of[j] := oldest_write[a];
+                end;
+                if source_of[j] != first_write then behind_head := true; end;
+              end;
             end;
             ahead[p] := ahead[p] + 1;
             read_ahead[a] := true;
@@ -392,6 +482,9 @@ begin
         if list[j].acc then acc_ahead[a] := true; end;
       else
         a := list[j].addr;
+        if first_write = 0 then first_write := j; end;
+        youngest_write[a] := j;
+        if oldest_write[a] = 0 then oldest_write[a] := j; end;
         if !write_seen then
           if first_open = 0 then first_open := j; end;
           write_seen := true;
@@ -410,6 +503,7 @@ begin
   -- is left to the drain check
   assert RULE_ENTRY_AT_ACCEPT = 0 | first_open = 0 | granted[first_open]
     "oldest request that is not held was not granted";
+  cover "read forwarded from a write behind the write head" FORWARD = 0 | behind_head;
 
   -- bank: the accesses granted PATH cycles ago
   for q: port_t do
@@ -417,8 +511,10 @@ begin
       if pipe[PATH].read[q].operand then
         operand_credit := operand_credit + 1;
       else
-        assert !isundefined(pipe[PATH].read[q].value) "read performed before the write-back that it waits for";
-        assert pipe[PATH].read[q].value = 0 "read returned the wrong version";
+        if !pipe[PATH].read[q].forwarded then
+          assert !isundefined(pipe[PATH].read[q].value) "read performed before the write-back that it waits for";
+          assert pipe[PATH].read[q].value = 0 "read returned the wrong version";
+        end;
         if pipe[PATH].read[q].acc then
           owed[pipe[PATH].read[q].addr] := owed[pipe[PATH].read[q].addr] + 1;
         end;
@@ -450,7 +546,9 @@ begin
         for k: index_t do
           if k > j & is_read(k) then
             if list[k].acc & list[k].addr = list[j].addr & list[k].phase = RESERVED then
-              error "read performed before an older write of its address";
+              if !list[k].forwarded then
+                error "read performed before an older write of its address";
+              end;
             end;
           end;
         end;
@@ -458,10 +556,16 @@ begin
         p := list[j].port;
         incoming.read[p].valid := true;
         incoming.read[p].operand := list[j].kind = OPERAND;
+        incoming.read[p].forwarded := source_of[j] != 0;
         if list[j].kind = READ then
           incoming.read[p].addr := list[j].addr;
           incoming.read[p].acc := list[j].acc;
-          if isundefined(list[j].value) then
+          if source_of[j] != 0 then
+            -- the data is the source write's, checked here because the entry keeps it
+            assert !isundefined(list[j].value) "read performed before the write-back that it waits for";
+            assert list[j].value = list[source_of[j]].value "read returned the wrong version";
+            incoming.read[p].source := list[source_of[j]].entry;
+          elsif isundefined(list[j].value) then
             undefine incoming.read[p].value;
           else
             incoming.read[p].value := list[j].value;
@@ -480,6 +584,7 @@ begin
     if granted[j] then
       if list[j].kind = READ & list[j].acc then
         list[j].phase := RESERVED;
+        list[j].forwarded := source_of[j] != 0;
         undefine list[j].value;
       elsif list[j].kind = WRITE & list[j].acc then
         o := oldest_acc(list[j].addr);
@@ -528,7 +633,7 @@ begin
     end;
   end;
   write := IDLE;
-  if writes_queued < WRITE_QUEUE & operand_credit > 0 then
+  if write_ready() & operand_credit > 0 then
     for a: addr_t do
       if write = IDLE & owed[a] > 0 then
         write := ACC;
@@ -592,6 +697,47 @@ begin
   return false;
 end;
 
+-- a forwarded accumulation read holds a younger read of its address while its source is queued
+function dr2_accumulation(): boolean;
+begin
+  for i: index_t do
+    if is_read(i) then
+      if list[i].phase = RESERVED & list[i].forwarded then
+        if exists w: index_t do w < i & list[w].kind = WRITE & list[w].addr = list[i].addr end
+           & exists k: index_t do k > i & is_read(k) & list[k].phase = QUEUED & list[k].addr = list[i].addr end then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a forwarded plain read on its way, with an accumulation read and a read that it holds queued
+function dr2_plain(): boolean;
+var a: addr_t;
+begin
+  for s: stage_t do
+    for p: port_t do
+      if pipe[s].read[p].valid then
+        if pipe[s].read[p].forwarded & !pipe[s].read[p].acc then
+          a := pipe[s].read[p].addr;
+          for i: index_t do
+            if is_read(i) then
+              if list[i].acc & list[i].addr = a then
+                if exists k: index_t do k > i & is_read(k) & list[k].phase = QUEUED & list[k].addr = a end then
+                  return true;
+                end;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function counts_agree(): boolean;
 var reads: array [port_t] of count_t;
     writes: count_t;
@@ -648,7 +794,6 @@ ruleset request_0: request_t; addr_0: addr_t;
     & (write = IDLE -> addr_w = addr_0)
     & (request_0 != IDLE -> read_ready(0))
     & (request_1 != IDLE -> read_ready(1))
-    & (write != IDLE -> writes_queued < WRITE_QUEUE)
     & (request_0 = FETCH ? 1 : 0) + (request_1 = FETCH ? 1 : 0) <= operand_need
     & (ENGINE_ACC_LIMIT = 0
        | open + (request_0 = ACC ? 1 : 0) + (request_1 = ACC ? 1 : 0) <= SCOREBOARD - 2)
@@ -656,6 +801,7 @@ ruleset request_0: request_t; addr_0: addr_t;
     & (write = ACC -> owed[addr_w] > 0 & operand_credit > 0)
     & ((request_0 = PLAIN | request_0 = ACC) -> held_limit(0, addr_0, false))
     & ((request_1 = PLAIN | request_1 = ACC) -> held_limit(1, addr_1, request_0 = ACC & addr_0 = addr_1))
+    & (write != IDLE -> write_ready())
   ==>
   var saved_list: array [index_t] of entry_t;
       saved_used: count_t;
@@ -725,8 +871,12 @@ invariant "write-backs match reservations oldest first"
     -> forall j: index_t do (j < i & list[j].kind = READ & list[j].acc & list[j].addr = list[i].addr) -> list[j].matched end
   end;
 
-cover "first DR-1 sequence" dr1_first_form();
+cover "first DR-1 sequence" READ_QUEUE_0 < 3 | dr1_first_form();
 cover "second DR-1 sequence" dr1_second_form();
+cover "DR-2 sequence with a forwarded accumulation read" FORWARD = 0 | dr2_accumulation();
+cover "DR-2 sequence with a forwarded plain read" FORWARD = 0 | dr2_plain();
+cover "entry kept for a forwarded read after its write left the queue"
+  FORWARD = 0 | exists e: entry_slot_t do referenced(e) & !entry_written(e) end;
 cover "two reservations of one address"
   exists i: index_t do exists j: index_t do
     i < j & is_read(j) & list[i].kind = READ & list[i].acc & list[j].acc & list[i].addr = list[j].addr
