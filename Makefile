@@ -7,6 +7,7 @@ export FLOW_HOME
 include tools/tools.mk
 -include model/model.mk
 -include flow/stages.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth bench ci signoff FORCE
@@ -82,12 +83,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
-ci: test-model bench $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
+ci: test-model bench check-final-rtl $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
 
 # every level to GDS, the whole sign-off of each level, then the project's own checks
 SIGNOFF_PREREQUISITES ?= views-ls_quad views-ls_sched gds-ls_quad gds-ls_sched gds-ukiah_ls
 signoff: $(SIGNOFF_PREREQUISITES)
-	status=0; for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	status=0; for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --record || status=1; done; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 # small layout pictures for the documents, made from each level's placed picture

@@ -6,6 +6,9 @@ two vector reads and one vector write in every core clock cycle. The operand eng
 valid/ready request ports and two response ports on the core clock ``clk``. A configuration agent reaches its registers
 through an AXI4-Lite slave port on ``clk_axi``, which is ``clk`` divided by two inside the store.
 
+The store is delivered in two revisions with the same ports, registers and pin positions. The final revision adds
+write-to-read forwarding in the scheduler. Every statement on this page covers both revisions unless it names one.
+
 This page states everything that is seen at the ports and registers. The numbers that verification needs are given here
 once.
 
@@ -147,7 +150,8 @@ port until that tag's response has returned, and must take every response in the
 Latency is counted in core edges from the request's handshake (edge 0) to the edge that loads the response onto
 ``rdN_rsp_*``. A read that is granted in the cycle after its handshake returns at edge 8. Every read passes the same
 pipeline depth, so a read that waits ``w`` cycles in its queue returns at edge ``8 + w``. A read that no bank conflict,
-older write or reservation holds returns within 9 edges.
+older write or reservation holds returns within 9 edges. In the final revision an older write no longer holds a read
+(see "Final revision: write-to-read forwarding").
 
 Each cycle the store can perform one read from each read port and one write, three accesses in all, when they are to
 three different banks. With every queue kept full on uniformly random addresses it sustains at least 2.7 accesses a
@@ -196,11 +200,13 @@ earlier is performed after the accumulation read all the same.
 Flow control
 ~~~~~~~~~~~~
 
-Each read port has an 8-entry queue and the write port a 7-entry queue. A port's ready is low while its queue is full and
-otherwise high, apart from the scoreboard rule above and reset. A held read stays in its queue, so a port whose queue is
-filled with held reads stops accepting until their write-backs arrive on the write port. The operand engine must
-therefore keep at most 7 reads outstanding on each read port to addresses whose accumulation write-back it has not yet
-sent. One slot of each queue then always serves the operand reads that the write-backs need.
+Each read port has an 8-entry queue and the write port a 7-entry queue. A port's ready is low while its queue is full
+and otherwise high, apart from the scoreboard rule above and reset. In the final revision a write-queue entry can stay
+occupied after its write has left, and the write port's ready follows the rule given for that revision below. A held
+read stays in its queue, so a port whose queue is filled with held reads stops accepting until their write-backs arrive
+on the write port. The operand engine must therefore keep at most 7 reads outstanding on each read port to addresses
+whose accumulation write-back it has not yet sent. One slot of each queue then always serves the operand reads that the
+write-backs need.
 
 Cases at one resource
 ~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +224,7 @@ Cases at one resource
    * - two writes of one address in successive cycles
      - the younger one's data remains
    * - write, then read of its address while the write is queued
-     - the read waits and returns the write's data
+     - the read waits and returns the write's data (base; the final revision forwards it)
    * - read, then write of its address while the read is queued
      - the write waits until the read is performed
    * - accumulation read of A, plain read of A, write-back of A
@@ -229,7 +235,8 @@ Cases at one resource
      - the second is held until the first write-back, returns its data, and reserves A again; the next write-back of A
        retires it
    * - accumulation read of A whose write-back is accepted, then a plain read of A before the write-back is performed
-     - the plain read is not held; it waits for the queued write-back as an older write and returns its data
+     - the plain read is not held; it waits for the queued write-back as an older write and returns its data (base;
+       the final revision forwards it)
    * - write-back with no open accumulation read of its address
      - performed as a plain write, counted in ``WB_ERRORS``
    * - read of A held, and a plain write of A accepted after it
@@ -239,6 +246,118 @@ Cases at one resource
      - the oldest is performed first; the others wait and count in the conflict counters
    * - 31 or 32 scoreboard entries in use
      - both read ports' ready is low until an entry is freed
+
+Final revision: write-to-read forwarding
+----------------------------------------
+
+In the final revision a read does not wait for an older write to its address. A write is queued from its handshake
+until it is granted to its bank. A read that is accepted while one or more older writes to its address are queued is
+eligible all the same. If it is granted while the youngest of those writes is still queued, it is forwarded. It then
+takes that write's data from the write's queue entry, and its bank is not read. If that write is granted first, the
+read reads its bank in a later cycle, after the write. Either way the read returns the data of the youngest older write
+to its address, so the rules under "Order between requests" hold unchanged and only the latency differs.
+
+Forwarding follows these rules.
+
+* A held read is never forwarded. It is not a candidate while it is held, and by the time its reservation retires
+  every older write to its address has been granted, because the write-back that retires it is younger than the read
+  and writes are granted in handshake order.
+* A forwarded read is a candidate of its port's window like any read. It takes its port's grant for the cycle and
+  counts as using its bank, so no other access to that bank is granted with it.
+* A read is never granted in the same cycle as an older write to its bank. When the youngest older write to its
+  address is eligible in the same cycle, the write goes first and the read is not forwarded.
+* An accumulation read that is forwarded takes its scoreboard entry at acceptance and reserves its address at its
+  grant, as in the base. Its write-back retires the reservation at the write-back's grant.
+* A write that is accepted at the same edge as a read is younger than the read and is never forwarded to it.
+* The queue entry of a write stays occupied after the write is granted until every read forwarded from it has loaded its
+  response. The entry is free for the ready decision made at the edge that loads the last such response.
+
+Latency
+~~~~~~~
+
+A forwarded read passes the same pipeline as any read. A read granted in the cycle that ends at edge ``n`` loads its
+response at edge ``n + 7``, and a read granted in the cycle after its handshake returns at edge 8, whether forwarded or
+not. In the base a read that follows a queued write to its address waits at least until that write is granted, and
+returns at least 8 edges after that grant. In the final revision a read that no bank conflict or reservation holds
+returns within 9 edges. A read whose own older write takes their common bank first is held by a bank conflict, like a
+read that meets any older access to its bank.
+
+Write-queue entries and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 7 write-queue entries are taken in handshake order around a ring. The first write accepted after a core reset takes
+entry 0, each later write the next entry, and entry 6 is followed by entry 0. An entry is occupied from its write's
+handshake until the write is granted or, when reads were forwarded from it, until the last of them has loaded its
+response.
+
+In the final revision ``wr_req_ready`` is high in a cycle when the entry that the next write would take is free, and low
+when it is occupied, apart from reset. Ready is decided at each edge from the entries after that edge's grants,
+acceptances and responses. It can therefore be low while fewer than 7 writes are queued. A forwarded read loads its
+response 7 edges after its grant, and the write that it was forwarded from is granted at least one edge after the
+read, so an entry stays occupied for at most 6 edges after its write's grant. No rule of the operand engine is added,
+because every forwarded read completes on its own in a fixed time.
+
+Resets during forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset discards a forwarded read in flight like any other read, without a response, and frees every write-queue
+entry, also those held by forwarded reads. A write among the requests that the reset discards may or may not be
+performed, as in the base. Ready rises in the first cycle after the reset ends, and the first write accepted then takes
+entry 0. A read accepted in that cycle is never forwarded from a write accepted before the reset. The AXI4-Lite reset
+has no effect on forwarding.
+
+Cases at one resource, final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of the base table that involve no queued older write of the read's address keep their outcome. The cases
+below give the outcome in the final revision wherever a forwarded read can meet a write, a write-back, a reservation or
+another read on one address, queue entry or scoreboard entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - write of A, then read of A while the write is queued
+     - the read returns the write's data; it is forwarded if it is granted before the write, and otherwise reads its
+       bank after the write
+   * - several writes of A queued, then read of A
+     - the read returns the youngest write's data, from that write's entry if it is forwarded
+   * - read and write of A accepted at one edge
+     - the read is older; it returns the data of the youngest write of A accepted before that edge (forwarded while that
+       write is queued) or the stored data, never the new write's data
+   * - write W1 of A, read R of A, write W2 of A, all queued
+     - R returns W1's data; W2 waits until R is granted, forwarded or not, and is performed after W1
+   * - reads of A on both ports at one edge while a write of A is queued
+     - both return the write's data; each is forwarded or reads its bank independently, and when both are forwarded the
+       entry stays occupied until both responses are loaded
+   * - write of A, then read of A, and the write is granted before the read's response is loaded
+     - the forwarded read returns the data held in the entry, which stays occupied until that response
+   * - write of B to the bank of A queued ahead of write W of A, then read R of A
+     - R can be forwarded from W while the write of B is at the queue head; R and the write of B are never granted in
+       the same cycle, and when both are eligible the write of B goes first
+   * - plain write of Y (zeroing), then accumulation reads A1 and A2 of Y
+     - A1 is not held and is forwarded or reads after the write, returning its data; A2 is held by A1, never forwarded,
+       and returns A1's write-back data, as in the base
+   * - accumulation read of A, plain read of A, write-back of A
+     - the plain read is held, never forwarded, and returns the write-back's data, as in the base
+   * - accumulation read of A whose write-back is accepted, then a plain or accumulation read of A before the write-back
+       is granted
+     - the read is not held; it returns the write-back's data, forwarded from its entry or read after it; an
+       accumulation read takes a new scoreboard entry and reserves A at its own grant
+   * - read of A held, and a plain write of A accepted after it
+     - as in the base; the held read is never forwarded, and the younger write is not older than the read
+   * - write-back of A granted while a read forwarded from an older write of A is in flight
+     - the write-back retires its reservation at its grant; the forwarded read returns the data that it took
+   * - accesses to one bank in one cycle, a forwarded read among them
+     - the forwarded read counts as using its bank; the oldest access is granted first and the others wait and count in
+       the conflict counters
+   * - the entry that the next write would take is held by a forwarded read
+     - ``wr_req_ready`` is low until the edge that loads that read's response and high in the cycle after it, also with
+       fewer than 7 writes queued
+   * - core reset while a forwarded read is in flight
+     - the read returns no response and its entry is freed; the first write after the reset takes entry 0
 
 AXI4-Lite clock
 ---------------
@@ -315,9 +434,11 @@ strobes. Writes to read-only registers are ignored with an OKAY response. Offset
      - 0
      - write-backs accepted with no open accumulation read of their address
 
-A read is eligible when it is one of the two oldest reads of its port that are not held and no older write to its
-address is queued. The oldest queued write is eligible when no older, queued, not-held read of its address exists. A
-conflict counter thus counts the cycles that a port lost to bank conflicts alone.
+A read is eligible when it is one of the two oldest reads of its port that are not held and, in the base revision, no
+older write to its address is queued. In the final revision the condition on older writes is dropped, so a read that its
+own older write keeps from their common bank counts in its port's conflict counter. The oldest queued write is eligible
+when no older, queued, not-held read of its address exists. A conflict counter thus counts the cycles that a port lost
+to bank conflicts alone.
 
 The counters are 32 bits wide, saturate at ``0xFFFFFFFF``, count in the core clock domain while ``COUNT_EN`` is 1, and
 are cleared by the core reset. A write of ``CLEAR`` clears them at both core edges of the next ``clk_axi`` cycle, so

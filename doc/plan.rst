@@ -604,16 +604,119 @@ youngest such write's data from the queue instead of waiting, within the same la
 forwarded read still takes its port's grant slot and counts as using its bank, and an accumulation read reserves its
 address at that grant, so reservations behave as in the base. The write-queue entry stays allocated until every read that
 forwarded from it has loaded its response, and the data is selected from the queue at E7, so the forwarded read keeps the
-common depth and no data is carried in new registers.
+common depth and no data is carried in new registers. The behaviour at the ports is specified in the interface document
+under "Final revision: write-to-read forwarding".
 
-The base leaves room for it in four ways:
+The base already finds, when a read is accepted, the youngest queued write of its address and keeps its slot
+(``raw_slot``), because the base read waits for that write. Forwarding reuses that compare as the source of the data, so
+it adds no address compare anywhere.
 
-* The scheduler's outline is set at RTL freeze for 49% on the base, which the added 4,000 cells take to about 58%.
-* The scheduler's twelve chains hold 4,800 flip-flops against 4,230 in the base and about 4,400 in the final revision.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - final revision
+   * - E0
+     - as in the base: the read's address is compared with the write queue and the scheduler, and the results are
+       registered
+   * - E1
+     - The read's eligibility no longer depends on its ``raw`` bit, so a read that waits for an older write in the base
+       is a candidate. The window's ``raw`` bit and write slot are selected beside its address and tag, and the grant
+       picks one of two places as it does for the address. The issue stage keeps a forward flag and the 3-bit slot.
+       ``iss_rdN_valid`` is low for a forwarded read, so the quadrant does not read the bank, while the arbiter has
+       already counted the bank as used.
+   * - E2 to E6
+     - the tag delay line of ``ls_rsp`` carries the forward flag and slot beside the tag
+   * - E7
+     - The slot is decoded into a one-hot select register. The write queue's AND-OR select of the selected slot's data
+       is ORed with ``ret_rdN_data`` into the response register. The return merge is zero for a port whose read did not
+       go to a bank, so no further select is needed. The input path from ``ret_rdN_data`` gains one gate inside its
+       762 ps share.
+   * - E8
+     - the response register loads as in the base
+
+A slot whose write has been granted stays occupied while a forwarded read of it is in the issue stage or in E2 to E6
+of the delay line, which are the stages that still hold the read after the next edge. The write queue's full decision
+adds the occupancy of the slot that the next write would take. The queue remains a ring, so one occupied slot stops
+the write port even while other slots are free. A forwarded read loads its response 7 edges after its grant, so a slot
+is held for at most 6 edges after its write's grant, and no engine rule is needed to keep the queue draining.
+
+Added state
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - registers
+     - for each read port
+     - flip-flops
+   * - issue stage, forward flag and slot
+     - 4
+     - 8
+   * - delay line E2 to E6, forward flag and slot
+     - 20
+     - 40
+   * - E7 one-hot slot select
+     - 7
+     - 14
+   * - total
+     - 31
+     - 62
+
+The base synthesizes to 4,230 flip-flops and the final revision to 4,292, inside the 4,800 of the scheduler's
+twelve chains. The package ``ls_pkg`` is unchanged.
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - logic
+     - cells (estimate)
+   * - two 256-bit selects of 7 slots with the OR into the response register, about four cells a bit
+     - 2,050
+   * - select buffering to 256 bits for each slot and port
+     - 60
+   * - slot occupancy decode and the full decision
+     - 120
+   * - flip-flops and their controls
+     - 130
+   * - total
+     - about 2,350
+
+The growth is smaller than the 4,000 cells that the requirements name, because no compare is added and no data is
+registered. The first synthesis of the final revision gives 17,947 cells and 4,292 flip-flops, which is 2,969 cells and
+62 flip-flops more than the base, and 2,642 um2 of cell area against 2,291 um2. The estimate leaves out the buffering
+that the wider selects need.
+
+Grant loop
+~~~~~~~~~~
+
+Forwarding adds no compare to the grant loop. The forwarding decision is the ``raw`` bit, registered at acceptance, and
+dropping it from eligibility removes a term from the loop. The forward flag and slot of the granted place are selected
+like the address. The forward flag's issue register is an endpoint of the loop with one more gate than
+``iss_rdN_valid`` has in the base. The slot's issue register loads in every cycle, because the slot is read only with
+the flag, so the grant is not its enable. The slot occupancy feeds the write port's ready decision from registers and
+the push, and is not part of the loop.
+
+The synthesis estimate, with wires by fan-out and before any repair, gives the loop's worst endpoint (``iss_rdN_addr``)
+-13 ps on the base and -30 ps on the final revision. The base loop keeps at least 200 ps of slack at SS after
+placement, so the final loop is expected to close in one cycle, which the placement of the final revision decides.
+
+Room in the base
+~~~~~~~~~~~~~~~~
+
+The base leaves room for the revision in three ways:
+
+* The scheduler's outline is set at RTL freeze for 49% on the base. The base placed at 48.7%, and the 351 um2 of added
+  cell area take it to about 55% (estimate from the synthesized area).
+* The scheduler's twelve chains hold 4,800 flip-flops against 4,230 in the base and 4,292 in the final revision.
 * Forwarding adds no port, so every outline and pin position of the base is kept, which the pin comparison between the
   revisions shows.
-* The forwarding compares join the grant loop. They take about five gate levels (estimate), so the base loop keeps at
-  least 200 ps of slack at SS after placement, and the final loop still closes in one cycle.
 
 The final revision is built as an ECO on the frozen base. Its RTL change is a patch applied to a copy of the frozen RTL,
 the scheduler is placed again incrementally, guided by the base database, and the revision has its own sign-off
