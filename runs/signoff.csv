@@ -23,18 +23,18 @@ ls_sched,bench_sustained_accesses_per_cycle,2.9577
 ls_sched,bench_unblocked_read_latency_cycles,8
 ls_sched,bench_workload_end_ns,5913.28
 ls_sched,bench_workload_start_ns,913.281
-ls_sched,cell_area_um2,3035.24
+ls_sched,cell_area_um2,2891.27
 ls_sched,core_area_um2,5916.91
 ls_sched,die_area_um2,6257.09
 ls_sched,excepted_endpoints,0
 ls_sched,exceptions,2
-ls_sched,hold_slack_ns,0.009858
+ls_sched,hold_slack_ns,0.018541
 ls_sched,period_ns,1.25
-ls_sched,power_mw,7.4668
-ls_sched,setup_slack_ns,0.07681
+ls_sched,power_mw,7.63636
+ls_sched,setup_slack_ns,0.069464
 ls_sched,synth_cells,14978
 ls_sched,timed_endpoints,18614
-ls_sched,wire_length_um,148399
+ls_sched,wire_length_um,172862
 ukiah_ls,bench_idle_end_ns,7514.53
 ukiah_ls,bench_idle_start_ns,6014.53
 ukiah_ls,bench_sustained_accesses_per_cycle,2.9577
