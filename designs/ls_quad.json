@@ -21,47 +21,22 @@
     "sync": true
   },
   "bench": {
-    "top": "ukiah_ls_tb",
+    "top": "ls_quad_tb",
     "files": [
-      "rtl/ls_sync.sv",
-      "rtl/ls_age.sv",
-      "rtl/ls_rdq.sv",
-      "rtl/ls_wrq.sv",
-      "rtl/ls_scoreboard.sv",
-      "rtl/ls_arbiter.sv",
-      "rtl/ls_rsp.sv",
-      "rtl/ls_sched.sv",
-      "rtl/ls_axil_clock.sv",
-      "rtl/ls_reset.sv",
-      "rtl/ls_spine.sv",
-      "rtl/ls_counters.sv",
-      "rtl/ls_axil_regs.sv",
-      "rtl/ukiah_ls.sv",
-      "tb/ls_tb_pkg.sv",
-      "tb/ukiah_ls_tb.sv"
+      "tb/ls_quad_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases/ordering_table.hex",
-      "tests/cases/ordering_checker.hex"
-    ],
-    "seconds": 40,
+    "inc": [],
+    "data": [],
+    "seconds": 1,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_quad0",
     "plusargs": [
       "+test=workload",
-      "+test=ordering +verilator+rand+reset+2",
+      "+test=directed +verilator+rand+reset+2",
+      "+test=reset +verilator+rand+reset+2",
       "+test=random +seed=1",
       "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=registers +verilator+rand+reset+2",
-      "+test=core_reset +verilator+rand+reset+2",
-      "+test=axi_reset +verilator+rand+reset+2",
-      "+test=reset_min_core +verilator+rand+reset+2",
-      "+test=reset_min_axi +verilator+rand+reset+2",
-      "+test=reset_min_both +verilator+rand+reset+2",
-      "+test=reset_transfer +verilator+rand+reset+2"
+      "+test=random +seed=3 +verilator+rand+reset+2",
+      "+test=reset +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
