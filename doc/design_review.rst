@@ -4,7 +4,9 @@ Ukiah-LS design review
 The plan was reviewed before any design work by working concrete cases through it and recomputing its budgets. Each row
 gives a fault that a case showed, its severity, the fix now in the plan or the reason for none, and the test or run that
 covers it. Rows DR-1 to DR-13 come from the first review, and rows R2-1 to R2-4 from the second, which followed the
-interface and the derived floorplan. R2-5 was found by the ordering model and R2-6 by the first routed layouts.
+interface and the derived floorplan. R2-5 was found by the ordering model and R2-6 by the first routed layouts. Rows R3-1
+to R3-7 come from the review of the final revision's architecture change, which worked cases from the requirements and
+the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,10 @@ interface and the derived floorplan. R2-5 was found by the ordering model and R2
      - high
      - A held read is never forwarded. A forwarded read takes its port's grant slot and its bank, and an accumulation
        read reserves its address at that grant.
-     - Not built yet: the final revision's ordering model, and a bench run of the same sequence on both revisions with
-       equal results.
+     - The final revision's message and pipeline models reach the sequence as a cover and drain, and their broken-rule
+       run that forwards a held read fails (``make model``). The bench replays ``dr2_forwarded_accumulation`` and
+       ``dr2_forwarded_plain`` in ``+test=ordering`` on both revisions with equal results, and ``+test=forwarding``
+       runs both forms on the final revision.
    * - DR-3
      - An accumulation read of A, a plain read of A, then the write-back. One rule made the plain read return no younger
        write's data, while the reservation made it wait for the younger write-back.
@@ -94,8 +98,9 @@ interface and the derived floorplan. R2-5 was found by the ordering model and R2
      - medium
      - The write-queue entry stays allocated until its forwarded reads have loaded their responses, and the data is
        selected at E7. The scheduler's chain count is fixed at RTL freeze for the final flip-flop count.
-     - Not built yet: the final revision's bench run with a full write queue, and the pin comparison between the
-       revisions.
+     - ``+test=forwarding`` fills the write queue while forwarded reads are in flight, also across an AXI4-Lite reset,
+       and checks ``wr_req_ready`` at every edge. The pin comparison between the revisions (``make check-pins``) is
+       not run yet, because the final revision has no layout.
    * - DR-12
      - Sign-off adds ``macro_mw`` to the SRAM's own power, which its Liberty puts at about 2.2 mW whenever its clock runs.
        Entering 2.5 mW gives about 4.7 mW for each SRAM.
@@ -157,7 +162,55 @@ interface and the derived floorplan. R2-5 was found by the ordering model and R2
        delay cells. The SRAMs' own clock tree is mostly wire, which does not speed up at FF as the registers' buffered
        tree does, so the routed quadrant shows a lead of 41 ps at SS and only 7 ps at FF, where hold binds.
      - medium
-     - None yet. Hold repair adds about 2,500 delay cells at the SRAM inputs of each quadrant, and hold passes at every
-       corner. Setting the lead at FF, by a delay on the register tree or an earlier tap for the SRAMs, would remove most
-       of them.
-     - Sign-off's hold slack at FF (+13.2 ps in the quadrant, run 005) and the clock report of run 003.
+     - The SRAMs get a shallow tree of their own (one buffer for the SRAMs facing each channel, a root between them) on
+       the register tree's earliest tap, and one buffer delays the register branch behind that tap. The SRAM's access
+       time does not scale with the corner while the tree does, so a lead long enough at FF (about 66 ps) grows to
+       about 128 ps at SS, where it takes the read registers' hold. The delay's and the root's strengths are chosen on
+       the global routes for the fewest SRAM inputs and read registers under the hold margin. Hold cells at the SRAM
+       inputs fell from 3,488 to about 1,000 a quadrant.
+     - Run 009: ``make hold-cells`` on the routed layouts, and sign-off's hold slack at SS and FF.
+   * - R3-1
+     - Final revision. The forward flag is the write match registered at acceptance, so a read granted after its write
+       has left the queue and the entry has been refilled would take the new write's data (one case with a full queue,
+       one with a held read released by its write-back).
+     - high
+     - None needed in the RTL as built: a read is forwarded only while its matching write is still queued, and a held
+       read is never forwarded. The interface states both.
+     - ``+test=forwarding`` replays both cases with the intended grant order checked in the trace, on both revisions,
+       and returns the older write's and the write-back's data.
+   * - R3-2
+     - Final revision. A freed write-queue entry that a forwarded read still needs is loaded with the next write while
+       that write waits at the port with ready low.
+     - high
+     - None needed: an entry is not refilled while a forwarded read still needs it, and ready stays low for the next
+       entry in the ring (interface, final revision).
+     - ``+test=forwarding``: full queue, a different write held valid at the port, the forwarded read returns its
+       write's data.
+   * - R3-3
+     - Final revision. A forwarded accumulation read reserves its address while an older write of that address is still
+       queued, and that write, not the write-back, could retire the reservation.
+     - medium
+     - None needed: the reservation is retired only by the write-back's grant, as in the base.
+     - ``+test=forwarding``: a held read of the address stays held past the older write and returns the write-back's
+       data, with the older write plain and with it an earlier write-back.
+   * - R3-4
+     - The plan's final revision named no ordering model for the bypass.
+     - medium
+     - Both ordering models gained the final revision (doc/ordering_model.rst).
+     - ``make model``: the final revision's runs and their broken-rule runs.
+   * - R3-5
+     - The ECO's scan stitching was unstated; appending the 62 new flip-flops to the nearest chain could pass 400.
+     - low
+     - The flow stitches the scheduler's chains again after the clock tree, equal in length (about 358 at most).
+     - The floorplan and scan check and the scan shift simulation on the final revision's layout (not run yet).
+   * - R3-6
+     - The plan gave the final revision's cell and flip-flop counts and utilization several times, with different
+       figures.
+     - low
+     - The plan now gives the measured counts once and holds the 58% target on the final netlist, placed and routed.
+     - The utilization check on the final revision's layout (not run yet).
+   * - R3-7
+     - The citation of the incremental placement dissertation gave no title.
+     - low
+     - None: the reference is cited by its subject and chapter, as the project cites documents.
+     - none

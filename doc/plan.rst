@@ -39,8 +39,8 @@ The store is hardened in three levels. The quadrant is hardened once and placed 
      - ``u_sched``
      - port interfaces, two 8-entry read queues, 7-entry write queue, arbiter, 32-entry scoreboard, tag delay line,
        response registers
-     - 21,500 (25,500 final)
-     - 4,000 (4,100 final)
+     - 21,500 (final revision synthesized at 17,947 against the base's 14,978)
+     - 4,000 (4,230 base and 4,292 final as built)
    * - quadrant
      - ``ls_quad``
      - ``u_quad0`` to ``u_quad3``
@@ -574,8 +574,8 @@ takes ``scan_en`` on its test enable, and no chain ends on a synchronizer's firs
    * - scheduler
      - 12
      - 4,800
-     - 4,000 base, 4,100 final
-     - 85%
+     - 4,230 base, 4,292 final
+     - 88%, 89%
    * - top
      - 4
      - 1,600
@@ -704,16 +704,20 @@ the flag, so the grant is not its enable. The slot occupancy feeds the write por
 the push, and is not part of the loop.
 
 The synthesis estimate, with wires by fan-out and before any repair, gives the loop's worst endpoint (``iss_rdN_addr``)
--13 ps on the base and -30 ps on the final revision. The base loop keeps at least 200 ps of slack at SS after
-placement, so the final loop is expected to close in one cycle, which the placement of the final revision decides.
+-13 ps on the base and -30 ps on the final revision. The routed base scheduler keeps 55.7 ps of setup slack on the loop
+at SS (run 009), not the 200 ps first planned: its worst path runs from a read's held bit through the window, the four
+grant rounds and the write grant into the count of older writes, about 24 cells, and the loop's capturing registers are
+clocked 35 ps before its launching ones. The forwarding decision adds no compare to the loop, so the final loop is
+expected to close in one cycle with that margin, which the placement of the final revision decides.
 
 Room in the base
 ~~~~~~~~~~~~~~~~
 
 The base leaves room for the revision in three ways:
 
-* The scheduler's outline is set at RTL freeze for 49% on the base. The base placed at 48.7%, and the 351 um2 of added
-  cell area take it to about 55% (estimate from the synthesized area).
+* The scheduler's outline is set at RTL freeze for 49% on the base. The base placed at 48.75% and routed at 49.94%
+  (run 009). The 351 um2 of added synthesized cell area take the placed strip to about 55 to 56% (estimate), against
+  the final target of 58%, which is judged on the final netlist placed and routed.
 * The scheduler's twelve chains hold 4,800 flip-flops against 4,230 in the base and 4,292 in the final revision.
 * Forwarding adds no port, so every outline and pin position of the base is kept, which the pin comparison between the
   revisions shows.
@@ -762,5 +766,5 @@ makes it names that reason. The final revision changes the RTL only through its 
 The scheduler's strip is sized for 49% of its base cells and taps. The base synthesizes to 14,978 cells, fewer than the
 21,500 of the estimate, so the final revision's growth is a larger share of it than the fifth the requirements name.
 At the base's average of 0.19 um2 a cell, 4,000 added cells would bring the placed strip to about 61%, and 8% of the
-unique logic of all levels (about 2,300 cells) to about 56%, against 58% (both estimates). The final drop's own
-synthesis decides the figure.
+unique logic of all levels (about 2,300 cells) to about 56%, against 58% (both estimates, made at RTL freeze). The
+final drop synthesized at 2,969 added cells and 351 um2 (see "Room in the base").
