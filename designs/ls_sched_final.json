@@ -51,17 +51,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_sched",
     "plusargs": [
-      "+test=workload",
-      "+test=ordering +verilator+rand+reset+2",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=registers +verilator+rand+reset+2",
-      "+test=core_reset +verilator+rand+reset+2",
-      "+test=axi_reset +verilator+rand+reset+2",
-      "+test=reset_min_core +verilator+rand+reset+2",
-      "+test=reset_min_axi +verilator+rand+reset+2",
-      "+test=reset_min_both +verilator+rand+reset+2",
-      "+test=reset_transfer +verilator+rand+reset+2"
+      "+test=workload +final",
+      "+test=ordering +verilator+rand+reset+2 +final",
+      "+test=random +seed=1 +final",
+      "+test=random +seed=2 +verilator+rand+reset+2 +final",
+      "+test=registers +verilator+rand+reset+2 +final",
+      "+test=core_reset +verilator+rand+reset+2 +final",
+      "+test=axi_reset +verilator+rand+reset+2 +final",
+      "+test=reset_min_core +verilator+rand+reset+2 +final",
+      "+test=reset_min_axi +verilator+rand+reset+2 +final",
+      "+test=reset_min_both +verilator+rand+reset+2 +final",
+      "+test=reset_transfer +verilator+rand+reset+2 +final",
+      "+test=forwarding +final +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",
