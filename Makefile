@@ -91,10 +91,10 @@ signoff: $(SIGNOFF_PREREQUISITES)
 	status=0; for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --record || status=1; done; \
 	$(MAKE) own-checks || status=1; exit $$status
 
-# small layout pictures for the documents, made from each level's placed picture
+# small layout pictures for the documents, made from each level's routed picture
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),doc/layout/$(level)_placed.png)
-doc/layout/%_placed.png: $(BUILD)/pnr/%/%.png
+pictures: $(foreach level,$(LEVELS),doc/layout/$(level)_routed.png)
+doc/layout/%_routed.png: $(BUILD)/pnr/%/%.png
 	@mkdir -p $(@D)
 	convert $< -resize 800x800 -colors 32 PNG8:$@
 

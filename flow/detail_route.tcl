@@ -31,6 +31,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+
+# Delay cells placed away from their loads can break the slew limit at the slow corner, so
+# slew is repaired after them and hold checked once more.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 if {[llength $boundary] > 0} {
   unset_dont_touch $boundary
 }

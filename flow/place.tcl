@@ -13,6 +13,19 @@ set scan_tree [get_cells scan_en_buffer_*]
 set_dont_touch $scan_tree
 if {$buffer_ports} {
   buffer_ports -buffer_cell $port_buffer
+
+  # Each port keeps its buffer as its only load. Left free, repair moved loads onto two
+  # input nets and removed their buffers, and the hold cells of later stages went there too.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net != "NULL" && [$bterm getSigType] == "SIGNAL" && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 repair_design
 estimate_parasitics -placement

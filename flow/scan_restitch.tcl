@@ -8,16 +8,26 @@ proc scan_source {iterm} {
   return [lrange [scan_path [$iterm getNet]] 0 1]
 }
 
-# The flop or port that drives a net through buffers and inverters, and the input pin of
-# the last cell passed, next to that flop.
+# The flop or port that drives a net through buffers and inverters, and the input pin
+# where the path to the net leaves the last net that it shares with other loads. A tail
+# flop's scan output often also feeds a functional port through the same buffer, and only
+# the scan branch may be moved.
 proc scan_path {net} {
   set entry NULL
+  set shared 0
   while {$net != "NULL"} {
     set driver NULL
+    set loads 0
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set driver $candidate
+      } else {
+        incr loads
       }
+    }
+    incr loads [llength [$net getBTerms]]
+    if {$loads > 1} {
+      set shared 1
     }
     if {$driver == "NULL"} {
       return [list port $net $entry]
@@ -29,11 +39,14 @@ proc scan_path {net} {
     if {[[$inst getMaster] isBlock]} {
       return [list block $inst $entry]
     }
-    set entry [$inst findITerm A]
-    if {$entry == "NULL"} {
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
       error "scan path through [$net getName] passes [$inst getName]"
     }
-    set net [$entry getNet]
+    if {!$shared} {
+      set entry $input
+    }
+    set net [$input getNet]
   }
   error "scan path ends in an open input"
 }

@@ -89,8 +89,8 @@ $$(PNR_DIR)/$(1)/check_floorplan.txt: $$(PNR_DIR)/$(1)/6_place.odb scripts/check
 		$$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$@.log 2>&1; \
 		status=$$$$?; grep -E '^(PASS|FAIL|INFO) ' $$@.log; [ $$$$status -eq 0 ] && grep -q ' 0 failed' $$@.log && mv $$@.log $$@
 
-$$(PNR_DIR)/$(1)/$(1).png: $$(PNR_DIR)/$(1)/6_place.odb flow/picture.tcl $$(PNR_BLOCKS_$(1))
-	LEVEL=$(1) PLATFORM_DIR=$$(PNR_PLATFORM) BLOCK_DIR=$$(PNR_DIR) DEF=$$(PNR_DIR)/$(1)/6_place.def \
+$$(PNR_DIR)/$(1)/$(1).png: $$(PNR_DIR)/$(1)/10_finish.odb flow/picture.tcl $$(PNR_BLOCKS_$(1))
+	LEVEL=$(1) PLATFORM_DIR=$$(PNR_PLATFORM) BLOCK_DIR=$$(PNR_DIR) DEF=$$(PNR_DIR)/$(1)/10_finish.def \
 		IMAGE=$$@ RESOLUTION=$$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 		$$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $$(PNR_DIR)/$(1)/picture.log 2>&1 \
 		|| { tail -20 $$(PNR_DIR)/$(1)/picture.log; exit 1; }

@@ -16,3 +16,8 @@ set buffer_ports 1
 set setup_margin 0
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+
+# clock tree
+# A tighter skew leaves the grant loop and its neighbours less to make up by upsizing
+# after the tree, which kept the strip within its utilization.
+set cts_max_skew 15

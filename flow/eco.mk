@@ -1,0 +1,91 @@
+# final revision of the scheduler
+FINAL_SYNTH := $(BUILD)/final-synth
+FINAL_SOURCES_ls_sched := $(call json_files,designs/ls_sched_final.json)
+FINAL_SYNTH_COMMAND_ls_sched = $(call synthesize,ls_sched,constraints/ls_sched/func.sdc,,$(FINAL_SOURCES_ls_sched),$(FINAL_SYNTH)/ls_sched)
+
+# synthesis
+$(BUILD)/stamp/final-synth-ls_sched: FORCE
+	$(call input_hash,$(FINAL_SOURCES_ls_sched) constraints/ls_sched/func.sdc tools/synth.tcl,$(FINAL_SYNTH_COMMAND_ls_sched))
+
+$(FINAL_SYNTH)/ls_sched/ls_sched.v: $(BUILD)/stamp/final-synth-ls_sched
+	@mkdir -p $(@D)
+	$(FINAL_SYNTH_COMMAND_ls_sched) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/ls_sched/func.sdc $(@D)/ls_sched.sdc
+	cat $(@D)/summary.txt
+
+.PHONY: final-synth-ls_sched
+final-synth-ls_sched: $(FINAL_SYNTH)/ls_sched/ls_sched.v
+
+# layout
+# The final scheduler is placed as an ECO on the base database: the base floorplan, pins and
+# grid take the final netlist, and cells that the base also has keep its places. The stages
+# from the scan stitch on are the base flow's.
+# ECO_PLACEMENT = guided keeps the base places of paired cells. With placed, the base flow's
+# placement places the final netlist afresh inside the base floorplan, because the guided
+# placement overflowed in global routing.
+ECO_PLACEMENT ?= placed
+FINAL_PNR := $(BUILD)/pnr-final
+FINAL_DIR := $(FINAL_PNR)/ls_sched
+FINAL_NETLIST := $(FINAL_SYNTH)/ls_sched/ls_sched.v
+FINAL_BASE := $(PNR_DIR)/ls_sched
+FINAL_ENV = LEVEL=ls_sched PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_DIR) BLOCK_DIR=$(PNR_DIR) \
+	NETLIST=$(FINAL_NETLIST) SDC=constraints/ls_sched/layout.sdc \
+	BASE_DIR=$(FINAL_BASE) BASE_NETLIST=$(BUILD)/synth/ls_sched/ls_sched.v
+
+FINAL_STAGES := 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_groute 9_droute 10_finish
+FINAL_SCRIPT_2_grid := flow/eco_netlist.tcl
+FINAL_SCRIPT_3_scan_swap := $(PNR_SCRIPT_3_scan_swap)
+FINAL_SCRIPT_4_global_place := $(if $(filter guided,$(ECO_PLACEMENT)),flow/eco_guide.tcl flow/eco_util.tcl,$(PNR_SCRIPT_4_global_place))
+FINAL_SCRIPT_5_scan_stitch := $(PNR_SCRIPT_5_scan_stitch)
+FINAL_SCRIPT_6_place := $(if $(filter guided,$(ECO_PLACEMENT)),flow/eco_place.tcl,$(PNR_SCRIPT_6_place))
+FINAL_SCRIPT_7_cts := $(PNR_SCRIPT_7_cts)
+FINAL_SCRIPT_8_groute := $(PNR_SCRIPT_8_groute)
+FINAL_SCRIPT_9_droute := $(PNR_SCRIPT_9_droute)
+FINAL_SCRIPT_10_finish := $(PNR_SCRIPT_10_finish)
+
+# $(call final_stage,STAGE,PREVIOUS)
+define final_stage
+$$(FINAL_DIR)/$(1).inputs: FORCE | $(if $(2),$$(FINAL_DIR)/$(2).odb,$$(FINAL_NETLIST) $$(FINAL_BASE)/6_place.odb)
+	$$(call input_hash,$$(PNR_COMMON) flow/settings/ls_sched.tcl $$(FINAL_SCRIPT_$(1)) $$(FINAL_NETLIST) \
+		$$(wildcard constraints/ls_sched/*.sdc) \
+		$(if $(2),$$(FINAL_DIR)/$(2).def,$$(FINAL_BASE)/6_place.def $$(BUILD)/synth/ls_sched/ls_sched.v),$$(PNR_VERSION) $$(ECO_PLACEMENT))
+
+$$(FINAL_DIR)/$(1).odb: $$(FINAL_DIR)/$(1).inputs
+	$$(FINAL_ENV) $$(call pnr_run,$$(firstword $$(FINAL_SCRIPT_$(1))),$$(FINAL_DIR)/$(1).log) \
+		|| { tail -20 $$(FINAL_DIR)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(eval $(call final_stage,2_grid,))
+$(foreach stage,$(filter-out 2_grid,$(FINAL_STAGES)),$(eval $(call final_stage,$(stage),$(PNR_PREVIOUS_$(stage)))))
+
+# cells kept, moved and new against the base places
+$(FINAL_DIR)/eco_cells_%.txt: $(FINAL_DIR)/%.odb flow/eco_report.tcl flow/eco_util.tcl
+	$(FINAL_ENV) STAGE=$* $(call pnr_run,flow/eco_report.tcl,$(FINAL_DIR)/eco_cells_$*.log) \
+		|| { tail -20 $(FINAL_DIR)/eco_cells_$*.log; rm -f $@; exit 1; }
+	grep -E '^(eco_cells|utilization_pct) ' $(FINAL_DIR)/eco_cells_$*.log | tee $@
+
+# hand-off views, one session a corner as for the base
+$(FINAL_DIR)/abstract/ls_sched_%.lib: $(FINAL_DIR)/10_finish.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(FINAL_ENV) CORNER=$* $(call pnr_run,flow/abstract.tcl,$(FINAL_DIR)/abstract_$*.log) \
+		|| { tail -20 $(FINAL_DIR)/abstract_$*.log; rm -f $@; exit 1; }
+
+$(FINAL_DIR)/abstract/ls_sched.lef: $(FINAL_DIR)/abstract/ls_sched_SS.lib
+	@test -f $@
+
+$(FINAL_DIR)/abstract/ls_sched_%.spef: $(FINAL_DIR)/abstract/ls_sched_%.lib
+	@test -f $@
+
+$(FINAL_DIR)/ls_sched.gds: $(FINAL_DIR)/10_finish.odb flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(FINAL_DIR)/10_finish.def -rd out=$@ \
+		-rd lyt=$(PNR_PLATFORM)/KLayout/asap7.lyt -rd empty="$(PNR_SRAMS)" \
+		-rd lefs="$(PNR_LEFS)" -rd gds="$(PNR_KIT_GDS)" \
+		> $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	tail -1 $(FINAL_DIR)/gds.log
+
+.PHONY: final-place-ls_sched final-cts-ls_sched final-route-ls_sched final-finish-ls_sched final-views-ls_sched
+final-place-ls_sched: $(FINAL_DIR)/eco_cells_6_place.txt
+final-cts-ls_sched: $(FINAL_DIR)/7_cts.odb
+final-route-ls_sched: $(FINAL_DIR)/9_droute.odb
+final-finish-ls_sched: $(FINAL_DIR)/eco_cells_10_finish.txt
+final-views-ls_sched: $(FINAL_DIR)/eco_cells_10_finish.txt $(FINAL_DIR)/ls_sched.gds $(foreach corner,$(PNR_CORNERS),$(FINAL_DIR)/abstract/ls_sched_$(corner).lib \
+	$(FINAL_DIR)/abstract/ls_sched_$(corner).spef) $(FINAL_DIR)/abstract/ls_sched.lef
