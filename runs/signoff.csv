@@ -1,56 +1,53 @@
 name,figure,value
-ls_quad,bench_idle_end_ns,7514.53
-ls_quad,bench_idle_start_ns,6014.53
-ls_quad,bench_sustained_accesses_per_cycle,2.9577
-ls_quad,bench_unblocked_read_latency_cycles,8
-ls_quad,bench_workload_end_ns,5913.28
-ls_quad,bench_workload_start_ns,913.281
-ls_quad,cell_area_um2,2760.39
+ls_quad,bench_quadrant_accesses_per_cycle,0.7362
+ls_quad,bench_workload_end_ns,5011.25
+ls_quad,bench_workload_start_ns,11.25
+ls_quad,cell_area_um2,2626.66
 ls_quad,core_area_um2,28680.4
 ls_quad,die_area_um2,29051.1
 ls_quad,excepted_endpoints,0
 ls_quad,exceptions,2
-ls_quad,hold_slack_ns,0.013192
+ls_quad,hold_slack_ns,0.014113
 ls_quad,period_ns,1.25
-ls_quad,power_mw,17.103
-ls_quad,setup_slack_ns,0.178982
+ls_quad,power_mw,22.8908
+ls_quad,setup_slack_ns,0.170676
 ls_quad,synth_cells,9630
 ls_quad,timed_endpoints,24096
-ls_quad,wire_length_um,374763
+ls_quad,wire_length_um,384563
 ls_sched,bench_idle_end_ns,7514.53
 ls_sched,bench_idle_start_ns,6014.53
 ls_sched,bench_sustained_accesses_per_cycle,2.9577
 ls_sched,bench_unblocked_read_latency_cycles,8
 ls_sched,bench_workload_end_ns,5913.28
 ls_sched,bench_workload_start_ns,913.281
-ls_sched,cell_area_um2,2891.27
+ls_sched,cell_area_um2,2904.96
 ls_sched,core_area_um2,5916.91
 ls_sched,die_area_um2,6257.09
 ls_sched,excepted_endpoints,0
 ls_sched,exceptions,2
-ls_sched,hold_slack_ns,0.018541
+ls_sched,hold_slack_ns,0.018624
 ls_sched,period_ns,1.25
-ls_sched,power_mw,7.63636
-ls_sched,setup_slack_ns,0.069464
+ls_sched,power_mw,7.66805
+ls_sched,setup_slack_ns,0.075317
 ls_sched,synth_cells,14978
 ls_sched,timed_endpoints,18614
-ls_sched,wire_length_um,172862
+ls_sched,wire_length_um,173623
 ukiah_ls,bench_idle_end_ns,7514.53
 ukiah_ls,bench_idle_start_ns,6014.53
 ukiah_ls,bench_sustained_accesses_per_cycle,2.9577
 ukiah_ls,bench_unblocked_read_latency_cycles,8
 ukiah_ls,bench_workload_end_ns,5913.28
 ukiah_ls,bench_workload_start_ns,913.281
-ukiah_ls,cell_area_um2,1345.7
+ukiah_ls,cell_area_um2,1382.61
 ukiah_ls,core_area_um2,150944
 ukiah_ls,die_area_um2,154349
 ukiah_ls,excepted_endpoints,28
 ukiah_ls,exceptions,10
-ukiah_ls,hold_slack_ns,0.015486
+ukiah_ls,hold_slack_ns,0.013768
 ukiah_ls,max_delays_ns,3.75
 ukiah_ls,period_ns,1.25
-ukiah_ls,power_mw,82.2755
-ukiah_ls,setup_slack_ns,0.05628
+ukiah_ls,power_mw,105.445
+ukiah_ls,setup_slack_ns,0.001772
 ukiah_ls,synth_cells,3753
 ukiah_ls,timed_endpoints,9604
-ukiah_ls,wire_length_um,415282
+ukiah_ls,wire_length_um,419893
