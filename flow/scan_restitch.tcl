@@ -77,7 +77,7 @@ foreach port [get_ports scan_out*] {
     if {$entry == "NULL"} {
       error "[$bterm getName] has no buffer"
     }
-    dict set chain_outputs [$source getName] $entry
+    dict set chain_outputs [$source getName] [list $entry [$bterm getName]]
   }
 }
 
@@ -121,8 +121,13 @@ foreach entry $chain_inputs {
     }
   }
   set place [expr {$driver == "" ? [centre_of $first] : [centre_of $driver]}]
-  lappend chains [list $input_net [dict get $chain_outputs [[lindex $chain end] getName]] \
-    [flop_clocks $first] $place [llength $chain]]
+  lassign [scan_path $input_net] kind port_net
+  if {$kind != "port"} {
+    error "chain from [$first getName] starts at no scan input port"
+  }
+  lassign [dict get $chain_outputs [[lindex $chain end] getName]] out_entry out_port
+  lappend chains [list $input_net $out_entry [flop_clocks $first] $place [llength $chain] \
+    [[lindex [$port_net getBTerms] 0] getName] $out_port]
 }
 if {[dict size $chain_outputs] != [llength $chains]} {
   error "[llength $chains] chains but [dict size $chain_outputs] scan outputs"
@@ -145,6 +150,7 @@ foreach flop $scan_flops {
 
 set crossings_after 0
 set restitched 0
+set report [open $out_dir/scan_chains.txt w]
 foreach clock [dict keys $leaves] {
   set slots [lsort -real -index [list 3 $across] [lsearch -all -inline -index 2 -exact $chains $clock]]
   if {[llength $slots] == 0} {
@@ -190,7 +196,8 @@ foreach clock [dict keys $leaves] {
       }
       set previous $leaf
     }
-    lassign $slot input_net out_entry
+    lassign $slot input_net out_entry clock_name place length input_port output_port
+    puts $report "$input_port $output_port [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 
     # reconnect
     set si [[lindex $chain 0] findITerm SI]
@@ -213,6 +220,7 @@ foreach clock [dict keys $leaves] {
     $out_entry connect [$last getNet]
   }
 }
+close $report
 if {[llength $chain_inputs] == 0} {
   error "no scan chain found"
 }

@@ -23,3 +23,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 008,2026-12-23,ls_quad,signoff,179,0,13.2,0,0,2760,378670a,"whole sign-off: OPEN on mutants (22 of 30)"
 008,2026-12-23,all,own checks,64.9,0,12.0,,,,378670a,"flat timing, clock tree, scan, x-check, idle 12.41%, SLVT, stated-mix drop pass; routed utilization fails"
 008,2026-12-23,ukiah_ls,signoff,56.3,0,15.5,0,0,1346,378670a,"whole sign-off with --record: OPEN on levels alone (the quadrant's mutants)"
+009,2026-12-23,ls_quad,signoff,170.7,0,14.1,0,0,2627,ed41e4f,"whole sign-off with --record and --release: PASS; hold cells 3,578 (4,501 before); routed 52.85%"
+009,2026-12-23,ls_sched,signoff,75.3,0,18.6,0,0,2905,ed41e4f,"whole sign-off with --record and --release: PASS; hold cells 33 (2,464 before); routed 50.17% against 49% +- 1"
+009,2026-12-23,ukiah_ls,signoff,1.8,0,13.8,0,0,1383,ed41e4f,"whole sign-off with --record and --release: PASS (top setup margin 20 ps); hold cells 1,769"
+009,2026-12-23,all,own checks,5.4,0,10.2,,,,ed41e4f,"flat timing, scan, x-check, idle 12.62%, SLVT, drop pass; utilization (scheduler) and skew with SRAM pins (129.8 ps) fail"

@@ -24,10 +24,10 @@ set core_clock [at_mean_arrival clk]
 # core ports
 # They pass the top's port buffers on the west edge, 50 ps on top of the 500 ps budget.
 # The write queue's data slots and most other request registers are clocked behind clock
-# gates, up to 60 ps after the scheduler's mean clock arrival at the fast corner, while
-# the top's ports may change 18 ps before it. The top holds the requests back by delay
-# cells in its west channel, where there is room, so that they reach these pins at least
-# 60 ps after the scheduler's mean clock arrival.
+# gates, up to 60 ps after the scheduler's mean clock arrival at the fast corner, and the
+# minimum of 60 ps was meant to be delivered by the top's own delay cells. The flat session
+# found the requests as early as 13 ps before the mean and hold met across the boundary,
+# so this minimum is not yet one derived from the arrival.
 set request_inputs [get_ports -filter "direction == input" {rd0_req_* rd1_req_* wr_req_*}]
 set_input_delay {*}$core_clock -max 550 $request_inputs
 set_input_delay {*}$core_clock -min 60 $request_inputs
@@ -44,8 +44,8 @@ set_output_delay {*}$core_clock -min 0 $issue_outputs
 
 # merge registers and reset pipeline
 # The merge registers drive the returned data back along the spine in 450 ps. The
-# response registers are clocked behind clock gates, so these inputs are also held back
-# by the top, to at least 60 ps after the scheduler's mean clock arrival.
+# response registers are clocked behind clock gates, and the minimum of 60 ps is the same
+# contract as for the requests. The flat session found the merge data at 29 ps.
 set top_inputs [get_ports {ret_rd0_data* ret_rd1_data* rst_in}]
 set_input_delay {*}$core_clock -max 450 $top_inputs
 set_input_delay {*}$core_clock -min 60 $top_inputs

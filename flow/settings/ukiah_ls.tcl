@@ -38,6 +38,9 @@ set strap_pitch 5.4
 # placement
 set place_density 0.60
 set buffer_ports 1
-set setup_margin 0
+# The scan inputs cross the die from the west edge to the far quadrants' pins in mission
+# mode too, and the extracted wires took 14 ps more than the repair saw, so setup is
+# repaired with 20 ps in hand.
+set setup_margin 20
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

@@ -6,62 +6,63 @@ core clock, in ASAP7. A scheduler partition on the west edge queues and orders t
 of eight banks each hold the data, and the top carries the spine between them, the return merge, the AXI4-Lite
 configuration registers, the conflict counters and the clock-gate control.
 
-![placed top level](doc/layout/ukiah_ls_placed.png)
+![routed top level](doc/layout/ukiah_ls_routed.png)
 
-The picture is the top level after placement, with the scheduler on the west edge, the four quadrants as blocks and
-the spine between them (`make pictures`, commit d223e60).
+The picture is the routed top level, with the scheduler on the west edge, the four quadrants as blocks and the spine
+between them (`make pictures`, run 009). Routed pictures of the partitions are in [doc/layout/](doc/layout/).
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in [runs/](runs/), with the commit of each. The RTL is
-frozen at commit 3588e8b. Run 005 is the whole sign-off of the quadrant on its routed layout, run 007 that of the
-scheduler and the top after their outlines were re-derived (flow at commit 378670a), and run 008 the recorded
-sign-off of every level and the project's own checks on those layouts.
+frozen at commit 3588e8b. Run 009 is the rebuilt layout of every level after hold repair was fixed at its causes
+(layout scripts at commit ed41e4f and the top's setup margin after it), its recorded whole sign-off, the release runs
+and the project's own checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.25 ns, 5% OCV, extracted | slack at least 0 | +179 ps quadrant, +76.8 ps scheduler, +56.3 ps top | 005, 007 |
-| hold at SS and FF | slack at least 0 | +13.2 ps quadrant, +9.9 ps scheduler, +15.5 ps top (FF) | 005, 007 |
-| flat timing across the levels, func and shift | slack at least 0 | setup +64.9 ps (SS), hold +12.0 ps (FF) | 008 |
-| sustained accesses a cycle, uniform addresses | at least 2.7 | 2.958 (RTL), 2.976 (routed netlists) | bench, 008 |
-| unblocked read latency | at most 9 cycles | 8 | bench |
-| insertion delay across the hierarchy | 595 ps (clk), 714 ps (clk_axi) | 424.7 ps, 417.0 ps | 008 |
-| skew across the hierarchy | 100 ps | 61.1 ps (SS), 29.6 ps (FF) | 008 |
-| idle standard-cell power ratio | at most 15% | 12.41% (4.74 of 38.20 mW, TT) | 008 |
-| SLVT share of cells | at most 32% | 15.67% top, 0.22% scheduler, 0.21% quadrant | 008 |
-| static drop, sign-off workload | 1.5% a level | 0.50% quadrant, 0.22% scheduler, 0.28% top | 005, 007 |
-| static drop, stated SRAM mix | 1.5% a level, 3% summed | 0.55% worst level, 1.01% summed | 008 |
-| utilization, placed | quadrant 52%, scheduler 49% (base) | 51.90%, 48.70% | 005, 007 |
-| utilization, routed | as above | 53.32%, 52.37% (hold cells, see below) | 005, 007 |
+| setup at SS, 1.25 ns, 5% OCV, extracted | slack at least 0 | +170.7 ps quadrant, +75.3 ps scheduler, +1.8 ps top | 009 |
+| hold at SS and FF | slack at least 0 | +14.1 ps quadrant, +18.6 ps scheduler, +13.8 ps top | 009 |
+| flat timing across the levels, func and shift | slack at least 0 | setup +5.4 ps (SS), hold +10.2 ps (FF) | 009 |
+| sustained accesses a cycle, uniform addresses | at least 2.7 | 2.958 | 009 |
+| unblocked read latency | at most 9 cycles | 8 | 009 |
+| insertion delay across the hierarchy | 595 ps (clk), 714 ps (clk_axi) | 484.5 ps, 472.1 ps (SS) | 009 |
+| skew across the hierarchy | 100 ps | 129.8 ps at SS with the SRAM clock pins, which lead by design; registers 30.1 ps (**open**) | 009 |
+| idle standard-cell power ratio | at most 15% | 12.62% | 009 |
+| SLVT share of cells | at most 32% | 10.10% top, 0.46% scheduler, 0.37% quadrant | 009 |
+| static drop, stated SRAM mix | 1.5% a level, 3% summed | 0.55% worst level, 0.91% summed | 009 |
+| utilization, placed | quadrant 52%, scheduler 49% (base) | 51.91%, 48.75% | 009 |
+| utilization, routed | as above, within 1 point | 52.85%, 50.17% (scheduler **open**) | 009 |
+| hold-repair cells | as few as the causes allow | 3,578 quadrant, 33 scheduler, 1,769 top (run 008: 4,501, 2,464, 539) | 009 |
 | outline | 1.3 : 1 | 447.660 x 344.790 um, 1.298 | 007 |
-| plain top channels | at most 12 um | 11.99 and 11.98 um | 007 |
-| top routing layer | partitions M6, top M7 | met at every level | 005, 007 |
-| scan chains, shifted in simulation | at most 400 flops | 12 x 392 quadrant, 12 x 353 scheduler, 4 x 337 top | 008 |
-| DRC, LVS, router markers | none | none at any level | 005, 007 |
-| coverage | 90% of lines and branches | 100% and 100% | CI |
-| mutants caught, top draw | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | CI |
-| cells against the estimates | 19,000, 21,500, 9,000 | 9,630, 14,978, 3,753 | 001, 005 |
+| plain top channels | at most 12 um | 11.98 and 11.99 um | 009 |
+| top routing layer | partitions M6, top M7 | met at every level | 009 |
+| DRC, LVS, router markers | none | none at any level | 009 |
+| coverage | 90% of lines and branches | 100% and 100% (top's bench, quadrant's bench) | 009 |
+| mutants caught | 26 of 30, 14 of 20 control | quadrant 28 and 16 (own bench), top 28 and 19 | 009 |
+| cells, synthesized and placed | 19,000, 21,500, 9,000 (estimates) | quadrant 9,630 and 12,220; scheduler 14,978 and 17,923; top 3,753 and 8,199 | 009 |
 
-The whole sign-off (run 008) gives SIGNOFF PASS for the scheduler and SIGNOFF OPEN for the quadrant, on its mutants
-alone, and SIGNOFF OPEN for the top, on its `levels` check alone, which follows from the quadrant. Every other check
-passes at every level. The design is not signed off.
+The whole sign-off of run 009 gives SIGNOFF PASS at `ls_quad`, `ls_sched` and `ukiah_ls`, and `signoff run --release`
+passes at each. Two of the project's own checks stay open (below), so the design is not yet signed off in full.
 
 ## Closed and open
 
 Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
-[doc/integration.rst](doc/integration.rst)) and its review ([doc/design_review.rst](doc/design_review.rst)); the
+[doc/integration.rst](doc/integration.rst)) and its reviews ([doc/design_review.rst](doc/design_review.rst)); the
 ordering models ([doc/ordering_model.rst](doc/ordering_model.rst), `make model`); the RTL of every level at full size,
-frozen; the reference model and testbench; synthesis, placement with scan and clock gates, clock trees, routing, GDS
-and hand-off views of every level; timing at SS and FF, DRC, LVS and the drop at every level.
+frozen; the reference model, the top's testbench and the quadrant's own testbench; synthesis, placement with scan and
+clock gates, clock trees, routing, GDS and hand-off views of every level; sign-off at every level.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- The quadrant's own mutant draw catches 22 of 30. Its survivors change only read-data captures, clock-gate enables
-  and chip enables in reset, which the top's valid tracking masks at every port, so no test at the ports can catch
-  them. The top's `levels` check stays open with it.
-- Routed utilization exceeds the planned figures, because hold repair adds 4,501 cells in the quadrant and about
-  3,000 in the scheduler, most at the SRAM inputs, where the planned SRAM clock lead collapses at FF (review R2-6).
-- The final RTL drop (write-to-read forwarding) is not built, so nothing of the final revision is signed off.
+- The scheduler's routed utilization is 50.17% against 49% +- 1. Its hold cells fell from 2,464 to 33; the rest is the
+  clock tree and setup repair's upsizing.
+- Skew across the hierarchy counts the SRAM clock pins, which lead their banks by about 100 ps at SS so that the SRAM
+  inputs need few hold cells at FF (review R2-6). The registers of all levels lie within 30.1 ps.
+- The scheduler's minimum input budgets (60 ps on requests and merge data) are not those of the measured flat arrival
+  (as early as -13.2 ps and 28.8 ps); hold is met across every boundary in the flat check (+10.2 ps at FF), run 009.
+- The final revision: its specification, review, models, testbench and RTL patch are built (`make final-rtl`), and its
+  synthesis gives 17,947 scheduler cells (+2,969). Its layout, sign-off configurations, pin comparison, hand-off views
+  and sign-off are not done.
 
 ## Building
 
@@ -71,8 +72,10 @@ The test command is
 
 It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks,
 synthesis and placement of every level with the placement checks, the early sign-off on each placed layout, and
-the equivalence check of the placed quadrant. `make signoff` builds every level to GDS, runs the whole sign-off of
-each level and then the project's own checks (`make own-checks`). `make model` runs the ordering models and
+the equivalence check of the placed quadrant, and checks that the final revision's RTL is the patch applied to the frozen
+RTL. `make signoff` builds every level to GDS, runs the whole sign-off of
+each level with `--record` and then the project's own checks (`make own-checks`); `make hold-cells`, `make hold-budget`
+and `make arbiter-loop` give the hold-cell classes, the flat hold measurements and the grant loop's slack. `make model` runs the ordering models and
 `make bench-16` the package at 16 banks, both outside CI.
 
 The project needs the sign-off command `signoff`, the team's synthesis, layout, simulation and equivalence tools
@@ -82,7 +85,8 @@ committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of every level, one module a file |
+| `rtl/` | SystemVerilog of every level, one module a file, frozen |
+| `eco/`, `final/rtl/` | the final revision's patch and the scheduler files it makes |
 | `sim/` | behavioural models of the SRAM and the clock-gate cell |
 | `tb/`, `model/`, `tests/` | testbench, Python reference model, ordering models, test inputs |
 | `constraints/` | SDC of every level and mode |
