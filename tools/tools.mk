@@ -4,8 +4,8 @@ TOOL_THREADS ?= 8
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(EQCHECK) --version 2>/dev/null)
 
-# synthesis: $(call synthesize,TOP,SDC,BLACK_BOXES,SOURCES)
-synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(BUILD)/synth/$(1) $(TOOL_THREADS) "$(3)" $(4)
+# synthesis: $(call synthesize,TOP,SDC,BLACK_BOXES,SOURCES[,OUT_DIR])
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(or $(5),$(BUILD)/synth/$(1)) $(TOOL_THREADS) "$(3)" $(4)
 
 # equivalence of a netlist with its RTL: $(call eq_reference,TOP,SOURCES,DIR)
 eq_reference = $(GATESYN) ref --top $(1) --threads $(TOOL_THREADS) --remove-port scan_out \
