@@ -100,6 +100,7 @@ doc/layout/%_routed.png: $(BUILD)/pnr/%/%.png
 
 -include scripts/checks.mk
 -include scripts/timing.mk
+include flow/eco.mk
 
 # the package at 16 banks: elaboration and testbench runs outside sign-off
 BANKS16 := $(BUILD)/banks16

@@ -723,8 +723,10 @@ The base leaves room for the revision in three ways:
   revisions shows.
 
 The final revision is built as an ECO on the frozen base. Its RTL change is a patch applied to a copy of the frozen RTL,
-the scheduler is placed again incrementally, guided by the base database, and the revision has its own sign-off
-configuration with a frozen table. Re-placing only the changed block while the rest stays locked applies the idea of
+the scheduler takes the base's outline, rows, grid, pins and pin order, and the revision has its own sign-off
+configuration with a frozen table. Placement guided by the base database overflowed in global routing, because
+forwarding joins write-queue data and response registers that the base placed far apart, so the final netlist is placed
+afresh inside the base floorplan (run 010). Re-placing only the changed block while the rest stays locked applies the idea of
 incremental compilation, which redoes only what changed, as the dissertation on incremental FPGA placement reviews it
 (chapter 2, section 2.2).
 

@@ -17,12 +17,13 @@ $(FINAL_SYNTH)/ls_sched/ls_sched.v: $(BUILD)/stamp/final-synth-ls_sched
 final-synth-ls_sched: $(FINAL_SYNTH)/ls_sched/ls_sched.v
 
 # layout
-# The final scheduler is placed as an ECO on the base database: the base floorplan, pins and
-# grid take the final netlist, and cells that the base also has keep its places. The stages
-# from the scan stitch on are the base flow's.
-# ECO_PLACEMENT = guided keeps the base places of paired cells. With placed, the base flow's
-# placement places the final netlist afresh inside the base floorplan, because the guided
-# placement overflowed in global routing.
+# The final scheduler is an ECO on the base database. The base floorplan, pins, rows, taps
+# and grid take the final netlist, and the base flow's stages follow in a folder of their own.
+# With ECO_PLACEMENT = guided, cells paired with base cells keep their base places and new
+# cells go to the centre of their connections. That placement overflowed in global routing,
+# because forwarding joins the write-queue data to the response registers, which the base
+# placed up to 70 um apart in the strip. The default therefore places the final netlist
+# afresh with the base flow's own placement.
 ECO_PLACEMENT ?= placed
 FINAL_PNR := $(BUILD)/pnr-final
 FINAL_DIR := $(FINAL_PNR)/ls_sched
@@ -89,3 +90,30 @@ final-route-ls_sched: $(FINAL_DIR)/9_droute.odb
 final-finish-ls_sched: $(FINAL_DIR)/eco_cells_10_finish.txt
 final-views-ls_sched: $(FINAL_DIR)/eco_cells_10_finish.txt $(FINAL_DIR)/ls_sched.gds $(foreach corner,$(PNR_CORNERS),$(FINAL_DIR)/abstract/ls_sched_$(corner).lib \
 	$(FINAL_DIR)/abstract/ls_sched_$(corner).spef) $(FINAL_DIR)/abstract/ls_sched.lef
+
+# The final top is the base top's layout with the final scheduler in place of the base one,
+# whose outline and pins it keeps. Its DEF is read again against the final abstract and
+# checked, and its GDS merged anew. The quadrant's views are the base ones.
+FINAL_TOP_DIR := $(FINAL_PNR)/ukiah_ls
+FINAL_TOP_LEFS := $(FINAL_DIR)/abstract/ls_sched.lef $(PNR_DIR)/ls_quad/abstract/ls_quad.lef
+FINAL_TOP_GDS := $(FINAL_DIR)/ls_sched.gds $(PNR_DIR)/ls_quad/ls_quad.gds
+
+# the top's session finds both partitions in one folder
+$(FINAL_PNR)/ls_quad:
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(PNR_DIR))/ls_quad $@
+
+$(FINAL_TOP_DIR)/10_finish.odb: $(PNR_DIR)/ukiah_ls/10_finish.odb flow/eco_top.tcl $(FINAL_TOP_LEFS) | $(FINAL_PNR)/ls_quad
+	LEVEL=ukiah_ls PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_TOP_DIR) BLOCK_DIR=$(FINAL_PNR) \
+		BASE_DEF=$(PNR_DIR)/ukiah_ls/10_finish.def $(call pnr_run,flow/eco_top.tcl,$(FINAL_TOP_DIR)/10_finish.log) \
+		|| { tail -20 $(FINAL_TOP_DIR)/10_finish.log; rm -f $@; exit 1; }
+
+$(FINAL_TOP_DIR)/ukiah_ls.gds: $(FINAL_TOP_DIR)/10_finish.odb flow/merge_gds.py $(FINAL_TOP_GDS)
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(FINAL_TOP_DIR)/10_finish.def -rd out=$@ \
+		-rd lyt=$(PNR_PLATFORM)/KLayout/asap7.lyt -rd empty="$(PNR_SRAMS)" \
+		-rd lefs="$(PNR_LEFS) $(FINAL_TOP_LEFS)" -rd gds="$(PNR_KIT_GDS) $(FINAL_TOP_GDS)" \
+		> $(FINAL_TOP_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_TOP_DIR)/gds.log; rm -f $@; exit 1; }
+	tail -1 $(FINAL_TOP_DIR)/gds.log
+
+.PHONY: final-gds-ukiah_ls
+final-gds-ukiah_ls: $(FINAL_TOP_DIR)/ukiah_ls.gds

@@ -94,6 +94,7 @@ for {set round 0} {$round < 40} {incr round} {
   set places [dict merge $places $next]
 }
 
+# A cell that no round reached goes to the middle of the core.
 set core [$block getCoreArea]
 set stranded 0
 foreach inst $new_cells {

@@ -31,7 +31,7 @@ proc read_netlist {file} {
       }
       set pins {}
       set inside 1
-    } elseif {![regexp {^\s*(/\*.*\*/|(input|output|wire)\s.*;|module\s.*|endmodule|\S.*[,;)]|)\s*$} $line]} {
+    } elseif {![regexp {^\s*(/\*.*\*/|(input|output|wire)\s[^=]*;|module\s[^=]*|[^=();]*,|[^=();]*\);|endmodule|)\s*$} $line]} {
       error "$file:$number: unread line: $line"
     }
   }
@@ -81,7 +81,7 @@ proc index_netlist {side instances} {
 }
 
 # Unpaired cells get a number for their structure: the function and the numbers of the
-# signals on their inputs, by pin. Signals start at ports, at cells with names of their own
+# signals on their inputs, in any order, since synthesis may swap like pins. Signals start at ports, at cells with names of their own
 # (registers and clock gates) and at cells already paired, which stand for the same signal
 # in both netlists. Equal numbers mean equal logic over equal sources.
 proc structure_number {text} {

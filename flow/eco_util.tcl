@@ -41,8 +41,6 @@ proc report_guided_moves {guide stage} {
     set mean [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]
     set max [tcl::mathfunc::max {*}$moved]
   }
-  set line [format "eco_cells %s guided %d kept %d moved %d mean %.2f um max %.2f um unguided %d" \
+  puts [format "eco_cells %s guided %d kept %d moved %d mean %.2f um max %.2f um unguided %d" \
     $stage [dict size $guide] $kept [llength $moved] $mean $max $new]
-  puts $line
-  return $line
 }

@@ -143,7 +143,7 @@ hold-cells:
 # pins of the final revision against the base
 PINS_BASE ?= $(BUILD)/pnr
 PINS_FINAL ?= $(BUILD)/pnr-final
-pins_views = $(foreach level,$(CHECK_LEVELS),--lef $(1)/$(level)/abstract/$(level).lef $(2)/$(level)/abstract/$(level).lef) \
+pins_views = $(foreach level,$(PNR_PARTITIONS),--lef $(1)/$(level)/abstract/$(level).lef $(2)/$(level)/abstract/$(level).lef) \
 	--def $(1)/ukiah_ls/10_finish.def $(2)/ukiah_ls/10_finish.def
 
 .PHONY: check-pins check-pins-bad

@@ -61,8 +61,10 @@ Open, each listed in [signoff/pending](signoff/pending):
 - The scheduler's minimum input budgets (60 ps on requests and merge data) are not those of the measured flat arrival
   (as early as -13.2 ps and 28.8 ps); hold is met across every boundary in the flat check (+10.2 ps at FF), run 009.
 - The final revision: its specification, review, models, testbench and RTL patch are built (`make final-rtl`), and its
-  synthesis gives 17,947 scheduler cells (+2,969). Its layout, sign-off configurations, pin comparison, hand-off views
-  and sign-off are not done.
+  scheduler is synthesized (17,947 cells, +2,969) and routed in the base's outline (57.68% routed, setup +51.6 ps, run
+  010). Placement guided by the base database overflowed, so the final scheduler is placed afresh in the base floorplan.
+  No pin moved between the revisions (`make check-pins`). The final top's timing, the whole sign-off of both final
+  configurations, their own checks, hand-off views of both revisions and release 1.0 are not done.
 
 ## Building
 
