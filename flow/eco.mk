@@ -92,21 +92,32 @@ final-views-ls_sched: $(FINAL_DIR)/eco_cells_10_finish.txt $(FINAL_DIR)/ls_sched
 	$(FINAL_DIR)/abstract/ls_sched_$(corner).spef) $(FINAL_DIR)/abstract/ls_sched.lef
 
 # The final top is the base top's layout with the final scheduler in place of the base one,
-# whose outline and pins it keeps. Its DEF is read again against the final abstract and
-# checked, and its GDS merged anew. The quadrant's views are the base ones.
+# whose outline and pins it keeps. Its DEF is read again against the final abstract, and the
+# scheduler's new input timing is repaired by the top's own cells as an ECO that moves and
+# removes no base cell. The quadrant's views are the base ones.
 FINAL_TOP_DIR := $(FINAL_PNR)/ukiah_ls
+FINAL_TOP_BLOCKS := $(FINAL_DIR)/abstract/ls_sched.lef $(PNR_DIR)/ls_quad/abstract/ls_quad.lef \
+	$(foreach corner,$(PNR_CORNERS),$(FINAL_DIR)/abstract/ls_sched_$(corner).lib $(PNR_DIR)/ls_quad/abstract/ls_quad_$(corner).lib)
 FINAL_TOP_LEFS := $(FINAL_DIR)/abstract/ls_sched.lef $(PNR_DIR)/ls_quad/abstract/ls_quad.lef
 FINAL_TOP_GDS := $(FINAL_DIR)/ls_sched.gds $(PNR_DIR)/ls_quad/ls_quad.gds
+FINAL_TOP_ENV = LEVEL=ukiah_ls PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_TOP_DIR) BLOCK_DIR=$(FINAL_PNR) \
+	SDC=constraints/ukiah_ls/layout.sdc BASE_DEF=$(PNR_DIR)/ukiah_ls/10_finish.def
 
 # the top's session finds both partitions in one folder
 $(FINAL_PNR)/ls_quad:
 	@mkdir -p $(@D)
 	ln -sfn $(abspath $(PNR_DIR))/ls_quad $@
 
-$(FINAL_TOP_DIR)/10_finish.odb: $(PNR_DIR)/ukiah_ls/10_finish.odb flow/eco_top.tcl $(FINAL_TOP_LEFS) | $(FINAL_PNR)/ls_quad
-	LEVEL=ukiah_ls PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_TOP_DIR) BLOCK_DIR=$(FINAL_PNR) \
-		BASE_DEF=$(PNR_DIR)/ukiah_ls/10_finish.def $(call pnr_run,flow/eco_top.tcl,$(FINAL_TOP_DIR)/10_finish.log) \
+$(FINAL_TOP_DIR)/10_finish.inputs: FORCE | $(PNR_DIR)/ukiah_ls/10_finish.odb $(FINAL_TOP_BLOCKS) $(FINAL_PNR)/ls_quad
+	$(call input_hash,$(PNR_COMMON) flow/settings/ukiah_ls.tcl flow/eco_top.tcl $(wildcard constraints/ukiah_ls/*.sdc) \
+		$(FINAL_TOP_BLOCKS) $(PNR_DIR)/ukiah_ls/10_finish.def,$(PNR_VERSION))
+
+$(FINAL_TOP_DIR)/10_finish.odb: $(FINAL_TOP_DIR)/10_finish.inputs
+	$(FINAL_TOP_ENV) $(call pnr_run,flow/eco_top.tcl,$(FINAL_TOP_DIR)/10_finish.log) \
 		|| { tail -20 $(FINAL_TOP_DIR)/10_finish.log; rm -f $@; exit 1; }
+
+$(FINAL_TOP_DIR)/10_finish.def $(FINAL_TOP_DIR)/10_finish.v: $(FINAL_TOP_DIR)/10_finish.odb
+	@test -f $@
 
 $(FINAL_TOP_DIR)/ukiah_ls.gds: $(FINAL_TOP_DIR)/10_finish.odb flow/merge_gds.py $(FINAL_TOP_GDS)
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$(FINAL_TOP_DIR)/10_finish.def -rd out=$@ \
@@ -115,5 +126,20 @@ $(FINAL_TOP_DIR)/ukiah_ls.gds: $(FINAL_TOP_DIR)/10_finish.odb flow/merge_gds.py 
 		> $(FINAL_TOP_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_TOP_DIR)/gds.log; rm -f $@; exit 1; }
 	tail -1 $(FINAL_TOP_DIR)/gds.log
 
-.PHONY: final-gds-ukiah_ls
+# the top's own views, one session a corner
+$(FINAL_TOP_DIR)/abstract/ukiah_ls_%.lib: $(FINAL_TOP_DIR)/10_finish.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(FINAL_TOP_ENV) CORNER=$* $(call pnr_run,flow/abstract.tcl,$(FINAL_TOP_DIR)/abstract_$*.log) \
+		|| { tail -20 $(FINAL_TOP_DIR)/abstract_$*.log; rm -f $@; exit 1; }
+
+$(FINAL_TOP_DIR)/abstract/ukiah_ls.lef: $(FINAL_TOP_DIR)/abstract/ukiah_ls_SS.lib
+	@test -f $@
+
+$(FINAL_TOP_DIR)/abstract/ukiah_ls_%.spef: $(FINAL_TOP_DIR)/abstract/ukiah_ls_%.lib
+	@test -f $@
+
+.PHONY: final-finish-ukiah_ls final-gds-ukiah_ls final-views-ukiah_ls
+final-finish-ukiah_ls: $(FINAL_TOP_DIR)/10_finish.odb
 final-gds-ukiah_ls: $(FINAL_TOP_DIR)/ukiah_ls.gds
+final-views-ukiah_ls: $(FINAL_TOP_DIR)/ukiah_ls.gds $(FINAL_TOP_DIR)/abstract/ukiah_ls.lef \
+	$(foreach corner,$(PNR_CORNERS),$(FINAL_TOP_DIR)/abstract/ukiah_ls_$(corner).lib $(FINAL_TOP_DIR)/abstract/ukiah_ls_$(corner).spef)
