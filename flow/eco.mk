@@ -112,9 +112,11 @@ $(FINAL_TOP_DIR)/10_finish.inputs: FORCE | $(PNR_DIR)/ukiah_ls/10_finish.odb $(F
 	$(call input_hash,$(PNR_COMMON) flow/settings/ukiah_ls.tcl flow/eco_top.tcl $(wildcard constraints/ukiah_ls/*.sdc) \
 		$(FINAL_TOP_BLOCKS) $(PNR_DIR)/ukiah_ls/10_finish.def,$(PNR_VERSION))
 
+# The ECO adds no flop and leaves the chains as stitched, so the base chain list holds.
 $(FINAL_TOP_DIR)/10_finish.odb: $(FINAL_TOP_DIR)/10_finish.inputs
 	$(FINAL_TOP_ENV) $(call pnr_run,flow/eco_top.tcl,$(FINAL_TOP_DIR)/10_finish.log) \
 		|| { tail -20 $(FINAL_TOP_DIR)/10_finish.log; rm -f $@; exit 1; }
+	cp $(PNR_DIR)/ukiah_ls/scan_chains.txt $(FINAL_TOP_DIR)/scan_chains.txt
 
 $(FINAL_TOP_DIR)/10_finish.def $(FINAL_TOP_DIR)/10_finish.v: $(FINAL_TOP_DIR)/10_finish.odb
 	@test -f $@

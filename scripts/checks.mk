@@ -1,10 +1,14 @@
 include tools/sim.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 YOSYS ?= yosys
 OPENROAD ?= openroad
 STA ?= sta
 CHECK_LEVELS := ls_quad ls_sched ukiah_ls
+
+# routed layout of each level, and the folder that holds the partitions' views for the top
+CHECK_BLOCK_DIR ?= $(BUILD)/pnr
+$(foreach level,$(CHECK_LEVELS),$(eval CHECK_LAYOUT_$(level) ?= $(BUILD)/pnr/$(level)))
 
 .PHONY: checks check-scan check-xcheck check-idle-power
 checks: check-scan check-xcheck check-idle-power
@@ -25,9 +29,12 @@ $(CHECK_CELLS): scripts/checks.mk
 	mv $@.new $@
 
 # scan shift through every chain
-SCAN_NETLIST_ls_quad ?= $(BUILD)/pnr/ls_quad/10_finish.v
-SCAN_NETLIST_ls_sched ?= $(BUILD)/pnr/ls_sched/10_finish.v
-SCAN_NETLIST_ukiah_ls ?= $(BUILD)/pnr/ukiah_ls/10_finish.v
+SCAN_NETLIST_ls_quad ?= $(CHECK_LAYOUT_ls_quad)/10_finish.v
+SCAN_NETLIST_ls_sched ?= $(CHECK_LAYOUT_ls_sched)/10_finish.v
+SCAN_NETLIST_ukiah_ls ?= $(CHECK_LAYOUT_ukiah_ls)/10_finish.v
+SCAN_CHAINS_ls_quad ?= $(CHECK_LAYOUT_ls_quad)/scan_chains.txt
+SCAN_CHAINS_ls_sched ?= $(CHECK_LAYOUT_ls_sched)/scan_chains.txt
+SCAN_CHAINS_ukiah_ls ?= $(CHECK_LAYOUT_ukiah_ls)/scan_chains.txt
 SCAN_FILES_ls_quad = $(SCAN_NETLIST_ls_quad)
 SCAN_FILES_ls_sched = $(SCAN_NETLIST_ls_sched)
 SCAN_FILES_ukiah_ls = $(SCAN_NETLIST_ukiah_ls) $(SCAN_NETLIST_ls_sched) $(SCAN_NETLIST_ls_quad)
@@ -39,7 +46,7 @@ check-scan-$(1): $$(CHECK_CELLS)
 	@rm -rf $$(CHECKS)/scan/$(1) && mkdir -p $$(CHECKS)/scan/$(1)
 	python3 scripts/sim_cells.py --netlist $$(SCAN_FILES_$(1)) --models $$(CHECK_MODELS) -o $$(CHECKS)/scan/$(1)/physical.v
 	python3 scripts/scan_chains.py trace --top $(1) --netlist $$(SCAN_FILES_$(1)) --cells $$(CHECK_CELLS) \
-		--package rtl/ls_pkg.sv --chains $$(BUILD)/pnr/$(1)/scan_chains.txt --max-length $$(SCAN_MAX_LENGTH) \
+		--package rtl/ls_pkg.sv --chains $$(SCAN_CHAINS_$(1)) --max-length $$(SCAN_MAX_LENGTH) \
 		--out $$(CHECKS)/scan/$(1)
 	width=$$$$(cat $$(CHECKS)/scan/$(1)/width); flush=$$$$(cat $$(CHECKS)/scan/$(1)/flush); \
 		$$(call simulate,scan_shift_tb,SCAN_TOP=$(1) SCAN_WIDTH=$$$$width, \
@@ -70,13 +77,17 @@ check-xcheck:
 POWER_NETLIST_ls_quad ?= $(SCAN_NETLIST_ls_quad)
 POWER_NETLIST_ls_sched ?= $(SCAN_NETLIST_ls_sched)
 POWER_NETLIST_ukiah_ls ?= $(SCAN_NETLIST_ukiah_ls)
-POWER_SPEF_ls_quad ?= $(BUILD)/pnr/ls_quad/abstract/ls_quad_TT.spef
-POWER_SPEF_ls_sched ?= $(BUILD)/pnr/ls_sched/abstract/ls_sched_TT.spef
+POWER_SPEF_ls_quad ?= $(CHECK_LAYOUT_ls_quad)/abstract/ls_quad_TT.spef
+POWER_SPEF_ls_sched ?= $(CHECK_LAYOUT_ls_sched)/abstract/ls_sched_TT.spef
 POWER_SPEF_ukiah_ls ?= $(LAYOUT_CHECK_EXTRACTED)
 POWER_LIMIT := 0.15
 POWER_MIN_ANNOTATED := 0.95
 POWER_SUPPLY_V := 0.7
 POWER := $(CHECKS)/power
+
+# The final revision's runs take +final, which sets the testbench's expectations for it.
+CHECK_BENCH_PLUSARGS ?=
+POWER_PLUSARGS = $(strip +test=workload $(CHECK_BENCH_PLUSARGS))
 POWER_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(POWER)/inputs/$(level).v)
 POWER_BENCH = rtl/ls_pkg.sv tb/ls_tb_pkg.sv tb/ukiah_ls_tb.sv $(CHECK_MODELS) $(POWER)/physical.v $(POWER_NETLISTS)
 
@@ -89,7 +100,7 @@ $(POWER)/inputs.txt: FORCE
 # With POWER_SPEF_NAME empty, parasitics are estimated from the placement in POWER_DEF_NAME.
 define power_parasitics
 $$(POWER)/$(1).spef: $$(POWER)/inputs.txt scripts/placed_parasitics.tcl
-	@test -f $$@ || { LEVEL=$(1) PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 BLOCK_DIR=$$(BUILD)/pnr OUT_DIR=$$(POWER) \
+	@test -f $$@ || { LEVEL=$(1) PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 BLOCK_DIR=$$(CHECK_BLOCK_DIR) OUT_DIR=$$(POWER) \
 		DEF=$$(POWER)/inputs/$(1).def SPEF=$$@.new $$(OPENROAD) -no_init -no_splash -threads 4 \
 		-exit scripts/placed_parasitics.tcl > $$@.log 2>&1 && mv $$@.new $$@; } || { tail -20 $$@.log; exit 1; }
 endef
@@ -100,12 +111,12 @@ POWER_SPEFS = $(foreach level,$(CHECK_LEVELS),$(POWER)/$(level).spef)
 # taken out of the instance lines of the activity file.
 define power_window
 $$(POWER)/$(1).saif: $$(POWER)/windows.txt
-	$$(call simulate_window,$$(POWER_BENCH),+test=workload,$$(POWER)/$(1).log,$$@.raw, \
+	$$(call simulate_window,$$(POWER_BENCH),$$(POWER_PLUSARGS),$$(POWER)/$(1).log,$$@.raw, \
 		$$$$(awk '$$$$1 == "$(1)" { print $$$$2 }' $$<),$$$$(awk '$$$$1 == "$(1)" { print $$$$3 }' $$<))
 	sed -E '/^\(INSTANCE /s/\\(.)/\1/g' $$@.raw > $$@ && rm $$@.raw
 
 $$(POWER)/$(1).power: $$(POWER)/$(1).saif $$(POWER_SPEFS) scripts/idle_power.tcl
-	LEVEL=ukiah_ls PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 BLOCK_DIR=$$(BUILD)/pnr OUT_DIR=$$(POWER) \
+	LEVEL=ukiah_ls PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 BLOCK_DIR=$$(CHECK_BLOCK_DIR) OUT_DIR=$$(POWER) \
 		NETLISTS="$$(POWER_NETLISTS)" SAIF=$$< \
 		SPEF_TOP=$$(POWER)/ukiah_ls.spef SPEF_QUAD=$$(POWER)/ls_quad.spef SPEF_SCHED=$$(POWER)/ls_sched.spef \
 		$$(STA) -no_init -no_splash -threads 4 -exit scripts/idle_power.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
@@ -116,7 +127,7 @@ $(foreach window,workload idle,$(eval $(call power_window,$(window))))
 # The whole workload runs on the netlists first: it must pass, and it gives the windows.
 $(POWER)/windows.txt: $(POWER)/inputs.txt $(CHECK_CELLS)
 	python3 scripts/sim_cells.py --netlist $(POWER_NETLISTS) --models $(CHECK_MODELS) -o $(POWER)/physical.v
-	$(call simulate_bench,$(POWER_BENCH),+test=workload,$(POWER)/bench.log) || { tail -20 $(POWER)/bench.log; exit 1; }
+	$(call simulate_bench,$(POWER_BENCH),$(POWER_PLUSARGS),$(POWER)/bench.log) || { tail -20 $(POWER)/bench.log; exit 1; }
 	python3 scripts/idle_power.py windows --log $(POWER)/bench.log > $@.new
 	mv $@.new $@
 
@@ -130,13 +141,13 @@ check-idle-power: $(POWER)/workload.power $(POWER)/idle.power
 # The layouts and the partitions' timing views are read where the flow left them, so that
 # the count never starts the flow, and a missing file fails it.
 HOLD_CELLS_LIBERTY = $(CELL_LIBERTY) $(foreach sram,$(PNR_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib) \
-	$(foreach level,$(PNR_PARTITIONS),$(BUILD)/pnr/$(level)/abstract/$(level)_TT.lib)
+	$(foreach level,$(PNR_PARTITIONS),$(CHECK_BLOCK_DIR)/$(level)/abstract/$(level)_TT.lib)
 
 .PHONY: hold-cells
 hold-cells:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/hold_cells.csv
 	@test -n "$(CELL_LIBERTY)" || { echo "no Liberty files under $(FLOW_HOME)/platforms/asap7/lib/NLDM"; exit 1; }
-	python3 scripts/hold_cells.py --def $(foreach level,$(CHECK_LEVELS),$(BUILD)/pnr/$(level)/10_finish.def) \
+	python3 scripts/hold_cells.py --def $(foreach level,$(CHECK_LEVELS),$(CHECK_LAYOUT_$(level))/10_finish.def) \
 		--liberty $(HOLD_CELLS_LIBERTY) --srams $(PNR_SRAMS) --partitions $(PNR_PARTITIONS) \
 		--csv $(CHECKS)/hold_cells.csv > $(CHECKS)/hold_cells.txt; status=$$?; cat $(CHECKS)/hold_cells.txt; exit $$status
 

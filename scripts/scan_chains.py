@@ -201,7 +201,9 @@ def command_trace(arguments):
                 problems.append(f"{start} passes {passed or 'no partition'}, the interface numbering gives {wanted or 'none'}")
 
     # the layout's chain list
-    if arguments.chains and os.path.isfile(arguments.chains):
+    if arguments.chains and not os.path.isfile(arguments.chains):
+        problems.append(f"chain list {arguments.chains} is missing")
+    elif arguments.chains:
         listed = read_chain_list(arguments.chains)
         own = {start: chain for start, chain in chains.items() if not chain["blocks"]}
         if set(listed) != set(own):

@@ -1,7 +1,7 @@
 # The checks leave the including Makefile's default goal as it was.
 LAYOUT_CHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-LAYOUT_CHECK_DIR := $(BUILD)/checks
+LAYOUT_CHECK_DIR ?= $(CHECKS)
 LAYOUT_CHECK_TOP := ukiah_ls
 LAYOUT_CHECK_PARTITIONS := ls_sched ls_quad
 LAYOUT_CHECK_LEVELS := $(LAYOUT_CHECK_TOP) $(LAYOUT_CHECK_PARTITIONS)
@@ -25,7 +25,7 @@ layout_check_results = $(LAYOUT_CHECK_PYTHON) scripts/check_results.py $(if $(LA
 # $(call layout_check_run,TOOL,SCRIPT,LOG)
 layout_check_run = $(1) -threads $(LAYOUT_CHECK_THREADS) -no_init -no_splash -exit $(2) > $(3) 2>&1 \
 	|| { tail -20 $(3); rm -f $@; exit 1; }
-layout_check_env = PLATFORM_DIR=$(LAYOUT_CHECK_PLATFORM) BLOCK_DIR=$(BUILD)/pnr OUT_DIR=$(LAYOUT_CHECK_DIR)/$(1)
+layout_check_env = PLATFORM_DIR=$(LAYOUT_CHECK_PLATFORM) BLOCK_DIR=$(CHECK_BLOCK_DIR) OUT_DIR=$(LAYOUT_CHECK_DIR)/$(1)
 
 # inputs
 # Netlists, layouts and parasitics are copied when their content changes, so that every
@@ -35,7 +35,7 @@ layout_check_env = PLATFORM_DIR=$(LAYOUT_CHECK_PLATFORM) BLOCK_DIR=$(BUILD)/pnr 
 LAYOUT_CHECK_INPUTS := $(LAYOUT_CHECK_DIR)/inputs
 LAYOUT_CHECK_EXTRACTED := $(LAYOUT_CHECK_DIR)/parasitics/$(LAYOUT_CHECK_TOP)_extracted.spef
 $(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(foreach corner,$(LAYOUT_CHECK_CORNERS), \
-	$(eval LAYOUT_CHECK_SPEF_$(level)_$(corner) ?= $(BUILD)/pnr/$(level)/abstract/$(level)_$(corner).spef)))
+	$(eval LAYOUT_CHECK_SPEF_$(level)_$(corner) ?= $(CHECK_LAYOUT_$(level))/abstract/$(level)_$(corner).spef)))
 $(foreach corner,$(LAYOUT_CHECK_CORNERS),$(eval LAYOUT_CHECK_SPEF_$(LAYOUT_CHECK_TOP)_$(corner) ?= $(LAYOUT_CHECK_EXTRACTED)))
 define layout_check_copy
 $(2): FORCE
@@ -44,8 +44,8 @@ $(2): FORCE
 	@cmp -s $(1) $$@ || cp $(1) $$@
 endef
 define layout_check_level
-LAYOUT_CHECK_NETLIST_$(1) ?= $$(BUILD)/pnr/$(1)/10_finish.v
-LAYOUT_CHECK_DEF_$(1) ?= $$(BUILD)/pnr/$(1)/10_finish.def
+LAYOUT_CHECK_NETLIST_$(1) ?= $$(CHECK_LAYOUT_$(1))/10_finish.v
+LAYOUT_CHECK_DEF_$(1) ?= $$(CHECK_LAYOUT_$(1))/10_finish.def
 $$(eval $$(call layout_check_copy,$$(LAYOUT_CHECK_NETLIST_$(1)),$$(LAYOUT_CHECK_INPUTS)/$(1).v))
 $$(eval $$(call layout_check_copy,$$(LAYOUT_CHECK_DEF_$(1)),$$(LAYOUT_CHECK_INPUTS)/$(1).def))
 $$(foreach corner,$$(LAYOUT_CHECK_CORNERS),$$(eval $$(call layout_check_copy,$$(LAYOUT_CHECK_SPEF_$(1)_$$(corner)),$$(LAYOUT_CHECK_INPUTS)/$(1)_$$(corner).spef)))
@@ -194,7 +194,7 @@ check-utilization: $(LAYOUT_CHECK_UTILIZATION)
 # LAYOUT_CHECK_ACTIVITY empty, default activities stand in and the drop is an estimate. The
 # top takes each partition's cell power from the partition's own run.
 LAYOUT_CHECK_IR_CORNER ?= TT
-LAYOUT_CHECK_ACTIVITY ?= $(BUILD)/checks/power/workload.saif
+LAYOUT_CHECK_ACTIVITY ?= $(POWER)/workload.saif
 LAYOUT_CHECK_SCOPE_ukiah_ls ?= ukiah_ls_tb/dut
 LAYOUT_CHECK_SCOPE_ls_sched ?= ukiah_ls_tb/dut/u_sched
 LAYOUT_CHECK_SCOPE_ls_quad ?= ukiah_ls_tb/dut/u_quad0
@@ -236,5 +236,23 @@ own-checks:
 		echo "own check $$check"; $(MAKE) --no-print-directory $$check LAYOUT_CHECK_FINAL=1 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# the same checks on the final revision
+# Only the scheduler differs. The quadrant's layout serves both revisions, and the final
+# partition views stand in one folder, whose quadrant entry links to the base one. The
+# final top's chain list is the base top's, which its ECO keeps.
+OWN_CHECKS_FINAL_DIR ?= $(BUILD)/checks-final
+OWN_CHECKS_FINAL_PNR ?= $(BUILD)/pnr-final
+OWN_CHECKS_FINAL_TOP ?= $(OWN_CHECKS_FINAL_PNR)/ukiah_ls
+OWN_CHECKS_FINAL_CHAINS ?= $(OWN_CHECKS_FINAL_TOP)/scan_chains.txt
+OWN_CHECKS_FINAL_RTL ?= $(addprefix $(FINAL_RTL)/,$(FINAL_RTL_FILES))
+
+.PHONY: own-checks-final
+own-checks-final:
+	@test -n "$(OWN_CHECKS_FINAL_RTL)" || { echo "no final RTL files named"; exit 1; }
+	$(MAKE) --no-print-directory own-checks CHECKS=$(OWN_CHECKS_FINAL_DIR) CHECK_BLOCK_DIR=$(OWN_CHECKS_FINAL_PNR) \
+		CHECK_LAYOUT_ls_sched=$(OWN_CHECKS_FINAL_PNR)/ls_sched CHECK_LAYOUT_ukiah_ls=$(OWN_CHECKS_FINAL_TOP) \
+		SCAN_CHAINS_ukiah_ls=$(OWN_CHECKS_FINAL_CHAINS) XCHECK_OVERRIDE="$(OWN_CHECKS_FINAL_RTL)" \
+		CHECK_BENCH_PLUSARGS=+final LAYOUT_CHECK_SCHED_UTILIZATION=58
 
 .DEFAULT_GOAL := $(LAYOUT_CHECK_DEFAULT_GOAL)
