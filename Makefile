@@ -85,11 +85,13 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
 ci: test-model bench check-final-rtl $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
 
-# every level to GDS, the whole sign-off of each level, then the project's own checks
-SIGNOFF_PREREQUISITES ?= views-ls_quad views-ls_sched gds-ls_quad gds-ls_sched gds-ukiah_ls
+# every level of both revisions to GDS and its hand-off views, the whole sign-off of each
+# level, then the project's own checks on each revision
+SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final
+SIGNOFF_PREREQUISITES ?= handoff
 signoff: $(SIGNOFF_PREREQUISITES)
-	status=0; for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --record || status=1; done; \
-	$(MAKE) own-checks || status=1; exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml --record || status=1; done; \
+	$(MAKE) own-checks || status=1; $(MAKE) own-checks-final || status=1; exit $$status
 
 # small layout pictures for the documents, made from each level's routed picture
 .PHONY: pictures
@@ -100,6 +102,7 @@ doc/layout/%_routed.png: $(BUILD)/pnr/%/%.png
 
 -include scripts/checks.mk
 -include scripts/timing.mk
+-include scripts/handoff.mk
 include flow/eco.mk
 
 # the package at 16 banks: elaboration and testbench runs outside sign-off
