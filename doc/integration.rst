@@ -1,164 +1,430 @@
 Ukiah-LS integration notes
 ==========================
 
-Ukiah-LS is delivered as one hardened block, ``ukiah_ls``, about 452 by 344 um, which contains its own partitions
-(``ls_sched`` once and ``ls_quad`` four times) and 32 SRAM macros. It connects to the core's operand engine on the west
-edge, to a configuration agent on the north edge near the west corner, and to the scan controller on the south edge.
-Everything that is seen at the ports and registers is specified in the interface document. These notes give what the chip
-has to provide around the block.
+Ukiah-LS is delivered as one hardened block, ``ukiah_ls``, 447.660 by 344.790 um, which contains the scheduler partition
+``ls_sched`` once, the quadrant partition ``ls_quad`` four times and 32 SRAM macros. It connects to the core's operand
+engine on the west edge, to a configuration agent on the north edge near the west corner, and to the scan controller on
+the south edge. Everything that is seen at the ports and registers is specified in the Ukiah-LS interface. These notes
+give what the chip has to provide around the block in either revision.
 
-Port timing
------------
+Revisions
+---------
 
-Port delays count from the mean clock arrival at the block's own port registers, which the block's Liberty view carries
-as its clock latency. The chip's clock tree must therefore clock the operand engine's and the configuration agent's
-registers at that arrival, within the skew that the chip's own budget allows. Minimum delays are 0, and hold is checked
-with 8 ps of uncertainty at SS and FF.
+The base revision ships without write-to-read forwarding, and the final revision adds it. The final revision changes
+only the scheduler, which was synthesized from the final RTL and placed and routed again inside its base outline with
+no pin moved. The top keeps the base top's ports, pins, outline and every base cell in its place. Because the final
+scheduler's inputs need more hold and one more setup margin at its pins, an ECO adds 206 buffers and delay cells to the
+top's free rows on the scheduler's input nets and routes only the nets that they touch. The quadrant's one layout serves
+both tops. The chip's floorplan, pin connections, power hookup and scan hookup are therefore the same for both revisions.
+The ports behave alike except where the Ukiah-LS interface says otherwise under "Final revision: write-to-read
+forwarding".
+
+``make check-pins`` compares every partition pin (LEF) and every top pin (DEF) of the two revisions, and its record is
+``runs/pins-base-final.txt`` (run 010).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 18 20 20
 
-   * - ports
-     - clock
-     - delay outside the block (max)
-     - driver assumed
-     - load assumed
-   * - ``rdN_req_*``, ``wr_req_*`` inputs
-     - ``clk``
-     - 500 ps
-     - stated in the constraints
-     -
-   * - ``rdN_req_ready``, ``wr_req_ready``, ``rdN_rsp_*``
-     - ``clk``
-     - 500 ps
-     -
-     - stated in the constraints
-   * - ``axil_phase``
-     - ``clk``
-     - 500 ps
-     - stated in the constraints
-     -
-   * - ``s_axil_*`` inputs
-     - ``clk_axi``
-     - 1,250 ps
-     - stated in the constraints
-     -
-   * - ``s_axil_*`` outputs
-     - ``clk_axi``
-     - 1,250 ps
-     -
-     - stated in the constraints
-   * - ``rst_n``, ``s_axil_aresetn``
-     - asynchronous
-     - bounded inside the block, stated in the constraints
-     - stated in the constraints
-     -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk``
-     - stated in the constraints for shift mode
-     - stated in the constraints
-     - stated in the constraints
-
-Every core output and every AXI4-Lite output is a register output. The AXI4-Lite ready and valid outputs are also forced
-low by ``s_axil_aresetn`` through one gate, so they may change while that reset pin changes.
-
-Clocks and ``axil_phase``
--------------------------
-
-``clk`` is the core clock, 800 MHz in mission mode and 100 MHz for scan shift. Its insertion delay inside the block is at
-most 595 ps, and the clock arrivals at its registers and SRAMs lie within 100 ps of each other across all its levels.
-
-The AXI4-Lite clock is made inside the block from ``clk`` and ``axil_phase``. The chip drives ``axil_phase`` from a
-register on ``clk``, high in alternate core cycles, and clocks the configuration agent with ``clk`` gated by the same
-phase, so that the agent's clock rises at the core edge that ends each cycle in which ``axil_phase`` is high at the pin.
-The block's ``clk_axi`` rises at exactly those edges. ``axil_phase`` must alternate in mission mode. Held low, it stops
-``clk_axi``. Held high, it runs ``clk_axi`` at the core rate, which the AXI4-Lite logic is not timed for. After
-``axil_phase`` starts to alternate, ``clk_axi`` follows within two core edges. In shift mode ``axil_phase`` is ignored,
-because every clock gate is open.
-
-Resets
-------
-
-``rst_n`` resets the core logic and ``s_axil_aresetn`` the AXI4-Lite register file. Both are asynchronous at the pins,
-may be asserted and released at any time, alone or together, and are synchronized inside. ``rst_n`` must stay low for at
-least 4 cycles of ``clk``, and ``s_axil_aresetn`` for at least 8 cycles of ``clk`` with ``axil_phase`` alternating.
-``clk`` must run during both. What each reset clears, when the ports fall silent and when they accept again are specified
-under "Resets" in the interface document.
-
-The operand engine must treat its outstanding tags as lost once it has asserted ``rst_n``. A write accepted before the
-reset reached the logic may or may not be performed, and no reset clears the SRAM contents.
-
-Operand engine obligations
---------------------------
-
-The block gives no back-pressure on responses and trusts the engine for the following rules, on which its freedom from
-deadlock rests:
-
-* A request's payload is held while its valid is high and its ready low.
-* A tag is not reused on a read port until that tag's response has returned.
-* Every response is taken in the cycle in which it is valid, because responses have no ready.
-* A write-back (``wr_req_acc`` high) is sent only after the response of its accumulation read has returned.
-* At most 30 accumulation reads are outstanding without an accepted write-back. With 31 the scoreboard can fill while no
-  write-back is queued, both read ports then refuse every read, and the engine can no longer fetch the operands that its
-  write-backs need.
-* At most 7 reads are outstanding on each read port to addresses whose accumulation write-back has not been sent.
-  Reads of a reserved address are held in their queue, and a queue filled with them refuses the operand read that the
-  write-back waits for.
-* ``scan_en`` is low in mission mode.
-
-An engine that breaks either rule on accumulation reads can stop the block.
-
-Scan hookup
------------
-
-The block has 64 scan chains of at most 400 flip-flops each, numbered as in the interface document: twelve for each
-quadrant, twelve for the scheduler and four for the top. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan
-controller drives ``scan_en`` high and ``clk`` at 100 MHz to shift, and captures with ``scan_en`` low at the shift clock.
-Every clock gate, the AXI4-Lite divider's included, is open while ``scan_en`` is high. The length of each chain is in the
-block's scan report. The scan ports are on the south edge.
-
-Power hookup
-------------
-
-The block has one supply, ``VDD``, and one ground, ``VSS``, shared by its cells and SRAMs, at 0.63 V at SS, 0.7 V at TT and
-0.77 V at FF. Its supply pins are M8 straps across the block. The block's own static drop, from those pins to every cell,
-is held to 3% of the supply when every SRAM draws 2.5 mW, so the chip's grid must deliver the supply at the M8 pins. The
-feed points that the block was signed off with are listed in its sign-off configuration. The block draws about 125 mW
-in the sustained workload (estimate).
+   * - level
+     - pins
+     - moved, changed, removed or added
+     - boundary
+   * - ``ls_quad``
+     - 827
+     - 0
+     - outline kept
+   * - ``ls_sched``
+     - 1,671
+     - 0
+     - outline kept
+   * - ``ukiah_ls``
+     - 1,073
+     - 0
+     - die area and all 5 blocks kept
 
 Hand-off views
 --------------
 
-The Makefile builds each view for each level from the routed database. The top's views are the ones that the chip
-uses, and the partitions' views are delivered with them because the top was built from them.
+``make handoff`` builds the views of both revisions from their routed databases into ``build/handoff/base/LEVEL`` and
+``build/handoff/final/LEVEL``, with a manifest of each revision's files. The chip takes the top's views of the revision
+that it is built with. The partitions' views are delivered with them, because the top was built from them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 88
 
    * - view
      - contents
-     - levels
    * - GDS
-     - the layout, with the SRAM macros' and the partitions' layouts merged in at the top
-     - ``ukiah_ls``, ``ls_sched``, ``ls_quad``
+     - the layout with the kit's standard cells, and at the top with both partitions' layouts merged in. The SRAM
+       macros stay empty cells at every level, because the kit holds no layout of ``fakeram7_64x256``.
    * - LEF
-     - outline, pins and obstructions (to M7 at the top, M6 in the partitions)
-     - ``ukiah_ls``, ``ls_sched``, ``ls_quad``
+     - outline, pins and obstructions, to M7 at the top and to M6 in the partitions
    * - Liberty
-     - timing views at SS, TT and FF, written one corner at a time without the ports' driving cells
-     - ``ukiah_ls``, ``ls_sched``, ``ls_quad``
+     - timing at SS, TT and FF, one file a corner, written without the ports' driving cells. Every port is timed from
+       the ``clk`` pin, so the block's clock insertion delay lies inside the arcs.
    * - netlist
      - Verilog of the routed layout, with the partitions as instances at the top
-     - ``ukiah_ls``, ``ls_sched``, ``ls_quad``
    * - SPEF
-     - extracted parasitics of each level
-     - ``ukiah_ls``, ``ls_sched``, ``ls_quad``
+     - parasitics of the routed level, one file for each of SS, TT and FF. The kit has one extraction model, so the
+       three files carry the same parasitics.
    * - SDC
-     - constraints for the modes ``func`` and ``shift``
-     - ``ukiah_ls``, ``ls_sched``, ``ls_quad``
+     - constraints of the modes ``func`` and ``shift``, from ``constraints/LEVEL/func.sdc`` and ``shift.sdc``. Both
+       revisions use the same files.
 
-The SRAM's own Liberty is a typical view only, so every timing figure of a path through an SRAM rests on it and is an
-estimate. The block is delivered in two revisions, the base and the final one with write-to-read forwarding, with the same
-outline, pins and views.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - level
+     - base
+     - final
+   * - ``ukiah_ls``
+     - routed top of run 009
+     - the base top's layout, with the final scheduler's views in place of the base ones
+   * - ``ls_sched``
+     - routed scheduler of run 009
+     - final scheduler, placed afresh in the base floorplan and routed (run 010)
+   * - ``ls_quad``
+     - routed quadrant of run 009
+     - the same layout and views as the base
+
+The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
+again for the final revision, because the scheduler inside them has changed.
+
+The SDC files give port delays from the mean clock arrival at the port registers through a procedure of the sign-off
+installation (``at_mean_arrival``). A chip flow that reads them must provide that procedure. The SRAM's Liberty is a
+typical view only, so each timing figure of a path through an SRAM rests on it and is an estimate.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the block's port registers. The chip's clock tree must therefore clock
+the operand engine's and the configuration agent's registers at that arrival, within the skew that the chip's budget
+allows. Setup uncertainty is 37.5 ps on ``clk`` and 75 ps on ``clk_axi`` in ``func``, and 300 ps in ``shift``. Hold is
+checked with 8 ps at SS and FF. The budgets below hold for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 18 22
+
+   * - ports
+     - clock
+     - ``func``, max and min
+     - ``shift``, max and min
+     - driver or load
+   * - ``rdN_req_*`` and ``wr_req_*`` inputs, ``axil_phase``
+     - ``clk``
+     - 500 ps, 0
+     - 2,000 ps, 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rdN_req_ready``, ``wr_req_ready``, ``rdN_rsp_*``
+     - ``clk``
+     - 500 ps, 0
+     - 2,000 ps, 0
+     - 4 fF
+   * - ``s_axil_*`` inputs
+     - ``clk_axi`` (``clk`` in shift)
+     - 1,250 ps, 0
+     - 2,000 ps, 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``s_axil_*`` outputs
+     - ``clk_axi`` (``clk`` in shift)
+     - 1,250 ps, 0
+     - 2,000 ps, 0
+     - 8 fF
+   * - ``scan_in``
+     - ``clk``
+     - 500 ps, 0
+     - 2,000 ps, 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out``
+     - ``clk``
+     - 500 ps, 0
+     - 2,000 ps, 0
+     - 4 fF
+   * - ``scan_en``
+     -
+     - held at 0
+     - held at 1
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rst_n``
+     - none
+     - 1,250 ps from the pin, no hold check
+     - as in ``func``
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``s_axil_aresetn``
+     - none
+     - 2,500 ps from the pin, no hold check
+     - as in ``func``
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``clk``
+     -
+     - period 1.25 ns
+     - period 10 ns
+     - ``BUFx8_ASAP7_75t_R``
+
+Every core output and every AXI4-Lite output is a register output. The AXI4-Lite ready and valid outputs are also forced
+low by ``s_axil_aresetn`` through one gate, so they may change while that reset pin changes.
+
+``scan_en`` is a constant in both sign-off modes. Only the layout constraints time it, as a ``clk`` input with 500 ps at
+800 MHz, so its switching between shift and capture was repaired during layout but is not covered by sign-off.
+
+Partition port budgets
+----------------------
+
+Each partition was built and signed off to the port budgets below, counted from the mean clock arrival at its port
+registers. Each boundary path is one register-to-register budget split between the partition and the top, as derived
+under "Timing budgets" in the Ukiah-LS plan. The final scheduler was built and checked with the same constraint files
+and the same port entries in its sign-off configuration as the base.
+
+.. list-table:: ``ls_sched``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - ``func``, max and min
+     - ``shift``, max and min
+     - driver or load
+   * - ``rdN_req_*`` and ``wr_req_*`` inputs
+     - 550 ps, 60 ps
+     - 3,000 ps, 60 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rdN_req_ready``, ``wr_req_ready``, ``rdN_rsp_*``
+     - 550 ps, 0
+     - 3,000 ps, 0
+     - 4 fF
+   * - ``iss_*``, ``evt_*``, ``busy``, ``scan_out``
+     - 800 ps, 0
+     - 3,000 ps, 0
+     - 5 fF
+   * - ``ret_rd0_data``, ``ret_rd1_data``, ``rst_in``
+     - 450 ps, 60 ps
+     - 3,000 ps, 60 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_in``
+     - 450 ps, 0
+     - 3,000 ps, 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - ``BUFx4_ASAP7_75t_R``
+
+.. list-table:: ``ls_quad``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - ``func``, max and min
+     - ``shift``, max and min
+     - driver or load
+   * - ``rdN_valid``, ``rdN_bank``, ``rdN_row``, ``wr_*``, ``rst_in``, ``scan_in``
+     - 450 ps, 30 ps
+     - 3,000 ps, 30 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rd0_data``, ``rd1_data``, ``scan_out``
+     - 800 ps, 0
+     - 3,000 ps, 0
+     - 5 fF
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - ``BUFx4_ASAP7_75t_R``
+
+Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncertainties. The quadrant's 30 ps minimum
+was set from the earliest arrival at its inputs in the flat hold session at FF, 40.3 ps after its mean clock arrival
+(run 008) and 43.4 ps on the layouts of run 009. The scheduler's 60 ps minimum is not yet derived from the arrival. Its
+requests arrive as early as 13.2 ps before its mean clock arrival and the merge data at 28.8 ps after it (run 009), and
+hold across the boundaries is met in the flat check all the same.
+
+The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +5.4 ps at SS
+and hold +10.2 ps at FF on the base (run 009), and setup +14.9 ps at SS and hold +11.6 ps at FF on the final revision
+(run 011).
+
+Clocks and ``axil_phase``
+-------------------------
+
+``clk`` is the core clock, 800 MHz in mission mode and 100 MHz for scan shift. The block makes ``clk_axi`` from ``clk``
+and ``axil_phase``. The chip drives ``axil_phase`` from a register on ``clk`` and clocks the configuration agent with
+``clk`` gated by the same phase. The agent's clock then shares the edges of ``clk_axi``, as the Ukiah-LS interface
+describes under "AXI4-Lite clock", together with what a stopped or held phase does. In shift mode ``axil_phase`` is
+ignored, because ``scan_en`` opens the divider's gate along with the other clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, across the levels
+     - limit
+     - base (run 009)
+     - final (run 011)
+   * - insertion delay, ``clk``
+     - 595 ps
+     - 484.5 ps
+     - 485.5 ps
+   * - insertion delay, ``clk_axi``
+     - 714 ps
+     - 472.1 ps
+     - 472.1 ps
+   * - skew of the registers
+     - 100 ps
+     - 30.1 ps
+     - 31.1 ps
+   * - skew with the SRAM clock pins
+     - 100 ps
+     - 129.8 ps (open)
+     - 130.8 ps (open)
+
+The SRAM clock pins lead their bank registers by design, so that the SRAM inputs need few hold cells at FF. The skew
+check counts them with the registers and fails, and this stays listed in ``signoff/pending``.
+
+Resets
+------
+
+``rst_n`` resets the core logic and ``s_axil_aresetn`` the AXI4-Lite register file. Both are asynchronous at the pins
+and synchronized inside, so the chip may drive them from any source. ``s_axil_aresetn`` should be the configuration
+agent's reset, because the block forces its AXI4-Lite ready and valid outputs low from the pin. Minimum lengths,
+what each reset clears, and when the ports fall silent and accept again are specified under "Resets" in the Ukiah-LS
+interface. In the final revision a core reset also frees the write-queue entries that forwarded reads hold, as given
+under "Resets during forwarding".
+
+The operand engine must treat its outstanding tags as lost once it has asserted ``rst_n``. No reset clears the SRAM
+contents.
+
+Operand engine obligations
+--------------------------
+
+The block gives no back-pressure on responses and trusts the engine for the rules of the Ukiah-LS interface on which its
+freedom from deadlock rests:
+
+* payload held while valid is high and ready low ("Ports"),
+* no tag reused on a port before its response, and every response taken in its cycle ("Reads and writes"),
+* a write-back sent only after its accumulation read's response, and the limit on outstanding accumulation reads
+  ("Accumulation reads"),
+* the limit on reads outstanding on each port to reserved addresses ("Flow control"),
+* ``scan_en`` low in mission mode ("Scan").
+
+An engine that breaks the rules on accumulation reads can stop the block. The final revision adds no rule. Its
+``wr_req_ready`` can be low while fewer than 7 writes are queued ("Write-queue entries and flow control"), so an engine
+that counts write credits instead of watching ready must not assume 7 in that revision.
+
+Scan hookup
+-----------
+
+The block has 64 chains, numbered as under "Scan" in the Ukiah-LS interface. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and the scan ports are on the south edge. The scheduler keeps its 12 chains in the final revision and
+adds no scan port, so the hookup is the same for both revisions and only the scheduler's chain lengths change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flip-flops
+     - length
+     - layout
+   * - ``ls_quad``, each of four
+     - 0 to 47, 12 each
+     - 4,697
+     - 391 to 392
+     - run 009, both revisions
+   * - ``ls_sched``, base
+     - 48 to 59
+     - 4,230
+     - 352 to 353
+     - run 009
+   * - ``ls_sched``, final
+     - 48 to 59
+     - 4,292
+     - 357 to 358
+     - run 010
+   * - ``ukiah_ls``
+     - 60 to 63
+     - 1,066
+     - 55 (chain 60, the ``clk_axi`` registers), 337 (chains 61 to 63)
+     - run 009, both revisions
+
+The lengths are traced in the routed netlists of those runs, and the clock-tree stage records each level's chains
+beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in both revisions, against the limit of
+400. The shift simulation through every chain passed on the base (run 009) and has not been run on the final revision.
+
+Power hookup
+------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, shared by its cells and SRAMs, at 0.63 V at SS, 0.7 V at TT
+and 0.77 V at FF. Its supply pins are M8 straps across the block, and the chip's grid must deliver the supply at those
+pins. The static drop limit of 3% per rail is shared out as 1.5% in each partition, from the partition's supply pins,
+and 1.5% at the top, from its M8 pins to the partition pins, because the drops of the levels add.
+
+The project's drop check takes the SRAM power that the requirements state, 2.5 mW for each accessed SRAM and 0.2 mW for
+each idle one, in place of the SRAM's figure from its Liberty view. A quadrant is run with each set of three adjacent
+SRAMs accessed, and the top with three accessed SRAMs in each quadrant in turn, as described under "Power grid and IR
+drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of the base as well (run 009).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - base (run 009)
+     - final (run 011)
+   * - worst level
+     - 1.5%
+     - 0.55%
+     - 0.90%
+   * - summed across the levels
+     - 3%
+     - 0.91%
+     - 1.36%
+
+In the sustained workload of run 009 the block draws about 107 mW at TT, 38.2 mW in standard cells and 68.9 mW in SRAMs.
+The SRAM figure rests on its typical-only view and is an estimate.
+
+Idle power
+----------
+
+Idle standard-cell power is measured with the clock running and every port quiet after the testbench's sustained
+workload, and is compared with the standard-cell power of that workload, both at TT on the routed netlists. ``CTRL`` is
+at its reset value, so the quadrants' root clock gates close while no access is in flight. With ``GATE_EN`` cleared
+the quadrant clocks keep running and these figures do not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - idle ratio
+     - limit
+     - layouts
+   * - base
+     - 12.62%
+     - 15%
+     - run 009
+   * - final
+     - 12.85%
+     - 15%
+     - run 011, the final scheduler and the final top with the base quadrants
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - base (run 009)
+     - final (run 011)
+   * - ``ls_quad``
+     - SIGNOFF PASS, release passes
+     - the base layout and its run
+   * - ``ls_sched``
+     - SIGNOFF PASS, release passes
+     - SIGNOFF PASS as ``ls_sched_final`` (setup +65.8 ps, hold +13.1 ps)
+   * - ``ukiah_ls``
+     - SIGNOFF PASS, release passes
+     - SIGNOFF PASS as ``ukiah_ls_final`` (setup +5.9 ps, hold +13.8 ps)
+   * - the project's own checks
+     - pass, except the scheduler's routed utilization (50.17% against 49% +- 1) and the skew with the SRAM clock pins
+     - pass, except the skew with the SRAM clock pins
+
+The two open checks of the base are listed in ``signoff/pending``, so neither revision is signed off in full.

@@ -32,6 +32,24 @@ ls_sched,setup_slack_ns,0.075317
 ls_sched,synth_cells,14978
 ls_sched,timed_endpoints,18614
 ls_sched,wire_length_um,173623
+ls_sched_final,bench_idle_end_ns,7514.53
+ls_sched_final,bench_idle_start_ns,6014.53
+ls_sched_final,bench_sustained_accesses_per_cycle,2.9552
+ls_sched_final,bench_unblocked_read_latency_cycles,8
+ls_sched_final,bench_workload_end_ns,5913.28
+ls_sched_final,bench_workload_start_ns,913.281
+ls_sched_final,cell_area_um2,3349.46
+ls_sched_final,core_area_um2,5916.91
+ls_sched_final,die_area_um2,6257.09
+ls_sched_final,excepted_endpoints,0
+ls_sched_final,exceptions,2
+ls_sched_final,hold_slack_ns,0.013138
+ls_sched_final,period_ns,1.25
+ls_sched_final,power_mw,8.09603
+ls_sched_final,setup_slack_ns,0.065829
+ls_sched_final,synth_cells,17947
+ls_sched_final,timed_endpoints,18862
+ls_sched_final,wire_length_um,188836
 ukiah_ls,bench_idle_end_ns,7514.53
 ukiah_ls,bench_idle_start_ns,6014.53
 ukiah_ls,bench_sustained_accesses_per_cycle,2.9577
@@ -51,3 +69,22 @@ ukiah_ls,setup_slack_ns,0.001772
 ukiah_ls,synth_cells,3753
 ukiah_ls,timed_endpoints,9604
 ukiah_ls,wire_length_um,419893
+ukiah_ls_final,bench_idle_end_ns,7514.53
+ukiah_ls_final,bench_idle_start_ns,6014.53
+ukiah_ls_final,bench_sustained_accesses_per_cycle,2.9552
+ukiah_ls_final,bench_unblocked_read_latency_cycles,8
+ukiah_ls_final,bench_workload_end_ns,5913.28
+ukiah_ls_final,bench_workload_start_ns,913.281
+ukiah_ls_final,cell_area_um2,1396.14
+ukiah_ls_final,core_area_um2,150944
+ukiah_ls_final,die_area_um2,154349
+ukiah_ls_final,excepted_endpoints,28
+ukiah_ls_final,exceptions,10
+ukiah_ls_final,hold_slack_ns,0.013768
+ukiah_ls_final,max_delays_ns,3.75
+ukiah_ls_final,period_ns,1.25
+ukiah_ls_final,power_mw,105.904
+ukiah_ls_final,setup_slack_ns,0.005922
+ukiah_ls_final,synth_cells,3753
+ukiah_ls_final,timed_endpoints,9604
+ukiah_ls_final,wire_length_um,419990
