@@ -87,11 +87,17 @@ ci: test-model bench check-final-rtl $(addprefix early-,$(LEVELS)) $(CI_FLOW) eq
 
 # every level of both revisions to GDS and its hand-off views, the whole sign-off of each
 # level, then the project's own checks on each revision
+# The sign-off runs go in order, since a top's run needs its partitions' runs, and the own
+# checks of each revision run beside them on the same layouts.
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final
 SIGNOFF_PREREQUISITES ?= handoff
 signoff: $(SIGNOFF_PREREQUISITES)
+	$(MAKE) -k -j3 signoff-runs own-checks own-checks-final
+
+.PHONY: signoff-runs
+signoff-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml --record || status=1; done; \
-	$(MAKE) own-checks || status=1; $(MAKE) own-checks-final || status=1; exit $$status
+	exit $$status
 
 # small layout pictures for the documents, made from each level's routed picture
 .PHONY: pictures
