@@ -81,7 +81,7 @@ that it is built with. The partitions' views are delivered with them, because th
      - final
    * - ``ukiah_ls``
      - routed top of run 009
-     - the base top's layout, with the final scheduler's views in place of the base ones
+     - the base top's layout with the final scheduler's views and 206 cells added by the ECO (run 011)
    * - ``ls_sched``
      - routed scheduler of run 009
      - final scheduler, placed afresh in the base floorplan and routed (run 010)
@@ -346,7 +346,7 @@ adds no scan port, so the hookup is the same for both revisions and only the sch
 
 The lengths are traced in the routed netlists of those runs, and the clock-tree stage records each level's chains
 beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in both revisions, against the limit of
-400. The shift simulation through every chain passed on the base (run 009) and has not been run on the final revision.
+400. The shift simulation through every chain passes on both revisions (run 011).
 
 Power hookup
 ------------
@@ -366,15 +366,15 @@ drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each lev
 
    * - figure
      - limit
-     - base (run 009)
+     - base (run 011)
      - final (run 011)
    * - worst level
      - 1.5%
-     - 0.55%
+     - 0.90%
      - 0.90%
    * - summed across the levels
      - 3%
-     - 0.91%
+     - 1.36%
      - 1.36%
 
 In the sustained workload of run 009 the block draws about 107 mW at TT, 38.2 mW in standard cells and 68.9 mW in SRAMs.

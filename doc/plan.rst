@@ -726,7 +726,10 @@ The final revision is built as an ECO on the frozen base. Its RTL change is a pa
 the scheduler takes the base's outline, rows, grid, pins and pin order, and the revision has its own sign-off
 configuration with a frozen table. Placement guided by the base database overflowed in global routing, because
 forwarding joins write-queue data and response registers that the base placed far apart, so the final netlist is placed
-afresh inside the base floorplan (run 010). Re-placing only the changed block while the rest stays locked applies the idea of
+afresh inside the base floorplan (run 010). The final top is the base top read with the final scheduler's views. The
+final scheduler's write inputs need about 25 ps more hold at FF and one write address input 16 ps more setup at SS than
+the base top delivers, so an ECO on the top adds buffers and delay cells on those nets, holds every base cell in its
+place and routes only the nets that it touches (run 011). Re-placing only the changed block while the rest stays locked applies the idea of
 incremental compilation, which redoes only what changed, as the dissertation on incremental FPGA placement reviews it
 (chapter 2, section 2.2).
 

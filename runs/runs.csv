@@ -27,3 +27,14 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 009,2026-12-23,ls_sched,signoff,75.3,0,18.6,0,0,2905,ed41e4f,"whole sign-off with --record and --release: PASS; hold cells 33 (2,464 before); routed 50.17% against 49% +- 1"
 009,2026-12-23,ukiah_ls,signoff,1.8,0,13.8,0,0,1383,ed41e4f,"whole sign-off with --record and --release: PASS (top setup margin 20 ps); hold cells 1,769"
 009,2026-12-23,all,own checks,5.4,0,10.2,,,,ed41e4f,"flat timing, scan, x-check, idle 12.62%, SLVT, drop pass; utilization (scheduler) and skew with SRAM pins (129.8 ps) fail"
+010,2026-12-23,ls_sched_final,groute,,,,48277,,,8c0d251,"guided placement from the base database: overflow 48,277 (base 2,273); not routed further"
+010,2026-12-23,ls_sched_final,finish,51.6,0,13.3,52,0,3349,8c0d251,"placed afresh in the base floorplan: 17,947 synthesized cells (+2,969), routed 57.68%, grant loop +79.7 ps"
+011,2026-12-23,ukiah_ls_final,eco,-14.9,,-25.1,0,0,1396,7f54b87,"base top read with the final scheduler's views: 1 setup and 33 hold misses at the scheduler's write inputs"
+011,2026-12-23,ukiah_ls_final,eco,20.3,0,14.6,0,0,1396,7f54b87,"ECO with new cells only: 206 added, none resized, moved or removed; 355 nets routed again"
+011,2026-12-23,ls_quad,signoff,170.7,0,14.1,0,0,2627,d35529a,"make signoff from a clean checkout: SIGNOFF PASS, layouts identical to run 009"
+011,2026-12-23,ls_sched,signoff,75.3,0,18.6,0,0,2905,d35529a,"make signoff from a clean checkout: SIGNOFF PASS; routed 50.17% against 49% +- 1"
+011,2026-12-23,ukiah_ls,signoff,1.8,0,13.8,0,0,1383,d35529a,"make signoff from a clean checkout: SIGNOFF PASS"
+011,2026-12-23,ls_sched_final,signoff,65.8,0,13.1,0,0,3349,d35529a,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen pins, pin order, outline; routed 57.68%"
+011,2026-12-23,ukiah_ls_final,signoff,5.9,0,13.8,0,0,1396,d35529a,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen placement, pins, outline"
+011,2026-12-23,all,own checks,5.4,0,10.2,,,,d35529a,"base: scan, x-check, idle 12.62%, flat timing, SLVT, drop pass; utilization (scheduler 50.17%) and skew with SRAM pins (129.8 ps) fail"
+011,2026-12-23,all final,own checks,14.9,0,11.6,,,,d35529a,"final: scan, x-check, idle 12.85%, flat timing, SLVT, utilization 57.68%, drop pass; skew with SRAM pins (130.8 ps) fails"
