@@ -203,7 +203,11 @@ Where the area comes from, read from the placed and routed DEFs of the base sche
 
 The tree alone takes about 1.0 point of the strip, and the placed design already stands at 48.75%, so the routed
 scheduler can meet 49% +- 1 only with a smaller tree or fewer cells at placement. The outline is frozen with the lock's
-die-area goal, so a smaller tree is what is left to try.
+die-area goal, so a smaller tree was tried next, in a scratch copy that was not landed: the scheduler's tree limited to
+``BUFx4f``, ``BUFx6f`` and ``BUFx8`` with a ``BUFx12f`` root, the rest of the flow unchanged. It routed at 50.06% with
+setup +36.1 ps and hold +20.9 ps at FF (flow figures), against 50.17% and +51.9 ps for the base, because the tree builder
+had already chosen small leaf buffers and the large ones stand near the root. Three attempts (hold repair at its causes
+in run 009, area recovery and the smaller tree here) leave the scheduler at 50.17% as landed, 50.06% at best.
 
 Hand-off
 --------

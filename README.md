@@ -68,8 +68,10 @@ both revisions with their manifests (`make handoff`, [runs/handoff-base.txt](run
 Open, each listed in [signoff/pending](signoff/pending):
 
 - The base scheduler's routed utilization is 50.17% against 49% +- 1. Its hold cells fell from 2,464 to 33; the rest is
-  the clock tree and setup repair's upsizing. Area recovery on the routed scheduler was offered by the resizer and taken
-  back each time, because it cost setup below its margin (run 011).
+  the clock tree (+59.0 um2 from placement to routing) and setup repair. Area recovery on the routed scheduler was
+  offered by the resizer and taken back each time, because it cost setup below its margin, and a tree of smaller
+  buffers reached 50.06% in a scratch run that was not landed (run 011). The outline is fixed by the lock's die-area
+  goal.
 - Skew across the hierarchy counts the SRAM clock pins, which lead their banks by about 100 ps at SS so that the SRAM
   inputs need few hold cells at FF (review R2-6). The registers of all levels lie within 31.1 ps.
 
