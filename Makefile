@@ -102,9 +102,12 @@ signoff-runs:
 # small layout pictures for the documents, made from each level's routed picture
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/layout/$(level)_routed.png)
-doc/layout/%_routed.png: $(BUILD)/pnr/%/%.png
-	@mkdir -p $(@D)
-	convert $< -resize 800x800 -colors 32 PNG8:$@
+define picture_level
+doc/layout/$(1)_routed.png: $$(BUILD)/pnr/$(1)/$(1).png
+	@mkdir -p $$(@D)
+	convert $$< -resize 800x800 -colors 32 PNG8:$$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
 
 -include scripts/checks.mk
 -include scripts/timing.mk

@@ -145,3 +145,27 @@ final-finish-ukiah_ls: $(FINAL_TOP_DIR)/10_finish.odb
 final-gds-ukiah_ls: $(FINAL_TOP_DIR)/ukiah_ls.gds
 final-views-ukiah_ls: $(FINAL_TOP_DIR)/ukiah_ls.gds $(FINAL_TOP_DIR)/abstract/ukiah_ls.lef \
 	$(foreach corner,$(PNR_CORNERS),$(FINAL_TOP_DIR)/abstract/ukiah_ls_$(corner).lib $(FINAL_TOP_DIR)/abstract/ukiah_ls_$(corner).spef)
+
+# pictures of the final revision's routed levels
+$(FINAL_DIR)/ls_sched.png: $(FINAL_DIR)/10_finish.odb flow/picture.tcl
+	LEVEL=ls_sched PLATFORM_DIR=$(PNR_PLATFORM) BLOCK_DIR=$(PNR_DIR) DEF=$(FINAL_DIR)/10_finish.def \
+		IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+$(FINAL_TOP_DIR)/ukiah_ls.png: $(FINAL_TOP_DIR)/10_finish.odb flow/picture.tcl $(FINAL_TOP_BLOCKS)
+	LEVEL=ukiah_ls PLATFORM_DIR=$(PNR_PLATFORM) BLOCK_DIR=$(FINAL_PNR) DEF=$(FINAL_TOP_DIR)/10_finish.def \
+		IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FINAL_TOP_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(FINAL_TOP_DIR)/picture.log; exit 1; }
+
+doc/layout/ls_sched_final_routed.png: $(FINAL_DIR)/ls_sched.png
+	@mkdir -p $(@D)
+	convert $< -resize 800x800 -colors 32 PNG8:$@
+
+doc/layout/ukiah_ls_final_routed.png: $(FINAL_TOP_DIR)/ukiah_ls.png
+	@mkdir -p $(@D)
+	convert $< -resize 800x800 -colors 32 PNG8:$@
+
+.PHONY: final-pictures
+final-pictures: doc/layout/ls_sched_final_routed.png doc/layout/ukiah_ls_final_routed.png

@@ -9,7 +9,8 @@ configuration registers, the conflict counters and the clock-gate control.
 ![routed top level](doc/layout/ukiah_ls_routed.png)
 
 The picture is the routed top level of the base, with the scheduler on the west edge, the four quadrants as blocks and
-the spine between them (`make pictures`, run 009). The final top is the same layout with 206 cells added. Routed pictures of the partitions are in [doc/layout/](doc/layout/).
+the spine between them (`make pictures`, run 009). The final top is the same layout with 206 cells added
+(`make final-pictures`, [doc/layout/ukiah_ls_final_routed.png](doc/layout/ukiah_ls_final_routed.png)). Routed pictures of the partitions are in [doc/layout/](doc/layout/).
 
 ## Targets and results
 
