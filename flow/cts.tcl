@@ -51,10 +51,6 @@ proc free_tree_loads {net} {
   return $found
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc hang_sram_tree {root tap} {
   global srams sram_clock_pin lead_scene
   set input [$root findITerm A]
@@ -87,34 +83,16 @@ proc place_at {inst points} {
   return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
 }
 
-proc bank_arrival {sram scene} {
-  set bank [join [lrange [split [$sram getName] .] 0 end-2] .]
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[string first "$bank." [$inst getName]] == 0 && [$master isSequential] && ![$master isBlock]
-        && ![string match ICG* [$master getName]]} {
-      lappend arrivals [clock_arrival "[$inst getName]/CLK" $scene]
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    error "no bank registers found for [$sram getName]"
-  }
-  return [mean $arrivals]
-}
-
 # srams on the register tree
-# The SRAM inputs need 50 ps of hold at every corner, and their bank registers launch
-# them. The SRAMs are therefore clocked ahead of their banks by a lead that is set at the
-# fast corner, where hold binds. A generated tree of several levels took 140 ps and left
-# no lead at the fast corner, so the SRAMs get a shallow tree of their own: one buffer for
-# the SRAMs that face each logic channel and a root buffer between them. The root hangs on
-# the register tree at its earliest tap.
-set lead_scene FF
+# The SRAM inputs need 50 ps of hold at every corner, and their bank registers launch them,
+# so the SRAMs are clocked ahead of their banks. The lead is spent inside the skew limit
+# across the hierarchy: it is set at the slow corner, where the tree is slowest, and the
+# fast corner's lead follows from it. A generated tree of several levels took 140 ps, so the
+# SRAMs get a shallow tree of their own: one buffer for the SRAMs that face each logic
+# channel and a root buffer between them. The root hangs on the register tree at its
+# earliest tap.
+set lead_scene SS
 if {[llength $srams] > 0} {
-  set bank_arrivals [lmap sram $srams {bank_arrival $sram $lead_scene}]
-  set target [expr {[mean $bank_arrivals] - $sram_clock_lead}]
-
   # one group for each channel, split where the pins' x coordinates leave a gap
   set pins {}
   foreach sram $srams {
@@ -153,70 +131,84 @@ if {[llength $srams] > 0} {
     lappend sram_clock_cells $leaf
     incr index
   }
+  # The leaves' centre falls on an SRAM, and the legalizer takes the root to the nearest
+  # free row, in one of the channels. The lead is measured after that.
   place_at $root $leaf_points
   lappend sram_clock_cells $root
 
+  # tap and root
+  # The SRAM tree hangs on the register tree's earliest tap, since the next level of the
+  # tree comes some 60 ps later at the slow corner. The root then takes the strength that
+  # leads by most without passing the limit.
   set tree_root [dict get $sram_nets [[lindex $srams 0] getName]]
   set loads {}
   foreach iterm [free_tree_loads $tree_root] {
     lappend loads [list [clock_arrival [iterm_name $iterm] $lead_scene] $iterm]
   }
-  set loads [lsort -real -index 0 $loads]
-  lassign [lindex $loads 0] tap_arrival tap
-  set reached [hang_sram_tree $root $tap]
-
-  # Where even the earliest tap leaves too little lead, the register branch is delayed
-  # behind it by one clock buffer. The lead also sets the read registers' hold at the slow
-  # corner, where the SRAM's access time stays as it is while the tree slows, so no lead
-  # serves both corners with room. The buffer takes the strength that leaves the fewest
-  # SRAM inputs and read registers under the hold margin, and global routing chooses again
-  # on the routed clock.
-  set delays 0
-  if {$reached > $target + $sram_clock_tolerance} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_delays 0]] sram_clock_delay]
-    set branch [odb::dbNet_create $block sram_clock_branch]
-    $branch setSigType CLOCK
-    set tap_net [$tap getNet]
-    foreach iterm [$tap_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] != $root} {
-        $iterm disconnect
-        $iterm connect $branch
-      }
+  set tap [lindex [lsort -real -index 0 $loads] 0 1]
+  hang_sram_tree $root $tap
+  set tries {}
+  foreach name $sram_clock_roots {
+    $root swapMaster [[ord::get_db] findMaster $name]
+    detailed_placement
+    estimate_parasitics -placement
+    set lead [sram_lead $srams $lead_scene]
+    puts [format "sram_clock root %s lead %.1f" $name $lead]
+    if {$lead <= $sram_clock_lead} {
+      lappend tries [list $lead $name]
     }
-    [$delay findITerm A] connect $tap_net
-    [$delay findITerm Y] connect $branch
-    $delay setLocation {*}[[$tap getInst] getLocation]
-    $delay setPlacementStatus PLACED
-    lappend sram_clock_cells $delay
-    set tap [$delay findITerm A]
-    set tries {}
-    foreach name $sram_clock_delays {
-      $delay swapMaster [[ord::get_db] findMaster $name]
-      estimate_parasitics -placement
-      set lead [expr {[mean [lmap sram $srams {bank_arrival $sram $lead_scene}]] - [hang_sram_tree $root $tap]}]
-      set misses [lead_misses $srams]
-      puts [format "sram_clock delay %s lead %.1f hold misses %d" $name $lead $misses]
-      lappend tries [list $misses $name]
-    }
-    $delay swapMaster [[ord::get_db] findMaster [lindex [lsort -integer -index 0 $tries] 0 1]]
-    set target [expr {[mean [lmap sram $srams {bank_arrival $sram $lead_scene}]] - $sram_clock_lead}]
-    set reached [hang_sram_tree $root $tap]
-    set delays 1
   }
+  if {[llength $tries] == 0} {
+    error "every SRAM clock root leads by more than $sram_clock_lead ps"
+  }
+  $root swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $tries] end 1]]
+  detailed_placement
+  estimate_parasitics -placement
 
-  set reached_slow {}
-  foreach sram $srams {
-    lappend reached_slow [clock_arrival "[$sram getName]/$sram_clock_pin" SS]
+  set report {}
+  foreach scene {SS FF} {
+    set banks [mean [lmap sram $srams {bank_arrival $sram $scene}]]
+    set clocked [mean [lmap sram $srams {clock_arrival "[$sram getName]/$sram_clock_pin" $scene}]]
+    lappend report [format "%s banks %.1f srams %.1f lead %.1f" $scene $banks $clocked [expr {$banks - $clocked}]]
   }
-  set bank_arrivals [lmap sram $srams {bank_arrival $sram $lead_scene}]
-  set bank_arrivals_slow [lmap sram $srams {bank_arrival $sram SS}]
-  set sram_report [format "sram_clock hold misses %d delay %d tap %s groups %d FF banks %.1f srams %.1f lead %.1f SS banks %.1f srams %.1f lead %.1f" \
-    [lead_misses $srams] $delays [iterm_name $tap] [llength $groups] [mean $bank_arrivals] $reached [expr {[mean $bank_arrivals] - $reached}] \
-    [mean $bank_arrivals_slow] [mean $reached_slow] [expr {[mean $bank_arrivals_slow] - [mean $reached_slow]}]]
+  set sram_report "sram_clock root [[$root getMaster] getName] tap [iterm_name $tap] groups [llength $groups] [join $report { }]"
   puts $sram_report
   foreach cell $sram_clock_cells {
     $cell setDoNotTouch 1
   }
+
+  # delay cells at the SRAM inputs
+  # What the lead leaves of the SRAM inputs' hold at the fast corner is covered by one delay
+  # cell at each input that needs it, the smallest that covers its remainder, placed at
+  # the SRAM's pin. The repair that follows takes what the estimate misses.
+  set short {}
+  foreach sram $srams {
+    foreach pin [get_pins -quiet "[$sram getName]/*" -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if {$slack != "INF" && $slack < $sram_delay_hold} {
+        lappend short $pin
+      }
+    }
+  }
+  set index 0
+  set delay_cells {}
+  foreach pin $short {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hold_delay_cells 0]] sram_delay$index]
+    set out [odb::dbNet_create $block sram_delay_net$index]
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    $iterm connect $out
+    $cell setLocation {*}[centre $iterm]
+    $cell setPlacementStatus PLACED
+    lappend delay_cells $cell
+    incr index
+  }
+  size_sram_delays $delay_cells placement
+  set delay_report "sram_delay [sram_delay_report] misses [lead_misses $srams]"
+  puts $delay_report
 }
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
@@ -252,6 +244,7 @@ estimate_parasitics -placement
 report_utilization
 if {[llength $srams] > 0} {
   puts $sram_report
+  puts $delay_report
 }
 puts $scan_report
 report_stage_timing 7_cts $repair_corners

@@ -19,34 +19,31 @@ if {$antennas > 0} {
 global_route -start_incremental
 
 # SRAM clock lead on the routed clock
-# Routed clock wires move the lead from its placement estimate, and the lead decides the
-# hold of the SRAM inputs at the fast corner and of the read registers at the slow one.
-# The delay on the register branch and the SRAM tree's root take again the strengths that
-# leave the fewest of those endpoints under the margin.
-set delay [[ord::get_db_block] findInst sram_clock_delay]
+# Routed clock wires move the lead from its placement estimate. The SRAM tree's root takes
+# again the strength that leads by most at the slow corner without passing the limit.
 set root [[ord::get_db_block] findInst sram_clock_root]
-if {$delay != "NULL" && $root != "NULL"} {
+if {$root != "NULL"} {
   set srams [insts_of_masters $sram_masters]
-  $delay setDoNotTouch 0
   $root setDoNotTouch 0
   set tries {}
-  foreach delay_name $sram_clock_delays {
-    $delay swapMaster [[ord::get_db] findMaster $delay_name]
-    foreach root_name $sram_clock_roots {
-      $root swapMaster [[ord::get_db] findMaster $root_name]
-      estimate_parasitics -global_routing
-      set misses [lead_misses $srams]
-      puts [format "sram_clock delay %s root %s hold misses %d" $delay_name $root_name $misses]
-      lappend tries [list $misses $delay_name $root_name]
+  foreach root_name $sram_clock_roots {
+    $root swapMaster [[ord::get_db] findMaster $root_name]
+    estimate_parasitics -global_routing
+    set lead [sram_lead $srams SS]
+    puts [format "sram_clock root %s lead %.1f" $root_name $lead]
+    if {$lead <= $sram_clock_lead} {
+      lappend tries [list $lead $root_name]
     }
   }
-  lassign [lindex [lsort -integer -index 0 $tries] 0] misses delay_name root_name
-  $delay swapMaster [[ord::get_db] findMaster $delay_name]
-  $root swapMaster [[ord::get_db] findMaster $root_name]
-  $delay setDoNotTouch 1
+  if {[llength $tries] == 0} {
+    error "every SRAM clock root leads by more than $sram_clock_lead ps"
+  }
+  $root swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $tries] end 1]]
   $root setDoNotTouch 1
   estimate_parasitics -global_routing
-  puts "sram_clock delay $delay_name root $root_name hold misses $misses"
+  puts [format "sram_clock root %s lead SS %.1f FF %.1f" [[$root getMaster] getName] [sram_lead $srams SS] [sram_lead $srams FF]]
+  size_sram_delays [sram_delay_cells] global_routing
+  puts "sram_delay [sram_delay_report] misses [lead_misses $srams]"
 }
 
 set boundary [boundary_nets]

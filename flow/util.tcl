@@ -192,3 +192,75 @@ proc lead_misses {srams} {
   }
   return $misses
 }
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc bank_arrival {sram scene} {
+  set bank [join [lrange [split [$sram getName] .] 0 end-2] .]
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string first "$bank." [$inst getName]] == 0 && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      lappend arrivals [clock_arrival "[$inst getName]/CLK" $scene]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no bank registers found for [$sram getName]"
+  }
+  return [mean $arrivals]
+}
+
+proc sram_lead {srams scene} {
+  global sram_clock_pin
+  set banks [mean [lmap sram $srams {bank_arrival $sram $scene}]]
+  set clocked [mean [lmap sram $srams {clock_arrival "[$sram getName]/$sram_clock_pin" $scene}]]
+  return [expr {$banks - $clocked}]
+}
+
+# Each delay cell at an SRAM input takes the smallest strength that leaves the input's
+# hold slack above its target, in rounds from the smallest up.
+proc size_sram_delays {cells parasitics} {
+  global hold_delay_cells sram_delay_hold
+  foreach cell $cells {
+    $cell swapMaster [[ord::get_db] findMaster [lindex $hold_delay_cells 0]]
+  }
+  foreach master [lrange $hold_delay_cells 1 end] {
+    detailed_placement
+    estimate_parasitics -$parasitics
+    set swapped 0
+    foreach cell $cells {
+      set slack [get_property [get_pins "[$cell getName]/Y"] slack_min]
+      if {$slack != "INF" && $slack < $sram_delay_hold} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        incr swapped
+      }
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -$parasitics
+}
+
+proc sram_delay_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sram_delay\d+$} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc sram_delay_report {} {
+  set masters [dict create]
+  set cells [sram_delay_cells]
+  foreach cell $cells {
+    dict incr masters [[$cell getMaster] getName]
+  }
+  return "cells [llength $cells] [dict map {master count} $masters {set count}]"
+}

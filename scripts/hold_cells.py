@@ -17,7 +17,7 @@ CLASSES = (
 )
 CLASS_ORDER = [key for key, _ in CLASSES]
 CLASS_LABEL = dict(CLASSES)
-KINDS = (("hold", re.compile(r"hold\d+$")), ("rebuffer", re.compile(r"rebuffer\d+$")))
+KINDS = (("hold", re.compile(r"(hold|sram_delay)\d+$")), ("rebuffer", re.compile(r"rebuffer\d+$")))
 GROUP_HEADER = re.compile(r'^\s*(cell|pin|bus|ff|latch|statetable)\s*\(\s*"?([^")]*?)"?\s*[,)]')
 DIRECTION = re.compile(r'^\s*direction\s*:\s*"?(\w+)"?\s*;')
 FUNCTION = re.compile(r'^\s*function\s*:')

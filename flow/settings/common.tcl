@@ -51,18 +51,22 @@ set scan_buffer_fanout {24 8}
 set clock_wire_layer M5
 set cts_max_skew 30
 set sram_clock_pin clk
+# The SRAMs' lead over their banks at SS is spent inside the 100 ps skew limit, after the
+# registers' 30 ps spread across the levels and a 12 ps margin.
 set sram_clock_lead 58
 set sram_clock_root BUFx16f_ASAP7_75t_R
-set sram_clock_roots {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set sram_clock_roots {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sram_clock_leaf BUFx12f_ASAP7_75t_R
 set sram_clock_group_gap 20.0
-set sram_clock_delays {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set sram_clock_tolerance 5
 
 # timing repair
 set repair_corners {SS FF}
 set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The SRAM inputs' delay cells clear the hold margin by one cell step (HB1, 13 ps at FF),
+# since the repair pads endpoints left near the margin again.
+set sram_delay_hold 24
 
 # global routing
 set routing_adjustments {M2-M7 0.25}
