@@ -214,3 +214,120 @@ the plan alone.
      - low
      - None: the reference is cited by its subject and chapter, as the project cites documents.
      - none
+
+Mutant survivors
+----------------
+
+The sign-off mutant draw of each configuration leaves a few mutants that no bench run catches. Each is answered
+below, either by the test that now catches it or by the reason that it changes no port. Where a reason is given, the
+change was also made in a copy of the RTL and every bench run of the configuration was repeated, and the port values
+were the same from the first reset on. The ``_final`` configurations draw the same places in the scheduler and the top,
+with the write queue's lines as in the final revision's copy.
+
+The figures below are from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`` of each
+configuration with the default draw. A mutant that a proof shows to change no output, or that the rule for a RAM's idle
+pins sets aside, is replaced by another draw and is not counted. The bars are 26 of 30 and 14 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 56
+
+   * - configuration
+     - caught of 30
+     - control caught of 20
+     - survivors
+   * - ``ls_quad``
+     - 28
+     - 16
+     - ``rtl/ls_quad.sv:59`` (banks 2, 3, 4 and 7), ``rtl/ls_bank.sv:61`` (bank 5)
+   * - ``ls_sched``
+     - 29
+     - 19
+     - ``rtl/ls_wrq.sv:240``, ``rtl/ls_wrq.sv:256``
+   * - ``ls_sched_final``
+     - 29
+     - 20
+     - ``final/rtl/ls_wrq.sv:255``
+   * - ``ukiah_ls``
+     - 28
+     - 19
+     - ``rtl/ls_clock_gate.sv:8``, ``rtl/ls_arbiter.sv:175``, ``rtl/ls_spine.sv:153``
+   * - ``ukiah_ls_final``
+     - 28
+     - 19
+     - ``rtl/ls_clock_gate.sv:8``, ``final/rtl/ls_arbiter.sv:177``, ``rtl/ls_spine.sv:153``
+
+Every survivor has a reason in the table below. The rows that name a test are mutants that an earlier bench missed and
+that the named test now catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - configuration
+     - place
+     - what it changes
+     - test or reason
+   * - ``ls_sched``, ``ls_sched_final``
+     - ``rtl/ls_scoreboard.sv:252``
+     - Scoreboard entry 21, taken by read port 0 for an accumulation read that an older open accumulation read of its
+       address holds, loses its flag that the older read is still unmatched. The next write-back of the address matches
+       both entries, and the following one finds no entry and counts in ``WB_ERRORS``.
+     - ``+test=ordering``, step ``chain_sweep``: the second accumulation read of an address takes every entry from
+       each port (but entry 31 from port 0 and entry 0 from port 1, which ready keeps from them). Either a write-back
+       of another address is matched while it waits, or it is accepted at the edge of the first write-back.
+   * - ``ls_sched``, ``ls_sched_final``
+     - ``rtl/ls_scoreboard.sv:256``
+     - Every write-back match clears entry 14's flag that its older accumulation read is unmatched, so a write-back of
+       another address lets the next write-back of its own address match two entries.
+     - ``+test=ordering``, step ``chain_sweep``, as for line 252.
+   * - ``ls_sched``, ``ls_sched_final``
+     - ``rtl/ls_wrq.sv:123``, ``final/rtl/ls_wrq.sv:138``
+     - The write queue is not seen empty in the cycle of its last write's grant, so ``STATUS.BUSY`` stays 1 for one
+       cycle after a lone write has left.
+     - ``+test=registers``: a lone write is accepted zero, one and two edges after the address handshake of a
+       ``STATUS`` read, and ``BUSY`` must read 1 only at one edge.
+   * - ``ls_sched``, ``ls_sched_final``
+     - ``rtl/ls_wrq.sv:240``, ``final/rtl/ls_wrq.sv:255``
+     - Write-queue slot 4 no longer loads its data register in reset.
+     - No port. The slot's data is read as the head or as a forwarding source only after a write has been allocated
+       to it, which loads it. Before that it can reach the scheduler's issue data register only in reset, while the
+       issue valid is low, and no SRAM is written without a write.
+   * - ``ls_sched``
+     - ``rtl/ls_wrq.sv:256``
+     - The head's copy flag is never set, so the issue data register loads the head's data in every cycle in which the
+       queue holds a write, not once.
+     - No port. The head slot's data cannot change while the slot holds a write, because a full queue accepts no
+       write, so every extra load stores the value already held.
+   * - ``ukiah_ls``
+     - ``rtl/ls_arbiter.sv:143``
+     - When port 0's second read is in slot 3 and port 1's first read in slot 5, on one bank, the port 0 read is no
+       longer seen as the older, so the younger port 1 read takes the bank first. The random arbitration scenarios
+       reach this pair only by chance.
+     - ``+test=ordering``, step ``second_place_sweep``: with 0 to 6 held reads below them in each queue, a write keeps
+       port 0's first read from its bank while port 0's second read meets a port 1 read of its own bank, younger or
+       older, as port 1's first or second read. Every read's return edge is checked against grants in age order.
+   * - ``ukiah_ls``, ``ukiah_ls_final``
+     - ``rtl/ls_arbiter.sv:175``, ``final/rtl/ls_arbiter.sv:177``
+     - The third grant round counts the write as granted whenever it is eligible.
+     - No port. The round differs only when the write is eligible and an older granted read of its bank stops it. A
+       read that the write would stop is on the same bank and younger than that read, so that read stops it as well
+       (by bank, or as the second read of its port), and the last round's grants are unchanged.
+   * - ``ukiah_ls``, ``ukiah_ls_final``
+     - ``rtl/ls_spine.sv:153``
+     - The read port 0 return register of the spine loads in every cycle.
+     - No port. The register loads once more after each return and then holds zero, and with no return the merge
+       gives zero, so every extra load stores zero over zero.
+   * - ``ukiah_ls``, ``ukiah_ls_final``
+     - ``rtl/ls_clock_gate.sv:8``, the spine's write-data gate
+     - The test enable of the gate is stuck high, so the spine's write-data register loads in every cycle.
+     - No port. A quadrant writes the spine's data only with a write valid, which the spine loads at the same edge as
+       the data. At other times only a bank's idle write data changes, which its SRAM does not store.
+   * - ``ls_quad``
+     - ``rtl/ls_quad.sv:59`` (banks 2, 3, 4 and 7), ``rtl/ls_bank.sv:61`` (bank 5)
+     - A bank's read-data register also loads in cycles in which no read of that bank is at that stage: always (banks
+       3, 4 and 5), for every read on one port (bank 2 on port 1, bank 7 on port 0), or for a port 0 read of bank 0
+       (bank 2).
+     - No port. An output select loads a bank's read data only at the edge after that bank's own load for the port,
+       before any later load can change it. In reset every read gate and output gate is open, so when a reset of the
+       minimum length ends, these registers hold the same data as without the change. Only the power changes.
