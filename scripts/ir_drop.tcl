@@ -168,7 +168,13 @@ foreach case $cases {
     set total_mw [expr {$total_mw + $mw}]
   }
 
+  # Each case writes its own voltages, so that a file left by an earlier case or run is
+  # never read in place of them.
+  file delete $voltage_file
   analyze_power_grid -net $supply_net -voltage_file $voltage_file
+  if {![file exists $voltage_file]} {
+    error "no voltage file written for case $label"
+  }
 
   # worst instance pin
   set file [open $voltage_file]

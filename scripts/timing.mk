@@ -198,28 +198,50 @@ LAYOUT_CHECK_ACTIVITY ?= $(POWER)/workload.saif
 LAYOUT_CHECK_SCOPE_ukiah_ls ?= ukiah_ls_tb/dut
 LAYOUT_CHECK_SCOPE_ls_sched ?= ukiah_ls_tb/dut/u_sched
 LAYOUT_CHECK_SCOPE_ls_quad ?= ukiah_ls_tb/dut/u_quad0
-$(if $(LAYOUT_CHECK_ACTIVITY),$(eval $(call layout_check_copy,$(LAYOUT_CHECK_ACTIVITY),$(LAYOUT_CHECK_INPUTS)/activity$(suffix $(LAYOUT_CHECK_ACTIVITY)))))
-layout_check_activity = $(if $(LAYOUT_CHECK_ACTIVITY),$(LAYOUT_CHECK_INPUTS)/activity$(suffix $(LAYOUT_CHECK_ACTIVITY)))
+LAYOUT_CHECK_IR_DIR := $(LAYOUT_CHECK_DIR)/ir
+LAYOUT_CHECK_IR_INPUTS := $(LAYOUT_CHECK_IR_DIR)/inputs
+layout_check_ir_activity = $(if $(LAYOUT_CHECK_ACTIVITY),$(LAYOUT_CHECK_IR_INPUTS)/activity$(suffix $(LAYOUT_CHECK_ACTIVITY)))
+layout_check_view = $(CHECK_BLOCK_DIR)/$(1)/abstract/$(1)$(2)
+
+# Every run removes the last report and results, copies the layouts, the activity and the
+# partitions' views into its own folder, and computes every level again. Make would
+# otherwise keep a result that is newer than its copied layout but was computed from an
+# earlier one, and the top would take a partition's power from it. A view older than its
+# layout fails, because the top would read the pins of another build.
+$(LAYOUT_CHECK_IR_DIR)/inputs.txt: FORCE
+	@rm -rf $(LAYOUT_CHECK_IR_DIR) $(LAYOUT_CHECK_DIR)/ir_drop.md && mkdir -p $(LAYOUT_CHECK_IR_INPUTS)
+	$(foreach level,$(LAYOUT_CHECK_PARTITIONS),test ! $(call layout_check_view,$(level),.lef) -ot $(LAYOUT_CHECK_DEF_$(level)) \
+		|| { echo "the view $(call layout_check_view,$(level),.lef) is missing or older than $(LAYOUT_CHECK_DEF_$(level))"; exit 1; }; \
+		mkdir -p $(LAYOUT_CHECK_IR_INPUTS)/$(level)/abstract && \
+		cp $(call layout_check_view,$(level),.lef) $(call layout_check_view,$(level),_$(LAYOUT_CHECK_IR_CORNER).lib) \
+		$(LAYOUT_CHECK_IR_INPUTS)/$(level)/abstract/ && ) true
+	$(foreach level,$(LAYOUT_CHECK_LEVELS),cp $(LAYOUT_CHECK_DEF_$(level)) $(LAYOUT_CHECK_IR_INPUTS)/$(level).def && ) true
+	$(if $(LAYOUT_CHECK_ACTIVITY),cp $(LAYOUT_CHECK_ACTIVITY) $(layout_check_ir_activity))
+	cd $(LAYOUT_CHECK_IR_INPUTS) && find . -type f | LC_ALL=C sort | xargs sha256sum > ../inputs.txt.new
+	mv $@.new $@
+
 define layout_check_ir
-$$(LAYOUT_CHECK_DIR)/ir/$(1)_$(2).txt: $$(LAYOUT_CHECK_INPUTS)/$(1).def constraints/$(1)/func.sdc $$(layout_check_activity) \
-		scripts/ir_drop.tcl $$(LAYOUT_CHECK_FLOW) flow/settings/$(1).tcl $(3)
-	@mkdir -p $$(@D)
-	LEVEL=$(1) $$(call layout_check_env,ir) DEF=$$< SDC=constraints/$(1)/func.sdc CORNER=$$(LAYOUT_CHECK_IR_CORNER) NET=$(2) \
-		ACCESSED_MW=2.5 IDLE_MW=0.2 ACTIVITY=$$(layout_check_activity) ACTIVITY_SCOPE=$$(LAYOUT_CHECK_SCOPE_$(1)) \
-		PARTITION_RESULTS="$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(level) $(LAYOUT_CHECK_DIR)/ir/$(level)_VDD.txt)" \
+$$(LAYOUT_CHECK_IR_DIR)/$(1)_$(2).txt: $$(LAYOUT_CHECK_IR_DIR)/inputs.txt constraints/$(1)/func.sdc scripts/ir_drop.tcl \
+		$$(LAYOUT_CHECK_FLOW) flow/settings/$(1).tcl $(3)
+	LEVEL=$(1) PLATFORM_DIR=$$(LAYOUT_CHECK_PLATFORM) BLOCK_DIR=$$(LAYOUT_CHECK_IR_INPUTS) OUT_DIR=$$(LAYOUT_CHECK_IR_DIR) \
+		DEF=$$(LAYOUT_CHECK_IR_INPUTS)/$(1).def SDC=constraints/$(1)/func.sdc CORNER=$$(LAYOUT_CHECK_IR_CORNER) NET=$(2) \
+		ACCESSED_MW=2.5 IDLE_MW=0.2 ACTIVITY=$$(layout_check_ir_activity) ACTIVITY_SCOPE=$$(LAYOUT_CHECK_SCOPE_$(1)) \
+		PARTITION_RESULTS="$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(level) $(LAYOUT_CHECK_IR_DIR)/$(level)_VDD.txt)" \
 		RESULT=$$@ $$(call layout_check_run,$$(LAYOUT_CHECK_OPENROAD),scripts/ir_drop.tcl,$$(@:.txt=.log))
 	@test -f $$@
 endef
 $(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(foreach net,$(LAYOUT_CHECK_NETS),$(eval $(call layout_check_ir,$(level),$(net)))))
 $(foreach net,$(LAYOUT_CHECK_NETS),$(eval $(call layout_check_ir,$(LAYOUT_CHECK_TOP),$(net),\
-	$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(LAYOUT_CHECK_DIR)/ir/$(level)_VDD.txt))))
-LAYOUT_CHECK_IR := $(foreach level,$(LAYOUT_CHECK_LEVELS),$(foreach net,$(LAYOUT_CHECK_NETS),$(LAYOUT_CHECK_DIR)/ir/$(level)_$(net).txt))
+	$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(LAYOUT_CHECK_IR_DIR)/$(level)_VDD.txt))))
+LAYOUT_CHECK_IR := $(foreach level,$(LAYOUT_CHECK_LEVELS),$(foreach net,$(LAYOUT_CHECK_NETS),$(LAYOUT_CHECK_IR_DIR)/$(level)_$(net).txt))
 
+# The report ends with the hashes of the inputs that its figures come from.
 .PHONY: check-ir
 check-ir: $(LAYOUT_CHECK_IR)
 	$(layout_check_results) ir --top $(LAYOUT_CHECK_TOP) --partitions $(LAYOUT_CHECK_PARTITIONS) --nets $(LAYOUT_CHECK_NETS) \
 		--level-pct 1.5 --total-pct 3 --annotated-pct 95 --results $(LAYOUT_CHECK_IR) > $(LAYOUT_CHECK_DIR)/ir_drop.md; \
-		status=$$?; cat $(LAYOUT_CHECK_DIR)/ir_drop.md; exit $$status
+		status=$$?; { echo; echo "Inputs (sha256):"; echo; sed 's/^/    /' $(LAYOUT_CHECK_IR_DIR)/inputs.txt; } \
+		>> $(LAYOUT_CHECK_DIR)/ir_drop.md; cat $(LAYOUT_CHECK_DIR)/ir_drop.md; exit $$status
 
 .PHONY: layout-checks
 layout-checks: check-timing check-clock-tree check-vt check-utilization check-ir
