@@ -86,13 +86,15 @@ CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
 ci: test-model bench check-final-rtl $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
 
 # every level of both revisions to GDS and its hand-off views, the whole sign-off of each
-# level, then the project's own checks on each revision
+# level, then the project's own checks on each revision, and the hand-off constraints read
+# alone against the figures that the sign-off runs recorded
 # The sign-off runs go in order, since a top's run needs its partitions' runs, and the own
 # checks of each revision run beside them on the same layouts.
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final
 SIGNOFF_PREREQUISITES ?= handoff
 signoff: $(SIGNOFF_PREREQUISITES)
-	$(MAKE) -k -j3 signoff-runs own-checks own-checks-final
+	status=0; $(MAKE) -k -j3 signoff-runs own-checks own-checks-final || status=1; \
+	$(MAKE) check-handoff-sdc || status=1; exit $$status
 
 .PHONY: signoff-runs
 signoff-runs:

@@ -69,8 +69,9 @@ that it is built with. The partitions' views are delivered with them, because th
      - parasitics of the routed level, one file for each of SS, TT and FF. The kit has one extraction model, so the
        three files carry the same parasitics.
    * - SDC
-     - constraints of the modes ``func`` and ``shift``, from ``constraints/LEVEL/func.sdc`` and ``shift.sdc``. Both
-       revisions use the same files.
+     - constraints of the modes ``func`` and ``shift``, written for each level from ``constraints/LEVEL/func.sdc`` and
+       ``shift.sdc`` on its own layout, with every port budget resolved to a reference register (see "Hand-off
+       constraints")
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +93,80 @@ that it is built with. The partitions' views are delivered with them, because th
 The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
 again for the final revision, because the scheduler inside them has changed.
 
-The SDC files give port delays from the mean clock arrival at the port registers through a procedure of the sign-off
-installation (``at_mean_arrival``). A chip flow that reads them must provide that procedure. The SRAM's Liberty is a
-typical view only, so each timing figure of a path through an SRAM rests on it and is an estimate.
+The SRAM's Liberty is a typical view only, so each timing figure of a path through an SRAM rests on it and is an
+estimate.
+
+Hand-off constraints
+--------------------
+
+Each hand-off SDC is written by ``make handoff`` from the level's own constraint file. A timing session reads the
+copied netlist, SPEF and Liberty views of the level at SS, TT and FF, applies the constraint file on the built clock
+tree and writes the constraints back out as the timer holds them. The files therefore read in any SDC reader with the
+hand-off views and the kit's libraries. The first line of each file names the script and the constraint file that it
+was written from, and the comments of that file give the reasons for the exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - contents
+     - values
+   * - units
+     - ``set_units -time ps -capacitance fF``, so that a reader whose libraries use other units stops at the mismatch
+   * - clocks
+     - ``clk`` of 1,250 ps in ``func`` and 10,000 ps in ``shift``, propagated. At the top in ``func``, ``clk_axi`` is
+       generated at the output of the divider's clock gate from edges 1, 2 and 5 of ``clk``.
+   * - uncertainty
+     - setup 37.5 ps on ``clk`` and 75 ps on ``clk_axi`` in ``func`` and 300 ps in ``shift``, hold 8 ps
+   * - derates
+     - 0.95 early and 1.05 late on cell and net delays. In the quadrant the SRAM cell also takes 0.90 and 1.10 on its
+       delays and 1.10 on its checks.
+   * - case analysis
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``
+   * - drivers and loads
+     - as under "Port timing" and "Partition port budgets", one command for each port
+   * - port delays
+     - the budgets of the same tables, one command for each port and edge, each with ``-reference_pin`` on the clock
+       pin of one register
+   * - exceptions
+     - at the top, ``set_max_delay -ignore_clock_latency`` of 1,250 ps from ``rst_n`` and 2,500 ps from
+       ``s_axil_aresetn``, and no hold check from either
+
+Port budgets count from the mean clock arrival at the level's registers, with the SRAMs, the partitions, the clock
+gates and the divider left out. The writing session picks, for each clock, the register whose arrival lies nearest
+that mean at all three corners and names its clock pin as the reference, so the budgets follow the tree at every corner
+without any procedure in the reader. The comment lines at the head of each file name those registers with their
+arrival and the mean at SS, TT and FF. On the layouts of run 011 the two agree within 0.5 ps on ``clk`` and 1.3 ps
+on ``clk_axi``. The references are written afresh from each layout, so a new clock tree brings new reference
+registers.
+
+Every clock gate of the kit (``ICGx*``) has a timing arc from ``CLK`` to ``GCLK`` for the falling edge alone, with a
+condition on ``ENA`` and ``SE``. When case analysis holds ``SE`` at 1, as ``scan_en`` does in ``shift``, OpenSTA takes
+that arc and drops the unconditional one, so no rising edge passes the gate. Read with the kit's files as they are,
+``shift`` leaves 7,168 endpoints of each quadrant, 3,328 of the scheduler and 2,645 of the top unconstrained. The
+sessions of ``make handoff`` and ``make check-handoff-sdc`` read the kit's sequential Liberty files with that condition
+removed, as the sign-off command's timing reads them, and a chip flow that times ``shift`` must do the same.
+
+``make check-handoff-sdc`` reads every hand-off SDC of both revisions into a fresh OpenSTA session with only the
+level's hand-off netlist and SPEF, the kit's Liberty, and either the SRAM's Liberty (partitions) or the partitions'
+hand-off Liberty views (top). It runs one session for each mode at SS and at FF. The check fails on an error, on any
+warning while the SDC is read, on an object that is not found, on an unconstrained endpoint or any other finding of
+``check_setup``, and when the worst setup or hold of a level lies more than 2 ps from the figure that the sign-off
+command recorded for that level in ``runs/signoff.csv``. An endpoint that only a ``set_max_delay`` reaches, such as the
+first stage of a reset synchronizer, counts as constrained. ``make check-handoff-sdc-bad`` shows the check failing on
+copies that source a missing file, name a missing port or leave an output without a delay, and on a recorded figure
+moved beyond the tolerance.
+
+The hand-off SPEF files are extracted again from each routed level by OpenROAD's extractor with the platform's rules
+and its layer and via resistances, which is how the sign-off command extracts a layout: on the quadrant the two files
+are the same, byte for byte, but for the date. The partitions' Liberty views were written from the router's own
+extraction, which carries 6.2% more wire capacitance in the quadrant, so the views are a little pessimistic. The top
+was signed off with the views as they are.
+
+The tolerance of 2 ps covers the one reference register that the writing session chooses for all three corners, where
+sign-off chooses one at each corner. With sign-off's own parasitics this left every hold figure exact and each setup
+figure within 0.7 ps on the layouts of run 011. The figures of the current release are in the release notes.
+
 
 Port timing
 -----------
@@ -232,11 +304,171 @@ and the same port entries in its sign-off configuration as the base.
      - held at 1
      - ``BUFx4_ASAP7_75t_R``
 
-Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncertainties. The quadrant's 30 ps minimum
-was set from the earliest arrival at its inputs in the flat hold session at FF, 40.3 ps after its mean clock arrival
-(run 008) and 43.4 ps on the layouts of run 009. The scheduler's 60 ps minimum is not yet derived from the arrival. Its
-requests arrive as early as 13.2 ps before its mean clock arrival and the merge data at 28.8 ps after it (run 009), and
-hold across the boundaries is met in the flat check all the same.
+Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncertainties.
+
+Each minimum input budget is held against the earliest arrival at its input group, flat across all levels at FF in
+``func`` and counted from the mean clock arrival at the partition's registers. Every input is measured at the cells
+that it drives inside the partition. ``make hold-budget`` measures the layouts at hand and prints one line for each
+group, from which the table below is refreshed. Its figures are from the layouts of run 011, the earliest of the four
+quadrants where a group has four instances. ``scan_en`` is held constant in both modes and has no arrival.
+
+.. list-table:: earliest arrival at FF in ps, from the partition's mean clock arrival
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - partition
+     - input group
+     - minimum budget, both modes
+     - arrival, base
+     - arrival, final
+   * - ``ls_quad``
+     - ``rd0_valid``
+     - 30
+     - +55.5
+     - +55.5
+   * - ``ls_quad``
+     - ``rd0_bank``
+     - 30
+     - +46.6
+     - +46.6
+   * - ``ls_quad``
+     - ``rd0_row``
+     - 30
+     - +43.4
+     - +43.4
+   * - ``ls_quad``
+     - ``rd1_valid``
+     - 30
+     - +50.3
+     - +50.3
+   * - ``ls_quad``
+     - ``rd1_bank``
+     - 30
+     - +52.3
+     - +52.3
+   * - ``ls_quad``
+     - ``rd1_row``
+     - 30
+     - +48.9
+     - +48.9
+   * - ``ls_quad``
+     - ``wr_valid``
+     - 30
+     - +53.3
+     - +53.3
+   * - ``ls_quad``
+     - ``wr_bank``
+     - 30
+     - +51.1
+     - +51.1
+   * - ``ls_quad``
+     - ``wr_row``
+     - 30
+     - +49.6
+     - +49.6
+   * - ``ls_quad``
+     - ``wr_data``
+     - 30
+     - +47.0
+     - +47.0
+   * - ``ls_quad``
+     - ``rst_in``
+     - 30
+     - +82.2
+     - +82.2
+   * - ``ls_quad``
+     - ``scan_in``
+     - 30
+     - +59.3
+     - +59.8
+   * - ``ls_sched``
+     - ``rd0_req_valid``
+     - 60
+     - +11.7
+     - +20.4
+   * - ``ls_sched``
+     - ``rd0_req_acc``
+     - 60
+     - -12.6
+     - -14.3
+   * - ``ls_sched``
+     - ``rd0_req_addr``
+     - 60
+     - -12.9
+     - -13.3
+   * - ``ls_sched``
+     - ``rd0_req_tag``
+     - 60
+     - -1.8
+     - -3.0
+   * - ``ls_sched``
+     - ``rd1_req_valid``
+     - 60
+     - +0.5
+     - +6.0
+   * - ``ls_sched``
+     - ``rd1_req_acc``
+     - 60
+     - -12.6
+     - -14.0
+   * - ``ls_sched``
+     - ``rd1_req_addr``
+     - 60
+     - -12.9
+     - -14.7
+   * - ``ls_sched``
+     - ``rd1_req_tag``
+     - 60
+     - +0.4
+     - 0.0
+   * - ``ls_sched``
+     - ``wr_req_valid``
+     - 60
+     - -11.5
+     - -14.5
+   * - ``ls_sched``
+     - ``wr_req_acc``
+     - 60
+     - -13.0
+     - -14.9
+   * - ``ls_sched``
+     - ``wr_req_addr``
+     - 60
+     - -13.0
+     - -16.1
+   * - ``ls_sched``
+     - ``wr_req_data``
+     - 60
+     - -13.2
+     - +12.1
+   * - ``ls_sched``
+     - ``ret_rd0_data``
+     - 60
+     - +31.0
+     - +28.6
+   * - ``ls_sched``
+     - ``ret_rd1_data``
+     - 60
+     - +28.8
+     - +27.0
+   * - ``ls_sched``
+     - ``rst_in``
+     - 60
+     - +68.6
+     - +66.9
+   * - ``ls_sched``
+     - ``scan_in``
+     - 0
+     - -11.8
+     - -13.9
+
+Every quadrant input arrives at least 13.4 ps later than its 30 ps budget. The scheduler's 60 ps minimum was meant to
+be delivered by the top's own delay cells and is not derived from the arrival. Its requests and scan inputs arrive up to
+16.1 ps before its mean clock arrival, and its merge data from 27.0 ps after it. Below the budget, hold across the
+boundary is covered by the flat timing. The worst hold at the scheduler's registers, flat across the levels at FF, is
++10.2 ps on the base and +11.6 ps on the final revision, and sign-off of the top gives +13.8 ps on both. On the final
+top, the delay cells that its ECO adds on the scheduler's input nets bring the write data's earliest arrival from
+-13.2 ps to +12.1 ps.
 
 The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +5.4 ps at SS
 and hold +10.2 ps at FF on the base (run 009), and setup +14.9 ps at SS and hold +11.6 ps at FF on the final revision

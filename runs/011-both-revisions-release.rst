@@ -219,6 +219,6 @@ them in this run, unchanged. ``make handoff-bad`` sees the manifest writer fail 
 Not checked
 -----------
 
-The SDC files of the hand-off source the sign-off command's own helper for ``at_mean_arrival``, so a chip flow needs
+The SDC files of the hand-off source the sign-off command's own SDC procedure for ``at_mean_arrival``, so a chip flow needs
 that file or a replacement to read them. The release runs rest on the SRAM's typical-only view, so power and drop are
 estimates.

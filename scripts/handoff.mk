@@ -1,10 +1,16 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BAD ?= $(BUILD)/handoff-bad
+HANDOFF_WORK ?= $(HANDOFF)-work
 HANDOFF_REVISIONS ?= base final
 HANDOFF_LEVELS := ls_quad ls_sched ukiah_ls
+HANDOFF_BLOCKS_ukiah_ls := ls_quad ls_sched
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_PYTHON ?= python3
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_STA ?= sta
+HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+handoff_comma := ,
 
 # source folders
 HANDOFF_CONSTRAINTS ?= constraints
@@ -28,20 +34,76 @@ HANDOFF_LAYOUT_final ?= views-ls_quad finish-ls_quad final-views-ls_sched $(BUIL
 # copies of one level
 # A missing source is reported by cp and again by the manifest writer, which also lists what
 # the other levels lack.
-# $(call handoff_copy,FROM,LEVEL,TO)
+# $(call handoff_copy,FROM,LEVEL,TO,REVISION)
 handoff_copy = mkdir -p $(3) && \
 	cp $(1)/$(2).gds $(1)/abstract/$(2).lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)/abstract/$(2)_$(corner).lib $(1)/abstract/$(2)_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/abstract/$(2)_$(corner).lib) \
 	$(3)/ || status=1; \
-	cp $(1)/10_finish.v $(3)/$(2).v || status=1; \
-	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CONSTRAINTS)/$(2)/$(mode).sdc $(3)/$(2)_$(mode).sdc || status=1;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_EXTRACT)/$(4)_$(2).spef $(3)/$(2)_$(corner).spef || status=1;) \
+	cp $(1)/10_finish.v $(3)/$(2).v || status=1;
 
+# parasitics
+# Each routed level is extracted again by the timer's own extractor with the platform's rules,
+# as the sign-off command extracts it. The router's extraction, from which the partitions'
+# timing views were written, carries about 6% more wire capacitance in the quadrant and puts
+# the top's clock 16 ps earlier at SS, so its files would not give the signed-off figures.
+# The rules hold one process corner, so one extraction serves every corner.
+HANDOFF_EXTRACT ?= $(HANDOFF_WORK)/extract
+# $(call handoff_extract_rule,REVISION,LEVEL)
+define handoff_extract_rule
+$$(HANDOFF_EXTRACT)/$(1)_$(2).spef: $$(HANDOFF_FROM_$(1)_$(2))/10_finish.def scripts/extract_parasitics.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(2) PLATFORM_DIR=$$(HANDOFF_PLATFORM) OUT_DIR=$$(HANDOFF_EXTRACT) \
+		BLOCK_DIR=$$(patsubst %/,%,$$(dir $$(HANDOFF_FROM_$(1)_$(2)))) DEF=$$< SPEF=$$@.new \
+		$$(HANDOFF_OPENROAD) -threads 4 -no_init -no_splash -exit scripts/extract_parasitics.tcl > $$(@:.spef=.log) 2>&1 \
+		|| { tail -5 $$(@:.spef=.log); rm -f $$@.new; exit 1; }
+	@unordered=$$$$(grep -c 'ODB-0395' $$(@:.spef=.log)); test "$$$$unordered" = 0 || { \
+		echo "$$$$unordered nets of $(2) have wires that reach no pin"; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach revision,base final,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_extract_rule,$(revision),$(level)))))
+
+# sequential cells
+# Every clock gate of the kit has a timing arc conditioned on its enables for the falling
+# edge alone. With the scan enable held high by case analysis, as in shift mode, the timer
+# takes that arc and drops the unconditional one, so no rising edge passes the gate and the
+# registers behind it are left unclocked. The sessions read copies without that condition.
+HANDOFF_LIBERTY ?= $(HANDOFF_WORK)/liberty
+HANDOFF_SEQ := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS), \
+	$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_PLATFORM)/lib/NLDM/%.lib scripts/clock_gate_liberty.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/clock_gate_liberty.py $< $@
+
+# constraints with resolved port references
+# Each SDC is written from a timing session on the copied views, so that it reads without
+# the sign-off installation's SDC procedures. The top's session takes its partitions' copied views.
+# $(call handoff_sdc_rule,REVISION,LEVEL,MODE)
+define handoff_sdc_rule
+$$(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $$(HANDOFF_CONSTRAINTS)/$(2)/$(3).sdc scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl \
+		$$(HANDOFF_SEQ)
+	@mkdir -p $$(HANDOFF_WORK)/$(1)
+	LEVEL=$(2) MODE=$(3) FOLDER=$$(HANDOFF)/$(1) BLOCKS="$$(HANDOFF_BLOCKS_$(2))" PLATFORM_DIR=$$(HANDOFF_PLATFORM) \
+		SEQ_DIR=$$(HANDOFF_LIBERTY) \
+		RESULT=$$@ WRITTEN=$$(HANDOFF_WORK)/$(1)/$(2)_$(3).written.sdc \
+		$$(HANDOFF_OPENROAD) -threads 1 -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+		> $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log 2>&1 || { tail -5 $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "$$@: not written, see $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log"; exit 1; }
+endef
+$(foreach revision,base final,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	$(eval $(call handoff_sdc_rule,$(revision),$(level),$(mode))))))
+handoff_sdc_files = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(level)/$(level)_$(mode).sdc))
+
+# The constraints are written in a make of their own after every view is copied, which shares
+# the jobs of make -j.
 define handoff_revision
 .PHONY: handoff-$(1)
-handoff-$(1): $$(HANDOFF_LAYOUT_$(1))
-	rm -rf $$(HANDOFF)/$(1)
+handoff-$(1): $$(HANDOFF_LAYOUT_$(1)) $$(HANDOFF_SEQ)
+	rm -rf $$(HANDOFF)/$(1) $$(HANDOFF_WORK)/$(1)
+	$$(MAKE) --no-print-directory $$(foreach level,$$(HANDOFF_LEVELS),$$(HANDOFF_EXTRACT)/$(1)_$$(level).spef)
 	status=0; \
-	$$(foreach level,$$(HANDOFF_LEVELS),$$(call handoff_copy,$$(HANDOFF_FROM_$(1)_$$(level)),$$(level),$$(HANDOFF)/$(1)/$$(level))) \
+	$$(foreach level,$$(HANDOFF_LEVELS),$$(call handoff_copy,$$(HANDOFF_FROM_$(1)_$$(level)),$$(level),$$(HANDOFF)/$(1)/$$(level),$(1))) \
+	$$(MAKE) --no-print-directory -k $$(call handoff_sdc_files,$(1)) || status=1; \
 	$$(HANDOFF_PYTHON) scripts/handoff.py --revision $(1) $$(HANDOFF)/$(1) && [ $$$$status -eq 0 ] \
 		|| { rm -f $$(HANDOFF)/$(1)/manifest.txt; exit 1; }
 endef
@@ -78,5 +140,68 @@ handoff-bad: handoff-base
 	$(call handoff_break,netlist-module,cp --remove-destination ls_sched/ls_sched.v ls_quad/ls_quad.v,ls_quad/ls_quad.v: has no module ls_quad)
 	$(call handoff_break,netlist-cut,head -n 100 ukiah_ls/ukiah_ls.v > broken && mv broken ukiah_ls/ukiah_ls.v,ukiah_ls/ukiah_ls.v: does not end with endmodule)
 	$(call handoff_break,sdc-clock,grep -v create_clock ls_quad/ls_quad_shift.sdc > broken && mv broken ls_quad/ls_quad_shift.sdc,ls_quad/ls_quad_shift.sdc: has no create_clock)
+	$(call handoff_break,sdc-source,{ cat ls_sched/ls_sched_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > broken && mv broken ls_sched/ls_sched_func.sdc,ls_sched/ls_sched_func.sdc: calls source)
+	$(call handoff_break,sdc-reference,sed '0$(handoff_comma)/-reference_pin/s/-reference_pin \[get_pins {[^}]*}\]//' ukiah_ls/ukiah_ls_shift.sdc > broken && mv broken ukiah_ls/ukiah_ls_shift.sdc,ukiah_ls/ukiah_ls_shift.sdc: has a port delay without a reference pin)
 	$(call handoff_break,extra-file,touch ls_quad/ls_quad.def,ls_quad/ls_quad.def: unexpected file)
 	@echo "handoff-bad: every broken copy failed with its message"
+
+# hand-off constraints read alone
+# Each SDC is read into a fresh session with the hand-off netlist, SPEF and Liberty views and
+# the kit's libraries only, one session a mode and corner as in sign-off. The worst slack of
+# each level is held to the figures that the sign-off command recorded for its run.
+# HANDOFF_TOLERANCE_PS is derived under "Hand-off constraints" in the integration notes.
+HANDOFF_CHECK ?= $(HANDOFF_WORK)/check
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_SIGNOFF_FIGURES ?= runs/signoff.csv
+HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_SIGNOFF := base/ls_quad=ls_quad base/ls_sched=ls_sched base/ukiah_ls=ukiah_ls \
+	final/ls_quad=ls_quad final/ls_sched=ls_sched_final final/ukiah_ls=ukiah_ls_final
+
+# $(call handoff_timing,FOLDER,REVISION,LEVEL,MODE,CORNER,RESULT)
+handoff_timing = REVISION=$(2) LEVEL=$(3) MODE=$(4) CORNER=$(5) FOLDER=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(3))" \
+	PLATFORM_DIR=$(HANDOFF_PLATFORM) SEQ_DIR=$(HANDOFF_LIBERTY) RESULT=$(6) REPORT=$(6:.txt=.rpt) \
+	$(HANDOFF_STA) -threads 1 -no_init -no_splash -exit scripts/handoff_timing.tcl > $(6:.txt=.log) 2>&1
+
+define handoff_timing_rule
+$$(HANDOFF_CHECK)/$(1)_$(2)_$(3)_$(4).txt: $$(HANDOFF)/$(1)/manifest.txt scripts/handoff_timing.tcl scripts/handoff_libraries.tcl \
+		$$(HANDOFF_SEQ)
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$$(call handoff_timing,$$(HANDOFF)/$(1),$(1),$(2),$(3),$(4),$$@) || { tail -5 $$(@:.txt=.log); exit 1; }
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_timing_rule,$(revision),$(level),$(mode),$(corner)))))))
+HANDOFF_TIMING := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/$(revision)_$(level)_$(mode)_$(corner).txt))))
+
+# $(call handoff_timing_compare,FIGURES)
+handoff_timing_compare = $(HANDOFF_PYTHON) scripts/handoff_timing.py --figures $(1) \
+	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS)
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(HANDOFF_TIMING) scripts/handoff_timing.py
+	$(call handoff_timing_compare,$(HANDOFF_SIGNOFF_FIGURES)) --results $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/handoff_timing.md; \
+		status=$$?; cat $(HANDOFF_CHECK)/handoff_timing.md; exit $$status
+
+# broken copies of the base scheduler's mission mode SDC
+# Each case reads a copy in the same session as the check and must fail with its message.
+HANDOFF_CHECK_BAD ?= $(HANDOFF_WORK)/check-bad
+# $(call handoff_timing_break,CASE,COMMAND,MESSAGE,FIGURES)
+define handoff_timing_break
+	rm -rf $(HANDOFF_CHECK_BAD)/$(1) && mkdir -p $(HANDOFF_CHECK_BAD) && cp -al $(HANDOFF)/base $(HANDOFF_CHECK_BAD)/$(1)
+	cd $(HANDOFF_CHECK_BAD)/$(1)/ls_sched && $(2)
+	-$(call handoff_timing,$(HANDOFF_CHECK_BAD)/$(1),base,ls_sched,func,SS,$(HANDOFF_CHECK_BAD)/$(1).txt)
+	! $(call handoff_timing_compare,$(4)) --results $(HANDOFF_CHECK_BAD)/$(1).txt > $(HANDOFF_CHECK_BAD)/$(1).md
+	grep -F -- '$(3)' $(HANDOFF_CHECK_BAD)/$(1).md
+	rm -rf $(HANDOFF_CHECK_BAD)/$(1)
+endef
+handoff_sdc_edit = { head -n 1 ls_sched_func.sdc; $(1); tail -n +2 ls_sched_func.sdc; } > broken && mv broken ls_sched_func.sdc
+
+.PHONY: check-handoff-sdc-bad
+check-handoff-sdc-bad: $(HANDOFF)/base/manifest.txt $(HANDOFF_SEQ) scripts/handoff_timing.tcl scripts/handoff_timing.py
+	$(call handoff_timing_break,missing-source,$(call handoff_sdc_edit,echo 'source $(HANDOFF_CHECK_BAD)/missing.tcl'),missing.tcl": no such file or directory,$(HANDOFF_SIGNOFF_FIGURES))
+	$(call handoff_timing_break,missing-port,$(call handoff_sdc_edit,echo 'set_false_path -from [get_ports no_such_port]'),no_such_port,$(HANDOFF_SIGNOFF_FIGURES))
+	$(call handoff_timing_break,unconstrained,grep -v 'set_output_delay.*iss_rd0_valid' ls_sched_func.sdc > broken && mv broken ls_sched_func.sdc,unconstrained endpoint iss_rd0_valid,$(HANDOFF_SIGNOFF_FIGURES))
+	sed 's/^ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma).*/ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma)1.0/' $(HANDOFF_SIGNOFF_FIGURES) > $(HANDOFF_CHECK_BAD)/figures.csv
+	$(call handoff_timing_break,tolerance,true,+1000.0 ps,$(HANDOFF_CHECK_BAD)/figures.csv)
+	@echo "check-handoff-sdc-bad: every broken copy failed with its message"

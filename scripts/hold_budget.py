@@ -32,8 +32,8 @@ def read_arrivals(path):
             if fields and fields[0] == "mean" and len(fields) == 5:
                 means[fields[2]] = float(fields[3])
             elif fields and fields[0] == "pin" and len(fields) == 5:
-                if fields[4] != "none":
-                    pins[(fields[1], fields[2])].append((float(fields[4]), fields[3]))
+                arrival = None if fields[4] == "none" else float(fields[4])
+                pins[(fields[1], fields[2])].append((arrival, fields[3]))
             else:
                 sys.exit(f"{path}:{number}: unreadable line")
     if not means or not pins:
@@ -76,20 +76,26 @@ def main():
     print()
 
     means, pins = read_arrivals(args.arrivals)
-    print("Earliest arrival at each partition's inputs, from the partition's mean clock arrival")
+    print("Earliest arrival at each partition input group, from the mean clock arrival at the partition's registers")
     print()
-    print("| instance | input group | pins | earliest (ps) | pin |")
-    print("|---|---|---|---|---|")
-    for (level, instance), entries in sorted(pins.items()):
-        by_group = collections.defaultdict(list)
+    print("| level | input group | instances | pins | earliest (ps) | at |")
+    print("|---|---|---|---|---|---|")
+    by_group = collections.defaultdict(list)
+    for (level, instance), entries in pins.items():
         for arrival, net in entries:
             port = net.split("/", 1)[1] if "/" in net else net
             base = re.sub(r"\[\d+\]$", "", port)
             base = "other nets" if re.fullmatch(r"net\d+", base) else base
-            by_group[base].append((arrival, port))
-        for base in sorted(by_group):
-            earliest = min(by_group[base])
-            print(f"| {instance} | {base} | {len(by_group[base])} | {earliest[0]:.1f} | {earliest[1]} |")
+            by_group[(level, base)].append((arrival, instance, port))
+    for level, base in sorted(by_group):
+        entries = by_group[(level, base)]
+        instances = len({entry[1] for entry in entries})
+        timed = [entry for entry in entries if entry[0] is not None]
+        if not timed:
+            print(f"| {level} | {base} | {instances} | {len(entries)} | no arrival | constant in this mode |")
+            continue
+        arrival, instance, port = min(timed)
+        print(f"| {level} | {base} | {instances} | {len(entries)} | {arrival:.1f} | {instance}/{port} |")
     return 0
 
 

@@ -44,14 +44,28 @@ foreach level $partition_levels {
     }
     set mean [expr {[tcl::mathop::+ {*}$clock_times] / [llength $clock_times]}]
     puts $out "mean $level $name [format %.2f $mean] [llength $clock_times]"
-    # every switching input passes a port buffer at its pin
-    foreach load [get_pins -quiet $name/input*/A] {
-      set net [get_full_name [get_nets -of_objects $load]]
-      set time [early_arrival $load]
-      if {$time == ""} {
-        puts $out "pin $level $name $net none"
+    # every input pin but the clock, at the cells that it drives inside
+    # Repair replaced some port buffers with cells of other names, so the loads are found
+    # through the pin's net.
+    foreach pin [get_pins $name/* -filter "direction == input"] {
+      set port [get_full_name $pin]
+      if {$port == "$name/clk"} {
+        continue
+      }
+      set times {}
+      foreach load [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
+        if {[string first "$name/" [get_full_name $load]] != 0 || [get_property $load is_hierarchical]} {
+          continue
+        }
+        set time [early_arrival $load]
+        if {$time != ""} {
+          lappend times $time
+        }
+      }
+      if {[llength $times] == 0} {
+        puts $out "pin $level $name $port none"
       } else {
-        puts $out "pin $level $name $net [format %.2f [expr {$time - $mean}]]"
+        puts $out "pin $level $name $port [format %.2f [expr {[tcl::mathfunc::min {*}$times] - $mean}]]"
       }
     }
   }

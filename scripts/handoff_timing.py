@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import re
+import sys
+
+KEYS = {
+    "revision": str,
+    "level": str,
+    "mode": str,
+    "corner": str,
+    "unannotated_drivers": int,
+    "unloaded_inputs": int,
+    "unconstrained_endpoints": int,
+    "bounded_by_max_delay": int,
+    "inputs_without_delay": int,
+    "other_gaps": int,
+    "setup_ps": float,
+    "setup_violations": int,
+    "hold_ps": float,
+    "hold_violations": int,
+    "complete": int,
+}
+GAPS_SHOWN = 5
+# Physical-only cells have no timing view, so the netlist reader makes them black boxes.
+PHYSICAL_ONLY = re.compile(r"module (DECAP|FILLER|TAPCELL)\w* not found\. Creating black box")
+
+
+def read_result(path, faults):
+    values = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2 or fields[0] not in KEYS:
+                faults.append(f"{path}:{number}: unreadable line")
+                continue
+            try:
+                values[fields[0]] = KEYS[fields[0]](fields[1])
+            except ValueError:
+                faults.append(f"{path}:{number}: {fields[0]} is not a number")
+    missing = [key for key in KEYS if key not in values]
+    if missing:
+        faults.append(f"{path}: no {', '.join(missing)}, so the session did not finish")
+        return None
+    return values
+
+
+def read_log(path, name, faults):
+    reading = False
+    read = False
+    gaps = []
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            line = line.rstrip()
+            if line.startswith("handoff_timing: reading "):
+                reading = True
+                continue
+            if line.startswith("handoff_timing: read "):
+                reading = False
+                read = True
+                continue
+            if line.startswith("handoff_timing: error") or re.match(r"(Error|\[ERROR)", line):
+                faults.append(f"{name}: {line}")
+            elif line.startswith("handoff_timing: gap: "):
+                gaps.append(f"{name}: {line[len('handoff_timing: gap: '):].strip()}")
+            elif re.match(r"(Warning|\[WARNING)", line):
+                if reading:
+                    faults.append(f"{name}: while reading the SDC: {line}")
+                elif "not found" in line and not PHYSICAL_ONLY.search(line):
+                    faults.append(f"{name}: {line}")
+    if not read:
+        faults.append(f"{name}: the SDC was not read to its end")
+    faults.extend(gaps[:GAPS_SHOWN])
+    if len(gaps) > GAPS_SHOWN:
+        faults.append(f"{name}: and {len(gaps) - GAPS_SHOWN} more such lines in {path}")
+
+
+def read_figures(path):
+    figures = {}
+    with open(path, newline="") as stream:
+        for row in csv.DictReader(stream):
+            if row["figure"] in ("setup_slack_ns", "hold_slack_ns"):
+                figures[(row["name"], row["figure"])] = float(row["value"]) * 1000
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", nargs="+", required=True, help="one file a session, its log beside it (.log)")
+    parser.add_argument("--figures", required=True, help="the sign-off command's recorded figures (CSV)")
+    parser.add_argument("--signoff", nargs="+", required=True, help="REVISION/LEVEL=CONFIGURATION")
+    parser.add_argument("--tolerance-ps", type=float, required=True)
+    args = parser.parse_args()
+
+    faults = []
+    sessions = []
+    for path in args.results:
+        name = os.path.splitext(os.path.basename(path))[0]
+        log = os.path.splitext(path)[0] + ".log"
+        for needed in (log, path):
+            if not os.path.isfile(needed):
+                faults.append(f"{name}: missing {needed}")
+        if os.path.isfile(log):
+            read_log(log, name, faults)
+        if not os.path.isfile(path) or not os.path.isfile(log):
+            continue
+        values = read_result(path, faults)
+        if values is None:
+            continue
+        sessions.append(values)
+        if values["unannotated_drivers"] > values["unloaded_inputs"]:
+            faults.append(
+                f"{name}: {values['unannotated_drivers']} drivers without parasitics, "
+                f"{values['unloaded_inputs']} of them unloaded inputs"
+            )
+        for key, text in (
+            ("unconstrained_endpoints", "unconstrained endpoints"),
+            ("inputs_without_delay", "inputs without an input delay or a bound"),
+            ("other_gaps", "other lines from check_setup"),
+        ):
+            if values[key]:
+                faults.append(f"{name}: {values[key]} {text}")
+
+    configurations = {}
+    for entry in args.signoff:
+        key, _, configuration = entry.partition("=")
+        configurations[key] = configuration
+    figures = read_figures(args.figures)
+
+    print("Hand-off SDCs read alone with the hand-off views, worst slack in ps")
+    print()
+    print("| revision | level | mode | setup SS | hold SS | setup FF | hold FF |")
+    print("|---|---|---|---|---|---|---|")
+    table = {}
+    for values in sessions:
+        table.setdefault((values["revision"], values["level"], values["mode"]), {})[values["corner"]] = values
+    for (revision, level, mode), corners in sorted(table.items()):
+        cells = []
+        for corner in ("SS", "FF"):
+            for check in ("setup", "hold"):
+                cells.append(f"{corners[corner][check + '_ps']:+.1f}" if corner in corners else "not run")
+        print(f"| {revision} | {level} | {mode} | {cells[0]} | {cells[1]} | {cells[2]} | {cells[3]} |")
+    print()
+
+    print(f"Worst of the modes and corners against the sign-off run of each level ({args.figures}), "
+          f"within {args.tolerance_ps:g} ps")
+    print()
+    print("| revision | level | sign-off run | setup | sign-off | hold | sign-off | result |")
+    print("|---|---|---|---|---|---|---|---|")
+    levels = sorted({(values["revision"], values["level"]) for values in sessions})
+    for revision, level in levels:
+        configuration = configurations.get(f"{revision}/{level}")
+        if configuration is None:
+            faults.append(f"{revision}/{level}: no sign-off run named")
+            continue
+        row = [revision, level, configuration]
+        result = "pass"
+        for check in ("setup", "hold"):
+            ours = min(
+                values[check + "_ps"] for values in sessions if (values["revision"], values["level"]) == (revision, level)
+            )
+            theirs = figures.get((configuration, f"{check}_slack_ns"))
+            row.append(f"{ours:+.1f}")
+            if theirs is None:
+                row.append("none")
+                faults.append(f"{revision}/{level}: {args.figures} has no {check}_slack_ns for {configuration}")
+                result = "fail"
+                continue
+            row.append(f"{theirs:+.1f}")
+            if abs(ours - theirs) > args.tolerance_ps:
+                faults.append(
+                    f"{revision}/{level}: {check} {ours:+.1f} ps, "
+                    f"{ours - theirs:+.1f} ps from sign-off's {theirs:+.1f} ps"
+                )
+                result = "fail"
+        print("| " + " | ".join(row + [result]) + " |")
+    print()
+
+    for fault in faults:
+        print(f"- FAIL: {fault}")
+    if faults or not sessions:
+        print("handoff timing: FAIL")
+        return 1
+    print("handoff timing: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
