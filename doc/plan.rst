@@ -298,9 +298,12 @@ Hold is checked at SS and FF with 8 ps of uncertainty. A path between levels nee
 the register band and the derates on its unshared clock path, which the flow's hold repair provides.
 
 The SRAM's Liberty is a typical view only, so its arcs are derated by 10%, which makes the access 240 ps and the setup
-and hold checks 55 ps (estimates resting on that view). The SRAM clock leads its bank registers by about 60 ps, which
-takes 60 ps from E3 to E4 and gives 60 ps to E4 to E5. At the SRAM inputs the hold check needs 63 ps, and the lead with
-the bank register's clock-to-output at FF (about 35 ps) gives about 95 ps before derates, so no delay chains are needed.
+and hold checks 55 ps (estimates resting on that view). The SRAM clock leads its bank registers, which takes the lead
+from E3 to E4 and gives it to E4 to E5, and the lead is spent inside the skew across the hierarchy (see Clock tree). At
+the SRAM inputs the hold check needs 63 ps at FF and the flow keeps 10 ps more. The bank register's clock-to-output at FF
+(about 35 ps) and a lead of about 26 ps at FF leave each input short by up to about 15 ps, which one delay cell at the
+SRAM pin covers (13 to 35 ps at FF for the kit's four delay cells). The read registers behind the read gates capture the
+SRAM's data 196 ps (derated) after its clock, so their hold has room at either corner.
 
 Every partition port is driven by a register in one level and captured by a register in the next, so each boundary path
 is one register-to-register budget split between the two sides. The partitions' constraints give each port the outside
@@ -503,8 +506,13 @@ insertion delay over all levels together.
 The estimates take about 45 ps for each 100 um of trunk on M6 and M7 with large buffers at SS. The scheduler's tree
 and the top's own registers are delayed to match the quadrants.
 
-SRAM clock pins are clocked about 60 ps ahead of their bank registers, inside the 100 ps skew across the hierarchy. The
-registers of all levels must therefore lie within a band of 40 ps. The root gates spend insertion delay that the free
+SRAM clock pins are clocked ahead of their bank registers, and that lead counts in the 100 ps skew across the hierarchy.
+Run 011 had the registers of all levels within 30.1 ps at SS, so the lead at SS, from the bank registers' mean to the
+SRAM pins' mean, is set to at most 58 ps, which leaves 12 ps for the SRAM pins' own spread and for the change of the
+register band when the quadrant's tree changes. Delays at FF are about 0.6 of those at SS in both trees, so the lead,
+their difference, falls to about 26 ps at FF. The SRAM tree hangs on the register tree's earliest tap, because the next
+level of the tree comes about 60 ps later at SS, and its root takes the strength that leads by most within 58 ps, first
+on the placement and again on the global routes. The root gates spend insertion delay that the free
 branches (the scheduler and the top's valid tracking, which stay on the free-running clock so that no request is lost
 while a gate opens) match with buffers. Registers with enables elsewhere use fine-grain gates.
 
