@@ -163,12 +163,13 @@ the plan alone.
        tree does, so the routed quadrant shows a lead of 41 ps at SS and only 7 ps at FF, where hold binds.
      - medium
      - The SRAMs get a shallow tree of their own (one buffer for the SRAMs facing each channel, a root between them) on
-       the register tree's earliest tap, and one buffer delays the register branch behind that tap. The SRAM's access
-       time does not scale with the corner while the tree does, so a lead long enough at FF (about 66 ps) grows to
-       about 128 ps at SS, where it takes the read registers' hold. The delay's and the root's strengths are chosen on
-       the global routes for the fewest SRAM inputs and read registers under the hold margin. Hold cells at the SRAM
-       inputs fell from 3,488 to about 1,000 a quadrant.
-     - Run 009: ``make hold-cells`` on the routed layouts, and sign-off's hold slack at SS and FF.
+       the register tree's earliest tap. In run 009 a buffer delayed the register branch behind that tap, and the lead
+       of about 50 ps at FF grew to about 100 ps at SS, which took the skew across the hierarchy to 129.8 ps and the
+       read registers' hold. The lead is now set at SS, at most 58 ps inside the 100 ps skew limit, by the root's
+       strength with no delay on the register branch, and one delay cell at each SRAM input covers what it leaves of
+       the inputs' hold at FF. Skew with the SRAM clock pins is 78.2 ps, and the read registers need no hold cells.
+     - Run 009: ``make hold-cells`` on the routed layouts, and sign-off's hold slack at SS and FF. Run 012: the
+       clock tree check across the hierarchy and ``make hold-cells`` on the release layouts.
    * - R3-1
      - Final revision. The forward flag is the write match registered at acceptance, so a read granted after its write
        has left the queue and the entry has been refilled would take the new write's data (one case with a full queue,

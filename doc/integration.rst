@@ -81,13 +81,13 @@ that it is built with. The partitions' views are delivered with them, because th
      - base
      - final
    * - ``ukiah_ls``
-     - routed top of run 009
-     - the base top's layout with the final scheduler's views and 206 cells added by the ECO (run 011)
+     - routed top of run 012
+     - the base top's layout with the final scheduler's views and 215 cells added by the ECO (run 012)
    * - ``ls_sched``
-     - routed scheduler of run 009
-     - final scheduler, placed afresh in the base floorplan and routed (run 010)
+     - routed scheduler of run 009 (unchanged in run 012)
+     - final scheduler, placed afresh in the base floorplan and routed (run 010, unchanged in run 012)
    * - ``ls_quad``
-     - routed quadrant of run 009
+     - routed quadrant of run 012
      - the same layout and views as the base
 
 The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
@@ -136,7 +136,7 @@ Port budgets count from the mean clock arrival at the level's registers, with th
 gates and the divider left out. The writing session picks, for each clock, the register whose arrival lies nearest
 that mean at all three corners and names its clock pin as the reference, so the budgets follow the tree at every corner
 without any procedure in the reader. The comment lines at the head of each file name those registers with their
-arrival and the mean at SS, TT and FF. On the layouts of run 011 the two agree within 0.5 ps on ``clk`` and 1.3 ps
+arrival and the mean at SS, TT and FF. On the layouts of run 012 the two agree within 0.5 ps on ``clk`` and 0.4 ps
 on ``clk_axi``. The references are written afresh from each layout, so a new clock tree brings new reference
 registers.
 
@@ -309,7 +309,7 @@ Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncerta
 Each minimum input budget is held against the earliest arrival at its input group, flat across all levels at FF in
 ``func`` and counted from the mean clock arrival at the partition's registers. Every input is measured at the cells
 that it drives inside the partition. ``make hold-budget`` measures the layouts at hand and prints one line for each
-group, from which the table below is refreshed. Its figures are from the layouts of run 011, the earliest of the four
+group, from which the table below is refreshed. Its figures are from the layouts of run 012, the earliest of the four
 quadrants where a group has four instances. ``scan_en`` is held constant in both modes and has no arrival.
 
 .. list-table:: earliest arrival at FF in ps, from the partition's mean clock arrival
@@ -324,155 +324,153 @@ quadrants where a group has four instances. ``scan_en`` is held constant in both
    * - ``ls_quad``
      - ``rd0_valid``
      - 30
-     - +55.5
-     - +55.5
+     - +40.6
+     - +40.6
    * - ``ls_quad``
      - ``rd0_bank``
      - 30
-     - +46.6
-     - +46.6
+     - +33.9
+     - +33.9
    * - ``ls_quad``
      - ``rd0_row``
      - 30
-     - +43.4
-     - +43.4
+     - +34.2
+     - +34.2
    * - ``ls_quad``
      - ``rd1_valid``
      - 30
-     - +50.3
-     - +50.3
+     - +43.9
+     - +43.9
    * - ``ls_quad``
      - ``rd1_bank``
      - 30
-     - +52.3
-     - +52.3
+     - +40.5
+     - +40.5
    * - ``ls_quad``
      - ``rd1_row``
      - 30
-     - +48.9
-     - +48.9
+     - +38.6
+     - +38.6
    * - ``ls_quad``
      - ``wr_valid``
      - 30
-     - +53.3
-     - +53.3
+     - +43.6
+     - +43.6
    * - ``ls_quad``
      - ``wr_bank``
      - 30
-     - +51.1
-     - +51.1
+     - +52.9
+     - +52.9
    * - ``ls_quad``
      - ``wr_row``
      - 30
-     - +49.6
-     - +49.6
+     - +38.8
+     - +38.8
    * - ``ls_quad``
      - ``wr_data``
      - 30
-     - +47.0
-     - +47.0
+     - +44.8
+     - +44.8
    * - ``ls_quad``
      - ``rst_in``
      - 30
-     - +82.2
-     - +82.2
+     - +72.4
+     - +72.4
    * - ``ls_quad``
      - ``scan_in``
      - 30
-     - +59.3
-     - +59.8
+     - +75.7
+     - +76.8
    * - ``ls_sched``
      - ``rd0_req_valid``
      - 60
-     - +11.7
-     - +20.4
+     - +8.1
+     - +16.0
    * - ``ls_sched``
      - ``rd0_req_acc``
      - 60
-     - -12.6
-     - -14.3
+     - -3.5
+     - -3.8
    * - ``ls_sched``
      - ``rd0_req_addr``
      - 60
-     - -12.9
-     - -13.3
+     - -7.7
+     - -3.6
    * - ``ls_sched``
      - ``rd0_req_tag``
      - 60
-     - -1.8
-     - -3.0
+     - -4.7
+     - -4.2
    * - ``ls_sched``
      - ``rd1_req_valid``
      - 60
-     - +0.5
-     - +6.0
+     - -3.3
+     - +3.6
    * - ``ls_sched``
      - ``rd1_req_acc``
      - 60
-     - -12.6
-     - -14.0
+     - -3.6
+     - -3.5
    * - ``ls_sched``
      - ``rd1_req_addr``
      - 60
-     - -12.9
-     - -14.7
+     - -7.7
+     - -8.1
    * - ``ls_sched``
      - ``rd1_req_tag``
      - 60
-     - +0.4
-     - 0.0
+     - -3.6
+     - -1.1
    * - ``ls_sched``
      - ``wr_req_valid``
      - 60
-     - -11.5
-     - -14.5
+     - -2.9
+     - -4.4
    * - ``ls_sched``
      - ``wr_req_acc``
      - 60
-     - -13.0
-     - -14.9
+     - -3.9
+     - -4.4
    * - ``ls_sched``
      - ``wr_req_addr``
      - 60
-     - -13.0
-     - -16.1
+     - -3.8
+     - -5.5
    * - ``ls_sched``
      - ``wr_req_data``
      - 60
-     - -13.2
-     - +12.1
+     - -3.9
+     - +19.4
    * - ``ls_sched``
      - ``ret_rd0_data``
      - 60
-     - +31.0
-     - +28.6
+     - +35.0
+     - +33.8
    * - ``ls_sched``
      - ``ret_rd1_data``
      - 60
-     - +28.8
-     - +27.0
+     - +36.9
+     - +35.7
    * - ``ls_sched``
      - ``rst_in``
      - 60
-     - +68.6
-     - +66.9
+     - +62.8
+     - +61.7
    * - ``ls_sched``
      - ``scan_in``
      - 0
-     - -11.8
-     - -13.9
+     - -3.8
+     - -4.5
 
-Every quadrant input arrives at least 13.4 ps later than its 30 ps budget. The scheduler's 60 ps minimum was meant to
-be delivered by the top's own delay cells and is not derived from the arrival. Its requests and scan inputs arrive up to
-16.1 ps before its mean clock arrival, and its merge data from 27.0 ps after it. Below the budget, hold across the
-boundary is covered by the flat timing. The worst hold at the scheduler's registers, flat across the levels at FF, is
-+10.2 ps on the base and +11.6 ps on the final revision, and sign-off of the top gives +13.8 ps on both. On the final
-top, the delay cells that its ECO adds on the scheduler's input nets bring the write data's earliest arrival from
--13.2 ps to +12.1 ps.
+Every quadrant input arrives at least 3.9 ps later than its 30 ps budget. The scheduler's 60 ps minimum was meant to be
+delivered by the top's own delay cells and is not derived from the arrival. Its requests and scan inputs arrive up to
+8.1 ps before its mean clock arrival, and its merge data from 33.8 ps after it. Below the budget, hold across the
+boundary is covered by the flat timing. The worst hold, flat across the levels at FF, is +10.4 ps on the base and
++12.5 ps on the final revision, and sign-off of the top gives +13.8 ps on both. On the final top, the delay cells that
+its ECO adds on the scheduler's input nets bring the write data's earliest arrival from -3.9 ps to +19.4 ps.
 
-The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +5.4 ps at SS
-and hold +10.2 ps at FF on the base (run 009), and setup +14.9 ps at SS and hold +11.6 ps at FF on the final revision
-(run 011).
+The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +5.5 ps at SS
+and hold +10.4 ps at FF on the base, and setup +3.6 ps at SS and hold +12.5 ps at FF on the final revision (run 012).
 
 Clocks and ``axil_phase``
 -------------------------
@@ -488,27 +486,27 @@ ignored, because ``scan_en`` opens the divider's gate along with the other clock
 
    * - figure at SS, across the levels
      - limit
-     - base (run 009)
-     - final (run 011)
+     - base (run 012)
+     - final (run 012)
    * - insertion delay, ``clk``
      - 595 ps
-     - 484.5 ps
-     - 485.5 ps
+     - 466.8 ps
+     - 466.8 ps
    * - insertion delay, ``clk_axi``
      - 714 ps
-     - 472.1 ps
-     - 472.1 ps
+     - 462.1 ps
+     - 462.1 ps
    * - skew of the registers
      - 100 ps
-     - 30.1 ps
-     - 31.1 ps
+     - 24.5 ps
+     - 24.5 ps
    * - skew with the SRAM clock pins
      - 100 ps
-     - 129.8 ps (open)
-     - 130.8 ps (open)
+     - 79.6 ps
+     - 79.6 ps
 
-The SRAM clock pins lead their bank registers by design, so that the SRAM inputs need few hold cells at FF. The skew
-check counts them with the registers and fails, and this stays listed in ``signoff/pending``.
+The SRAM clock pins lead their bank registers by about 56 ps at SS and 25 ps at FF, inside the skew limit, and a delay
+cell at each SRAM input covers the rest of the inputs' hold at FF.
 
 Resets
 ------
@@ -559,7 +557,7 @@ adds no scan port, so the hookup is the same for both revisions and only the sch
      - 0 to 47, 12 each
      - 4,697
      - 391 to 392
-     - run 009, both revisions
+     - run 012, both revisions
    * - ``ls_sched``, base
      - 48 to 59
      - 4,230
@@ -574,11 +572,11 @@ adds no scan port, so the hookup is the same for both revisions and only the sch
      - 60 to 63
      - 1,066
      - 55 (chain 60, the ``clk_axi`` registers), 337 (chains 61 to 63)
-     - run 009, both revisions
+     - run 012, both revisions
 
 The lengths are traced in the routed netlists of those runs, and the clock-tree stage records each level's chains
 beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in both revisions, against the limit of
-400. The shift simulation through every chain passes on both revisions (run 011).
+400. The shift simulation through every chain passes on both revisions (run 012).
 
 Power hookup
 ------------
@@ -591,23 +589,23 @@ and 1.5% at the top, from its M8 pins to the partition pins, because the drops o
 The project's drop check takes the SRAM power that the requirements state, 2.5 mW for each accessed SRAM and 0.2 mW for
 each idle one, in place of the SRAM's figure from its Liberty view. A quadrant is run with each set of three adjacent
 SRAMs accessed, and the top with three accessed SRAMs in each quadrant in turn, as described under "Power grid and IR
-drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of the base as well (run 009).
+drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of both revisions as well (run 012).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - base (run 011)
-     - final (run 011)
+     - base (run 012)
+     - final (run 012)
    * - worst level
      - 1.5%
-     - 0.90%
-     - 0.90%
+     - 0.65%
+     - 0.64%
    * - summed across the levels
      - 3%
-     - 1.36%
-     - 1.36%
+     - 1.11%
+     - 1.11%
 
 In the sustained workload of run 009 the block draws about 107 mW at TT, 38.2 mW in standard cells and 68.9 mW in SRAMs.
 The SRAM figure rests on its typical-only view and is an estimate.
@@ -630,11 +628,11 @@ the quadrant clocks keep running and these figures do not apply.
    * - base
      - 12.62%
      - 15%
-     - run 009
+     - run 012
    * - final
      - 12.85%
      - 15%
-     - run 011, the final scheduler and the final top with the base quadrants
+     - run 012, the final scheduler and the final top with the base quadrants
 
 Sign-off
 --------
@@ -644,19 +642,19 @@ Sign-off
    :widths: 20 40 40
 
    * - level
-     - base (run 009)
-     - final (run 011)
+     - base (run 012)
+     - final (run 012)
    * - ``ls_quad``
      - SIGNOFF PASS, release passes
      - the base layout and its run
    * - ``ls_sched``
      - SIGNOFF PASS, release passes
-     - SIGNOFF PASS as ``ls_sched_final`` (setup +65.8 ps, hold +13.1 ps)
+     - SIGNOFF PASS as ``ls_sched_final`` (setup +65.8 ps, hold +13.1 ps), release passes
    * - ``ukiah_ls``
      - SIGNOFF PASS, release passes
-     - SIGNOFF PASS as ``ukiah_ls_final`` (setup +5.9 ps, hold +13.8 ps)
+     - SIGNOFF PASS as ``ukiah_ls_final`` (setup +2.5 ps, hold +13.8 ps), release passes
    * - the project's own checks
-     - pass, except the scheduler's routed utilization (50.17% against 49% +- 1) and the skew with the SRAM clock pins
-     - pass, except the skew with the SRAM clock pins
+     - pass, except the scheduler's routed utilization (50.17% against 49% +- 1)
+     - pass
 
-The two open checks of the base are listed in ``signoff/pending``, so neither revision is signed off in full.
+The open check of the base is listed in ``signoff/pending``, so the base is not signed off in full.

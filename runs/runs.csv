@@ -38,3 +38,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 011,2026-12-23,ukiah_ls_final,signoff,5.9,0,13.8,0,0,1396,d35529a,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen placement, pins, outline"
 011,2026-12-23,all,own checks,5.4,0,10.2,,,,d35529a,"base: scan, x-check, idle 12.62%, flat timing, SLVT, drop pass; utilization (scheduler 50.17%) and skew with SRAM pins (129.8 ps) fail"
 011,2026-12-23,all final,own checks,14.9,0,11.6,,,,d35529a,"final: scan, x-check, idle 12.85%, flat timing, SLVT, utilization 57.68%, drop pass; skew with SRAM pins (130.8 ps) fails"
+012,2026-12-23,ls_quad,groute,58.3,0,15.2,0,,2612,a5c235f,"SRAM lead set at SS (57.6 ps SS, 25.9 ps FF on global routes), no delay on the register branch, 2,101 delay cells at SRAM inputs; scratch build"
+012,2026-12-24,ls_quad,signoff,170.1,0,18.4,0,0,2612,993eb7b,"make signoff from a clean checkout: SIGNOFF PASS; routed 52.80%; read-register hold cells 2,369 -> 0"
+012,2026-12-24,ls_sched,signoff,75.3,0,18.6,0,0,2905,993eb7b,"make signoff from a clean checkout: SIGNOFF PASS; layout as run 011; routed 50.17% against 49% +- 1"
+012,2026-12-24,ukiah_ls,signoff,2.5,0,13.8,0,0,1338,993eb7b,"make signoff from a clean checkout: SIGNOFF PASS; top rebuilt on the new quadrant views"
+012,2026-12-24,ls_sched_final,signoff,65.8,0,13.1,0,0,3349,993eb7b,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen pins, pin order, outline; layout as run 011"
+012,2026-12-24,ukiah_ls_final,signoff,2.5,0,13.8,0,0,1352,993eb7b,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen placement, pins, outline; ECO 215 cells added"
+012,2026-12-24,all,own checks,5.5,0,10.4,,,,993eb7b,"base: scan, x-check, idle 12.62%, flat timing, skew 79.6 ps with SRAM pins, SLVT, drop 0.65%/1.11% pass; utilization (scheduler 50.17%) fails"
+012,2026-12-24,all final,own checks,3.6,0,12.5,,,,993eb7b,"final: every own check passes; skew 79.6 ps, idle 12.85%, drop 0.64%/1.11%, scheduler 57.68%"
+012,2026-12-24,all,hand-off SDC,,,,,,,993eb7b,"every hand-off SDC of both revisions read alone; worst setup and hold within 0.6 ps of the sign-off figures"

@@ -2,18 +2,18 @@ name,figure,value
 ls_quad,bench_quadrant_accesses_per_cycle,0.7362
 ls_quad,bench_workload_end_ns,5011.25
 ls_quad,bench_workload_start_ns,11.25
-ls_quad,cell_area_um2,2626.66
+ls_quad,cell_area_um2,2611.72
 ls_quad,core_area_um2,28680.4
 ls_quad,die_area_um2,29051.1
 ls_quad,excepted_endpoints,0
 ls_quad,exceptions,2
-ls_quad,hold_slack_ns,0.014113
+ls_quad,hold_slack_ns,0.018414
 ls_quad,period_ns,1.25
-ls_quad,power_mw,22.8908
-ls_quad,setup_slack_ns,0.170676
+ls_quad,power_mw,22.914
+ls_quad,setup_slack_ns,0.17012
 ls_quad,synth_cells,9630
 ls_quad,timed_endpoints,24096
-ls_quad,wire_length_um,384563
+ls_quad,wire_length_um,382704
 ls_sched,bench_idle_end_ns,7514.53
 ls_sched,bench_idle_start_ns,6014.53
 ls_sched,bench_sustained_accesses_per_cycle,2.9577
@@ -56,35 +56,35 @@ ukiah_ls,bench_sustained_accesses_per_cycle,2.9577
 ukiah_ls,bench_unblocked_read_latency_cycles,8
 ukiah_ls,bench_workload_end_ns,5913.28
 ukiah_ls,bench_workload_start_ns,913.281
-ukiah_ls,cell_area_um2,1382.61
+ukiah_ls,cell_area_um2,1337.95
 ukiah_ls,core_area_um2,150944
 ukiah_ls,die_area_um2,154349
 ukiah_ls,excepted_endpoints,28
 ukiah_ls,exceptions,10
-ukiah_ls,hold_slack_ns,0.013768
+ukiah_ls,hold_slack_ns,0.013786
 ukiah_ls,max_delays_ns,3.75
 ukiah_ls,period_ns,1.25
-ukiah_ls,power_mw,105.445
-ukiah_ls,setup_slack_ns,0.001772
+ukiah_ls,power_mw,105.449
+ukiah_ls,setup_slack_ns,0.002506
 ukiah_ls,synth_cells,3753
 ukiah_ls,timed_endpoints,9604
-ukiah_ls,wire_length_um,419893
+ukiah_ls,wire_length_um,420506
 ukiah_ls_final,bench_idle_end_ns,7514.53
 ukiah_ls_final,bench_idle_start_ns,6014.53
 ukiah_ls_final,bench_sustained_accesses_per_cycle,2.9552
 ukiah_ls_final,bench_unblocked_read_latency_cycles,8
 ukiah_ls_final,bench_workload_end_ns,5913.28
 ukiah_ls_final,bench_workload_start_ns,913.281
-ukiah_ls_final,cell_area_um2,1396.14
+ukiah_ls_final,cell_area_um2,1351.71
 ukiah_ls_final,core_area_um2,150944
 ukiah_ls_final,die_area_um2,154349
 ukiah_ls_final,excepted_endpoints,28
 ukiah_ls_final,exceptions,10
-ukiah_ls_final,hold_slack_ns,0.013768
+ukiah_ls_final,hold_slack_ns,0.013786
 ukiah_ls_final,max_delays_ns,3.75
 ukiah_ls_final,period_ns,1.25
-ukiah_ls_final,power_mw,105.904
-ukiah_ls_final,setup_slack_ns,0.005922
+ukiah_ls_final,power_mw,105.908
+ukiah_ls_final,setup_slack_ns,0.002506
 ukiah_ls_final,synth_cells,3753
 ukiah_ls_final,timed_endpoints,9604
-ukiah_ls_final,wire_length_um,419990
+ukiah_ls_final,wire_length_um,420585

@@ -1,0 +1,90 @@
+Releases
+========
+
+A release is the commit whose ``make signoff``, from a clean checkout with an empty build folder, gave the figures in
+its entry, and the ``signoff run --release`` of each configuration on that checkout. Each entry is written in the commit
+after the run, because a commit cannot name its own hash. The commit's files rebuild every result of the release.
+
+Release 1.1
+-----------
+
+Commit 993eb7b, run 012 (``runs/012-skew-handoff-release.rst``). The quadrant's SRAM clock lead is set inside the skew
+limit, with delay cells at the SRAM inputs, and the base top and the final top's ECO are built again on the new
+quadrant. The hand-off SDC files read alone, and the hand-off SPEF files are the sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+     - setup SS / hold FF (ps)
+   * - ``ls_quad`` (both revisions)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +170.1 / +18.4
+   * - ``ls_sched``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +75.3 / +18.6
+   * - ``ukiah_ls``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +2.5 / +13.8
+   * - ``ls_sched_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +65.8 / +13.1
+   * - ``ukiah_ls_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +2.5 / +13.8
+
+Closed: the sign-off command at every level of both revisions; skew across the hierarchy with the SRAM clock pins
+(79.6 ps at SS against 100 ps, both revisions); every own check of the final revision; the hand-off SDC files, read
+alone within 0.6 ps of the sign-off figures (``make check-handoff-sdc``); a drop check that recomputes every level
+(0.65% at the worst level, 1.11% summed).
+
+Open: the base scheduler's routed utilization, 50.17% against 49% +- 1, listed in ``signoff/pending``, so ``make
+signoff`` exits 2 on the base's own checks.
+
+Release 1.0
+-----------
+
+Commit d35529a, run 011 (``runs/011-both-revisions-release.rst``). Both revisions, every level to GDS and hand-off
+views, with the final top as an ECO on the base top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+     - setup SS / hold FF (ps)
+   * - ``ls_quad`` (both revisions)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +170.7 / +14.1
+   * - ``ls_sched``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +75.3 / +18.6
+   * - ``ukiah_ls``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +1.8 / +13.8
+   * - ``ls_sched_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +65.8 / +13.1
+   * - ``ukiah_ls_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +5.9 / +13.8
+
+Closed: the sign-off command at every level of both revisions, and every own check of the final revision but one.
+
+Open: skew across the hierarchy with the SRAM clock pins (129.8 ps base, 130.8 ps final, against 100 ps), the base
+scheduler's routed utilization (50.17% against 49% +- 1), and hand-off constraints that call the sign-off command's SDC
+procedures. The base's static drop of this release is 0.90% at the worst level and 1.36% summed. Run 009's record gave
+0.55% and 0.91%, which were the run 008 layouts' figures left in the check's folder (found with release 1.1).
