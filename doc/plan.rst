@@ -595,6 +595,154 @@ scan ports. The quadrant's chains are nearly full, so the quadrant may gain at m
 thirteenth chain and a port. The top's ``clk_axi`` registers form a chain of their own, so no shift path crosses between
 the two clock trees.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells in its base layers, so that a late functional fix can be made by a change of
+metal and via layers alone. A group holds what a typical fix needs: a compare of two address or state bits, a mux, a
+register and an inversion. The library has no mux cell, so an AO22 with an inverter on its select serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1``
+     - 1
+     - register, the scan flip-flop of every level
+   * - ``AO22x1``
+     - 1
+     - mux, with an ``INVx2`` on the select
+   * - ``AOI22x1``
+     - 1
+     - inverting mux or and-or term
+   * - ``XNOR2x1``, ``XOR2x1``
+     - 1 each
+     - bit compares
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - combining compares and enables
+   * - ``INVx2``
+     - 2
+     - inversions and the mux select
+   * - ``BUFx4``
+     - 1
+     - a long or loaded net
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - constants. The low tie holds every input of the group.
+
+A group is 14 cells in RVT, 6.10 um of one row, 1.65 um2.
+
+The logic that a late fix is most likely to touch is, at the top, the AXI4-Lite registers and responses, the conflict
+counters, the clock-gate control and the spine's control. In the scheduler it is the arbiter, queue control, the
+scoreboard and, in the final revision, forwarding control. In the quadrant it is the bank control and the output
+select. Each of these is spread over its level (bank control sits at every bank, the scheduler's units along the whole
+strip, the top's control in the channels and at the register file), so the groups are spread over all of a level's
+logic rather than set beside particular units.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+Each level takes about 1% of its own cells in spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - own cells, routed (about)
+     - groups
+     - spare cells
+     - share
+     - area (um2)
+     - of the core
+   * - ``ls_quad``
+     - 15,700
+     - 11
+     - 154
+     - 1.0%
+     - 18.1
+     - 0.06 points
+   * - ``ls_sched``
+     - 18,100 (final 21,600)
+     - 13
+     - 182
+     - 1.0% (final 0.8%)
+     - 21.4
+     - 0.36 points
+   * - ``ukiah_ls``
+     - 13,500
+     - 10
+     - 140
+     - 1.0%
+     - 16.5
+     - 0.01 points
+
+The quadrant had 0.20 points of its tolerance left in run 012 (52.80% against 53%), and its spares take 0.06. The
+scheduler's base strip is over its tolerance already, and its spares take 0.36 points of the strip's core. Its row in
+the pending list gives the routed figure with the spares in. The final scheduler shares the base's settings, so it takes
+the same 13 groups, 0.84% of its cells, within its 58% target. The top's spares are a negligible share of its core.
+
+Placement
+~~~~~~~~~
+
+The groups are inserted in the placement stage, right after global placement, and before timing-driven placement and
+its repair. Their places are the centres of the clusters of the level's logic cells and of the pins where port buffers
+and hold cells will go (the level's ports, the SRAM pins and the partition pins), chosen so that the farthest such point
+is as near as possible to a centre, by Manhattan distance. Each group is set in the free row stretch nearest its centre,
+locked, with every input on the group's low tie and every output open, and cells and tie nets are held from resizing,
+buffering and removal. No logic cell of a level is farther from the centre of a full group than the distance below,
+which ``make check-spares`` measures on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - largest distance to a full group, routed
+     - stated limit
+   * - ``ls_quad``
+     - 46.3 um
+     - 50 um
+   * - ``ls_sched``
+     - 25.9 um
+     - 30 um
+   * - ``ukiah_ls``
+     - 82.3 um
+     - 90 um
+
+The figures are those of the layouts built for run 013. The top's logic lies in long channels and along the spine,
+and at about 1% of its cells its ten groups leave the farthest cells of the channels' ends some 80 um away, a wire of
+about 40 ps on the top's layers.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare flip-flops' clock pins are tied low with their other inputs, and the flip-flops are on no scan chain. Hung on
+the ungated clock, a dozen spare sinks changed the tree builder's result by up to 85 ps of insertion delay, which the
+partitions' trees and the top's balance cannot take, and most of the quadrant's registers sit behind clock gates, where
+a spare flip-flop would not be clocked when a fix needs it. Off the chains their outputs stay open, as a spare's must.
+The full-scan check and the placed chain check count them apart, as spares off the chains, and the clock checks do not
+see them.
+
+A fix that uses a spare flip-flop must:
+
+* move its clock pin from the tie to the nearest leaf net of the clock that the fix needs (the ungated ``clk`` tree, a
+  gated branch, or ``clk_axi`` at the top), and rerun the clock tree and skew checks, which then count it;
+* stitch it into the nearest chain of its own clock: the previous flip-flop's scan output moves to the spare's ``SI``,
+  the spare's ``QN`` drives the next ``SI``, and ``SE`` moves from the tie to the nearest ``scan_en`` net, so the chain
+  grows by one flip-flop and its inversion parity changes; the layout's chain list is then written again, and the scan
+  shift simulation and chain-length check are rerun. The quadrant's chains have room for one each.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A fix is made on the routed database by the metal-only stage, which reads its edits from a file: it connects and
+disconnects pins of existing cells only, destroys the wires of every net that it touches, routes those nets again
+incrementally and checks the route. The sign-off configuration of such a change holds the base layers, pins and outline
+frozen.
+
 Sizes and bank count
 --------------------
 

@@ -57,6 +57,13 @@ if {[llength $boundary] > 0} {
 }
 unset_dont_touch $base_insts
 
+# the spares stay held for a later metal-only fix
+foreach inst [$block getInsts] {
+  if {[string match $spare_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Base cells that kept their master are locked, so that legalization moves only the new
 # and resized cells.
 set kept {}

@@ -2,6 +2,10 @@ source [file dirname [info script]]/setup.tcl
 
 load_stage 5_scan_stitch
 
+# spare cells
+source $flow_dir/spares.tcl
+insert_spares
+
 # timing-driven placement
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

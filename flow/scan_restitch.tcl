@@ -56,7 +56,7 @@ set next_flop [dict create]
 set chain_inputs {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si == "NULL" || [$inst findITerm QN] == "NULL"} {
+  if {$si == "NULL" || [$inst findITerm QN] == "NULL" || [string match $spare_pattern [$inst getName]]} {
     continue
   }
   lappend scan_flops $inst

@@ -376,9 +376,16 @@ foreach bterm [$block getBTerms] {
     lappend bad "[$bterm getName] ends at $end"
   }
 }
+# Spare flops stay off the chains until a fix takes them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] != "NULL" && ![[$inst getMaster] isBlock]} {
+  if {[$inst findITerm SI] != "NULL" && ![[$inst getMaster] isBlock] && [string match $spare_pattern [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $chained [$inst getName]]} {
+      lappend bad "spare [$inst getName] on a chain"
+    }
+  } elseif {[$inst findITerm SI] != "NULL" && ![[$inst getMaster] isBlock]} {
     incr scan_flops
     if {![dict exists $chained [$inst getName]] || [dict get $chained [$inst getName]] != 1} {
       lappend bad "[$inst getName] not in exactly one chain"
@@ -390,7 +397,7 @@ foreach chain $chains {
   lappend lengths [lindex $chain 2]
 }
 check chains [expr {[llength $chains] == $chain_target && [llength $bad] == 0}] \
-  "[llength $chains] chains against $chain_target, $scan_flops flops, lengths $lengths, at most $chain_limit[expr {[llength $bad] ? "; [lrange $bad 0 5]" : ""}]"
+  "[llength $chains] chains against $chain_target, $scan_flops flops, $spare_flops spare flops off them, lengths $lengths, at most $chain_limit[expr {[llength $bad] ? "; [lrange $bad 0 5]" : ""}]"
 
 # routing layers
 set want [dict get $top_layer_target $level]

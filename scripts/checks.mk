@@ -174,3 +174,62 @@ check-pins-bad:
 	test "$$(grep -c ' moved from ' $(PINS_BAD)/pins.txt)" = 1 && grep -q '^ls_sched: pin clk moved from ' $(PINS_BAD)/pins.txt \
 		&& test "$$(tail -1 $(PINS_BAD)/pins.txt)" = FAIL
 	@echo "the moved pin was found"
+
+# spare cell groups against the plan and the record of their insertion
+# The final top is an ECO of the base top and keeps its spares, so it is held to the base
+# top's record.
+SPARES := $(CHECKS)/spares
+$(foreach level,$(CHECK_LEVELS),$(eval SPARES_DEF_$(level) ?= $$(CHECK_LAYOUT_$(level))/10_finish.def))
+$(foreach level,$(CHECK_LEVELS),$(eval SPARES_RECORD_$(level) ?= $$(CHECK_LAYOUT_$(level))/spares.csv))
+
+define spares_level
+.PHONY: check-spares-$(1)
+check-spares-$(1):
+	@mkdir -p $$(SPARES)
+	python3 scripts/check_spares.py --level $(1) --def $$(SPARES_DEF_$(1)) --record $$(SPARES_RECORD_$(1)) \
+		> $$(SPARES)/$(1).txt; status=$$$$?; cat $$(SPARES)/$(1).txt; exit $$$$status
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spares_level,$(level))))
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@rm -f $(SPARES)/summary.txt; failed=; for level in $(CHECK_LEVELS); do \
+		$(MAKE) --no-print-directory check-spares-$$level || failed="$$failed $$level"; \
+		grep -v -e '^  ' -e "^$$level: " $(SPARES)/$$level.txt | sed "s/^/$$level /" >> $(SPARES)/summary.txt; \
+	done; echo; cat $(SPARES)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "spare cells failed:$$failed"; exit 1; fi
+
+# One spare of the quadrant is removed with its connections, and one input of another group
+# is taken off its tie net. The check must fail, and its faults beyond those of the intact
+# layout must name these two and nothing else. The group chosen leaves the largest distance
+# as it was.
+SPARES_BAD := $(CHECKS)/spares_bad
+SPARES_BAD_LEVEL := ls_quad
+SPARES_BAD_REMOVED := spare_g04_nand21
+SPARES_BAD_FLOATING := spare_g07_xor20 B
+check-spares-bad:
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	cp $(SPARES_DEF_$(SPARES_BAD_LEVEL)) $(SPARES_BAD)/intact.def
+	-python3 scripts/check_spares.py --level $(SPARES_BAD_LEVEL) --def $(SPARES_BAD)/intact.def \
+		--record $(SPARES_RECORD_$(SPARES_BAD_LEVEL)) > $(SPARES_BAD)/intact.txt
+	awk -v removed="$(SPARES_BAD_REMOVED)" -v floating="$(SPARES_BAD_FLOATING)" \
+		'$$1 == "COMPONENTS" && NF == 3 { $$2 = $$2 - 1 } $$1 == "-" && $$2 == removed { next } \
+		$$1 == "NETS" { nets = 1 } nets { gsub("\\( " removed " [^ ]+ \\) ?", ""); gsub("\\( " floating " \\) ?", "") } \
+		{ print }' $(SPARES_BAD)/intact.def > $(SPARES_BAD)/bad.def
+	! python3 scripts/check_spares.py --level $(SPARES_BAD_LEVEL) --def $(SPARES_BAD)/bad.def \
+		--record $(SPARES_RECORD_$(SPARES_BAD_LEVEL)) > $(SPARES_BAD)/bad.txt
+	cat $(SPARES_BAD)/bad.txt
+	grep '^  ' $(SPARES_BAD)/intact.txt | LC_ALL=C sort > $(SPARES_BAD)/intact.faults
+	grep '^  ' $(SPARES_BAD)/bad.txt | LC_ALL=C sort > $(SPARES_BAD)/bad.faults
+	LC_ALL=C comm -13 $(SPARES_BAD)/intact.faults $(SPARES_BAD)/bad.faults > $(SPARES_BAD)/new.faults
+	LC_ALL=C comm -23 $(SPARES_BAD)/intact.faults $(SPARES_BAD)/bad.faults > $(SPARES_BAD)/gone.faults
+	master=$$(awk '$$1 == "-" && $$2 == "$(SPARES_BAD_REMOVED)" { print $$3; exit }' $(SPARES_BAD)/intact.def); \
+		group=$$(echo $(SPARES_BAD_REMOVED) | sed -E 's/^spare_g([0-9]+)_.*/\1/'); \
+		test -n "$$master" && test "$$(tail -1 $(SPARES_BAD)/bad.txt)" = FAIL && test ! -s $(SPARES_BAD)/gone.faults \
+		&& test "$$(wc -l < $(SPARES_BAD)/new.faults)" = 4 \
+		&& grep -qx '  kept: $(SPARES_BAD_REMOVED) removed' $(SPARES_BAD)/new.faults \
+		&& grep -qx '  tied: $(SPARES_BAD_FLOATING) open' $(SPARES_BAD)/new.faults \
+		&& grep -qxE "  count: $$master [0-9]+ of [0-9]+" $(SPARES_BAD)/new.faults \
+		&& grep -qxE "  count: group $$group holds $$master [0-9]+ of [0-9]+" $(SPARES_BAD)/new.faults \
+		|| { echo "faults beyond the intact layout's:"; cat $(SPARES_BAD)/new.faults; exit 1; }
+	@echo "the removed spare and the floating input were found"

@@ -2,6 +2,7 @@
 """Scan chains of a stitched netlist, traced through its cells and judged against a shift simulation."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -183,9 +184,14 @@ def command_trace(arguments):
             problems.append(f"{start} holds {chain['flops']} flops of its own, over {arguments.max_length}")
 
     # full scan
+    # Spare flops stay off the chains until a fix takes them.
     for name, traced in tracer.results.items():
-        if traced["off_chain"]:
-            problems.append(f"{name}: {len(traced['off_chain'])} scan flops on no chain, e.g. {traced['off_chain'][0]}")
+        spares = [flop for flop in traced["off_chain"] if fnmatch.fnmatchcase(flop, arguments.spares)]
+        off_chain = [flop for flop in traced["off_chain"] if flop not in spares]
+        if spares:
+            lines.append(f"{name}: {len(spares)} spare flops off the chains")
+        if off_chain:
+            problems.append(f"{name}: {len(off_chain)} scan flops on no chain, e.g. {off_chain[0]}")
         if traced["plain_flops"]:
             problems.append(f"{name}: {len(traced['plain_flops'])} flops without scan, e.g. {traced['plain_flops'][0]}")
 
@@ -305,6 +311,7 @@ def main():
     trace.add_argument("--package", required=True)
     trace.add_argument("--chains")
     trace.add_argument("--max-length", type=int, default=400)
+    trace.add_argument("--spares", default="spare_*")
     trace.add_argument("--out", required=True)
     compare = commands.add_parser("compare")
     compare.add_argument("--out", required=True)

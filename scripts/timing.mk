@@ -250,7 +250,7 @@ layout-checks: check-timing check-clock-tree check-vt check-utilization check-ir
 # Each check runs in a make of its own and in this order, so that a failure leaves the rest
 # to run and the drop takes the activity that the idle power check has just written.
 OWN_CHECKS = $(addprefix check-scan-,$(CHECK_LEVELS)) check-xcheck check-idle-power check-timing check-clock-tree \
-	check-vt check-utilization check-ir
+	check-vt check-utilization check-ir check-spares
 
 .PHONY: own-checks
 own-checks:
@@ -262,7 +262,7 @@ own-checks:
 # the same checks on the final revision
 # Only the scheduler differs. The quadrant's layout serves both revisions, and the final
 # partition views stand in one folder, whose quadrant entry links to the base one. The
-# final top's chain list is the base top's, which its ECO keeps.
+# final top's chain list and spare record are the base top's, which its ECO keeps.
 OWN_CHECKS_FINAL_DIR ?= $(BUILD)/checks-final
 OWN_CHECKS_FINAL_PNR ?= $(BUILD)/pnr-final
 OWN_CHECKS_FINAL_TOP ?= $(OWN_CHECKS_FINAL_PNR)/ukiah_ls
@@ -275,6 +275,7 @@ own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECKS=$(OWN_CHECKS_FINAL_DIR) CHECK_BLOCK_DIR=$(OWN_CHECKS_FINAL_PNR) \
 		CHECK_LAYOUT_ls_sched=$(OWN_CHECKS_FINAL_PNR)/ls_sched CHECK_LAYOUT_ukiah_ls=$(OWN_CHECKS_FINAL_TOP) \
 		SCAN_CHAINS_ukiah_ls=$(OWN_CHECKS_FINAL_CHAINS) XCHECK_OVERRIDE="$(OWN_CHECKS_FINAL_RTL)" \
+		SPARES_RECORD_ls_sched=$(OWN_CHECKS_FINAL_PNR)/ls_sched/spares.csv SPARES_RECORD_ukiah_ls=$(BUILD)/pnr/ukiah_ls/spares.csv \
 		CHECK_BENCH_PLUSARGS=+final LAYOUT_CHECK_SCHED_UTILIZATION=58
 
 .DEFAULT_GOAL := $(LAYOUT_CHECK_DEFAULT_GOAL)

@@ -60,6 +60,26 @@ set sram_clock_roots {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R
 set sram_clock_leaf BUFx12f_ASAP7_75t_R
 set sram_clock_group_gap 20.0
 
+# spare cells
+# One group covers a typical late fix: a two-bit compare, a mux, a register and an
+# inversion. AO22 with an inverter stands in for a mux, which the library lacks.
+set spare_group {
+  SDFHx1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  TIELOx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 2
+  XOR2x1_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1
+}
+set spare_order [dict keys $spare_group]
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_pattern spare_*
+
 # timing repair
 set repair_corners {SS FF}
 set hold_margin 10

@@ -20,3 +20,7 @@ set buffer_ports 1
 set setup_margin 0
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+
+# spare cells
+set spare_groups 11
+set spare_distance 50

@@ -21,3 +21,7 @@ set clock_layers {M4 M6}
 # A tighter skew leaves the grant loop and its neighbours less to make up by upsizing
 # after the tree, which kept the strip within its utilization.
 set cts_max_skew 15
+
+# spare cells
+set spare_groups 13
+set spare_distance 30

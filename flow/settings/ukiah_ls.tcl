@@ -44,3 +44,7 @@ set buffer_ports 1
 set setup_margin 20
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# spare cells
+set spare_groups 10
+set spare_distance 90
