@@ -25,6 +25,94 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 report_clock_arrivals $repair_corners
 
+proc register_clock_mean {scene} {
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend times [clock_arrival [get_full_name $pin] $scene]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# insertion delay of the scheduler
+# The top's tree is balanced to the partitions' views, and the final scheduler takes the
+# base's place under the base top, so both revisions' trees must arrive alike. The tree
+# builder's result moved by up to 40 ps between placements of one netlist, so the tree is
+# delayed at the root by buffers until its registers' mean arrival at SS reaches a set
+# target.
+if {[info exists clock_latency_target]} {
+  set root_bterm [$block findBTerm [get_full_name [get_property [get_clocks clk] sources]]]
+  set source_net [$root_bterm getNet]
+  set mean [register_clock_mean SS]
+  set chain {}
+  while {[llength $chain] < $latency_buffer_limit && $mean < $clock_latency_target - $latency_tolerance} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $latency_buffers 0]] clock_latency[llength $chain]]
+    set net [odb::dbNet_create $block clock_latency_net[llength $chain]]
+    $net setSigType CLOCK
+    foreach iterm [$source_net getITerms] {
+      if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    set box [$root_bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [register_clock_mean SS]
+    lappend chain $buffer
+    set source_net $net
+    puts [format "clock_latency buffers %d mean %.1f target %.1f" [llength $chain] $mean $clock_latency_target]
+  }
+
+  # the last buffer's strength sets the remainder
+  if {[llength $chain] > 0 && $mean > $clock_latency_target + $latency_tolerance} {
+    set last [lindex $chain end]
+    set tries {}
+    foreach master $latency_buffers {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set mean [register_clock_mean SS]
+      puts [format "clock_latency last %s mean %.1f" $master $mean]
+      lappend tries [list [expr {abs($mean - $clock_latency_target)}] $master]
+    }
+    lappend tries [list [expr {abs($previous - $clock_latency_target)}] none]
+    set best [lindex [lsort -real -index 0 $tries] 0 1]
+    if {$best == "none"} {
+      # without the last buffer
+      set chain [lrange $chain 0 end-1]
+      set input_net [[$last findITerm A] getNet]
+      set out_net [[$last findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] != $last} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $out_net
+    } else {
+      $last swapMaster [[ord::get_db] findMaster $best]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [register_clock_mean SS]
+  }
+  foreach buffer $chain {
+    $buffer setDoNotTouch 1
+  }
+  if {abs($mean - $clock_latency_target) > $latency_tolerance} {
+    error [format "the tree's mean arrival %.1f ps misses its target %.1f ps" $mean $clock_latency_target]
+  }
+  puts [format "clock_latency target %.1f mean %.1f buffers %d" $clock_latency_target $mean [llength $chain]]
+}
+
 proc free_tree_loads {net} {
   set found {}
   set pending [list $net]

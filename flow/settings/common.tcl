@@ -59,6 +59,10 @@ set sram_clock_roots {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R
   BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sram_clock_leaf BUFx12f_ASAP7_75t_R
 set sram_clock_group_gap 20.0
+set latency_buffers {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R}
+set latency_buffer_limit 8
+set latency_tolerance 8
 
 # spare cells
 # One group covers a typical late fix: a two-bit compare, a mux, a register and an

@@ -21,6 +21,9 @@ set clock_layers {M4 M6}
 # A tighter skew leaves the grant loop and its neighbours less to make up by upsizing
 # after the tree, which kept the strip within its utilization.
 set cts_max_skew 15
+# Both revisions' trees are brought to one mean arrival, above the 210 to 238 ps that the
+# tree builder gave them without it.
+set clock_latency_target 250
 
 # spare cells
 set spare_groups 13
