@@ -27,8 +27,9 @@ read_sdc $abstract_dir/[file tail $::env(SDC)]
 apply_timing_setup
 
 # parasitics of the routed partition
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $abstract_dir/${level}_$corner.spef
+# The view takes sign-off's extraction, from which the hand-off SPEF also comes. The
+# router's own extraction gave 6% more wire capacitance.
+file copy -force $::env(SPEF) $abstract_dir/${level}_$corner.spef
 read_spef $abstract_dir/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
 

@@ -64,10 +64,16 @@ $(FINAL_DIR)/eco_cells_%.txt: $(FINAL_DIR)/%.odb flow/eco_report.tcl flow/eco_ut
 		|| { tail -20 $(FINAL_DIR)/eco_cells_$*.log; rm -f $@; exit 1; }
 	grep -E '^(eco_cells|utilization_pct) ' $(FINAL_DIR)/eco_cells_$*.log | tee $@
 
-# hand-off views, one session a corner as for the base
-$(FINAL_DIR)/abstract/ls_sched_%.lib: $(FINAL_DIR)/10_finish.odb flow/abstract.tcl
+# hand-off views, one session a corner as for the base, on sign-off's extraction
+$(FINAL_DIR)/10_finish.spef: $(FINAL_DIR)/10_finish.odb scripts/extract_parasitics.tcl
+	$(FINAL_ENV) DEF=$(FINAL_DIR)/10_finish.def SPEF=$@.new $(OPENROAD) -threads 4 -no_init -no_splash \
+		-exit scripts/extract_parasitics.tcl > $(FINAL_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/extract.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(FINAL_DIR)/abstract/ls_sched_%.lib: $(FINAL_DIR)/10_finish.odb $(FINAL_DIR)/10_finish.spef flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(FINAL_ENV) CORNER=$* $(call pnr_run,flow/abstract.tcl,$(FINAL_DIR)/abstract_$*.log) \
+	$(FINAL_ENV) CORNER=$* SPEF=$(FINAL_DIR)/10_finish.spef $(call pnr_run,flow/abstract.tcl,$(FINAL_DIR)/abstract_$*.log) \
 		|| { tail -20 $(FINAL_DIR)/abstract_$*.log; rm -f $@; exit 1; }
 
 $(FINAL_DIR)/abstract/ls_sched.lef: $(FINAL_DIR)/abstract/ls_sched_SS.lib
@@ -128,10 +134,16 @@ $(FINAL_TOP_DIR)/ukiah_ls.gds: $(FINAL_TOP_DIR)/10_finish.odb flow/merge_gds.py 
 		> $(FINAL_TOP_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_TOP_DIR)/gds.log; rm -f $@; exit 1; }
 	tail -1 $(FINAL_TOP_DIR)/gds.log
 
-# the top's own views, one session a corner
-$(FINAL_TOP_DIR)/abstract/ukiah_ls_%.lib: $(FINAL_TOP_DIR)/10_finish.odb flow/abstract.tcl
+# the top's own views, one session a corner, on sign-off's extraction
+$(FINAL_TOP_DIR)/10_finish.spef: $(FINAL_TOP_DIR)/10_finish.odb scripts/extract_parasitics.tcl
+	$(FINAL_TOP_ENV) DEF=$(FINAL_TOP_DIR)/10_finish.def SPEF=$@.new $(OPENROAD) -threads 4 -no_init -no_splash \
+		-exit scripts/extract_parasitics.tcl > $(FINAL_TOP_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(FINAL_TOP_DIR)/extract.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(FINAL_TOP_DIR)/abstract/ukiah_ls_%.lib: $(FINAL_TOP_DIR)/10_finish.odb $(FINAL_TOP_DIR)/10_finish.spef flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(FINAL_TOP_ENV) CORNER=$* $(call pnr_run,flow/abstract.tcl,$(FINAL_TOP_DIR)/abstract_$*.log) \
+	$(FINAL_TOP_ENV) CORNER=$* SPEF=$(FINAL_TOP_DIR)/10_finish.spef $(call pnr_run,flow/abstract.tcl,$(FINAL_TOP_DIR)/abstract_$*.log) \
 		|| { tail -20 $(FINAL_TOP_DIR)/abstract_$*.log; rm -f $@; exit 1; }
 
 $(FINAL_TOP_DIR)/abstract/ukiah_ls.lef: $(FINAL_TOP_DIR)/abstract/ukiah_ls_SS.lib

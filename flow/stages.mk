@@ -59,11 +59,19 @@ endef
 define pnr_level
 $$(foreach stage,$$(PNR_STAGES),$$(eval $$(call pnr_stage,$(1),$$(stage),$$(PNR_PREVIOUS_$$(stage)))))
 
+# sign-off's extraction of the routed level
+$$(PNR_DIR)/$(1)/10_finish.spef: $$(PNR_DIR)/$(1)/10_finish.odb scripts/extract_parasitics.tcl
+	$$(call pnr_env,$(1)) DEF=$$(PNR_DIR)/$(1)/10_finish.def SPEF=$$@.new $$(OPENROAD) -threads 4 -no_init -no_splash \
+		-exit scripts/extract_parasitics.tcl > $$(PNR_DIR)/$(1)/extract.log 2>&1 \
+		|| { tail -20 $$(PNR_DIR)/$(1)/extract.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+
 # Hand-off views of the routed level. Each corner's timing view and parasitics are written in
 # a session of their own, and the slow corner's session also writes the LEF abstract.
-$$(PNR_DIR)/$(1)/abstract/$(1)_%.lib: $$(PNR_DIR)/$(1)/10_finish.odb flow/abstract.tcl
+$$(PNR_DIR)/$(1)/abstract/$(1)_%.lib: $$(PNR_DIR)/$(1)/10_finish.odb $$(PNR_DIR)/$(1)/10_finish.spef flow/abstract.tcl
 	@mkdir -p $$(@D)
-	$$(call pnr_env,$(1)) CORNER=$$* $$(call pnr_run,flow/abstract.tcl,$$(PNR_DIR)/$(1)/abstract_$$*.log) \
+	$$(call pnr_env,$(1)) CORNER=$$* SPEF=$$(PNR_DIR)/$(1)/10_finish.spef \
+		$$(call pnr_run,flow/abstract.tcl,$$(PNR_DIR)/$(1)/abstract_$$*.log) \
 		|| { tail -20 $$(PNR_DIR)/$(1)/abstract_$$*.log; rm -f $$@; exit 1; }
 
 $$(PNR_DIR)/$(1)/abstract/$(1).lef: $$(PNR_DIR)/$(1)/abstract/$(1)_SS.lib
