@@ -94,7 +94,7 @@ SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final
 SIGNOFF_PREREQUISITES ?= handoff
 signoff: $(SIGNOFF_PREREQUISITES)
 	status=0; $(MAKE) -k -j3 signoff-runs own-checks own-checks-final || status=1; \
-	$(MAKE) check-handoff-sdc || status=1; exit $$status
+	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; exit $$status
 
 .PHONY: signoff-runs
 signoff-runs:

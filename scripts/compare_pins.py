@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import decimal
+import os
 import sys
 
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
@@ -277,36 +278,34 @@ def attribute_differences(level, what, base, final):
     return lines
 
 
-def summary(level, source, base, final, found, extra):
-    return (f"{level} ({source}): {len(base)} pins in base, {len(final)} in final, {found['moved']} moved, "
+def summary(level, source, base, final, found, extra, sides):
+    return (f"{level} ({source}): {len(base)} pins in {sides[0]}, {len(final)} in {sides[1]}, {found['moved']} moved, "
             f"{found['changed']} changed, {found['removed']} removed, {found['added']} added, {extra}")
 
 
-def compare_lef(base_path, final_path):
-    base, final = read_lef(base_path), read_lef(final_path)
-    if not base:
-        raise InputError(f"{base_path}: no MACRO")
+def compare_lef(base, final, base_source, final_source, sides, level=None):
     counts, lines = [], []
     for name in sorted(base.keys() - final.keys()):
-        lines.append(f"{name}: macro missing from {final_path}")
+        lines.append(f"{level or name}: macro {name} missing from {final_source}")
     for name in sorted(final.keys() - base.keys()):
-        lines.append(f"{name}: macro missing from {base_path}")
+        lines.append(f"{level or name}: macro {name} missing from {base_source}")
     for name in sorted(base.keys() & final.keys()):
-        found, differences = pin_differences(name, base[name]["pins"], final[name]["pins"])
-        outline = attribute_differences(name, "macro", base[name]["attributes"], final[name]["attributes"])
-        counts.append(summary(name, "LEF", base[name]["pins"], final[name]["pins"], found,
-                              "outline kept" if not outline else "outline changed"))
+        label = level or name
+        found, differences = pin_differences(label, base[name]["pins"], final[name]["pins"])
+        outline = attribute_differences(label, "macro", base[name]["attributes"], final[name]["attributes"])
+        counts.append(summary(label, "LEF", base[name]["pins"], final[name]["pins"], found,
+                              "outline kept" if not outline else "outline changed", sides))
         lines += outline + differences
-    return counts, lines, set(base)
+    return counts, lines
 
 
-def compare_def(base_path, final_path, blocks):
-    base_design, base_header, base_pins, base_components = read_def(base_path)
-    final_design, final_header, final_pins, final_components = read_def(final_path)
-    level = base_design
+def compare_def(base, final, final_source, blocks, sides, level=None):
+    base_design, base_header, base_pins, base_components = base
+    final_design, final_header, final_pins, final_components = final
+    level = level or base_design
     lines = []
     if final_design != base_design:
-        lines.append(f"{level}: design named {final_design} in {final_path}")
+        lines.append(f"{level}: design named {final_design} in {final_source}")
     lines += attribute_differences(level, "design", base_header, final_header)
     found, differences = pin_differences(level, base_pins, final_pins)
     base_blocks = {name: entry for name, entry in base_components.items() if entry[0] in blocks}
@@ -315,31 +314,217 @@ def compare_def(base_path, final_path, blocks):
     kept = sum(final_blocks.get(name) == entry for name, entry in base_blocks.items())
     die = "die area kept" if base_header.get("DIEAREA") == final_header.get("DIEAREA") else "die area changed"
     extra = f"{die}, {kept} of {len(base_blocks)} blocks kept"
-    return [summary(level, "DEF", base_pins, final_pins, found, extra)], lines + placed + differences
+    return [summary(level, "DEF", base_pins, final_pins, found, extra, sides)], lines + placed + differences
+
+
+def read_view(kind, path):
+    if kind == "def":
+        return read_def(path)
+    macros = read_lef(path)
+    if not macros:
+        raise InputError(f"{path}: no MACRO")
+    return macros
+
+
+# listing of the pins, one fact a line
+# A level is one macro of a LEF or the design of a DEF, under a name of its own, so that two
+# revisions of one block can stand in one listing. Words never hold spaces, so a line splits
+# back into exactly the values that were read from the views.
+def listing_records(level, kind, view, blocks):
+    if kind == "lef":
+        if len(view) != 1:
+            raise InputError(f"level {level}: {len(view)} macros in one LEF, a listing level takes one")
+        [(name, macro)] = view.items()
+        pins = macro["pins"]
+        records = [(level, "macro", key) + values for key, values in sorted(macro["attributes"].items())]
+    else:
+        name, header, pins, components = view
+        records = [(level, "design", key) + values for key, values in sorted(header.items())]
+        records += [(level, "block", instance) + entry for instance, entry in sorted(components.items())
+                    if entry[0] in blocks]
+    records.insert(0, (level, kind, name, "pins", str(len(pins))))
+
+    for pin_name, pin in sorted(pins.items()):
+        pin_records = [(level, "pin", pin_name, key) + values for key, values in sorted(pin["attributes"].items())]
+        for index, port in enumerate(pin["ports"]):
+            port_name = (level, "pin", pin_name, "port", str(index))
+            pin_records += [port_name + ("shape",) + shape for shape in port[0]]
+            if port[1:]:
+                pin_records.append(port_name + port[1:])
+            if not port[0] and not port[1:]:
+                pin_records.append(port_name)
+        records += pin_records or [(level, "pin", pin_name)]
+    return records
+
+
+def write_listing(path, title, views):
+    blocks = {name for kind, level, view in views if kind == "lef" for name in view}
+    lines = [f"# {title}"]
+    for kind, level, view in views:
+        lines.append("")
+        for record in listing_records(level, kind, view, blocks):
+            for word in record:
+                if not word or word != "".join(word.split()):
+                    raise InputError(f"level {level}: '{word}' in '{' '.join(record[:4])}' is not one word")
+            lines.append(" ".join(record))
+    with open(path + ".new", "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    os.replace(path + ".new", path)
+
+
+def read_listing(path):
+    levels = {}
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path}:{line_number}"
+            if len(words) < 3:
+                raise InputError(f"{where}: unparsed line '{line.strip()}'")
+            level, record = words[0], words[1:]
+            if record[:1] in (["lef"], ["def"]):
+                if level in levels:
+                    raise InputError(f"{where}: level {level} given twice")
+                if len(record) != 4 or record[2] != "pins" or not record[3].isdigit():
+                    raise InputError(f"{where}: unparsed level line")
+                levels[level] = {"kind": record[0], "name": record[1], "count": int(record[3]),
+                                 "attributes": {}, "blocks": {}, "pins": {}}
+                continue
+            if level not in levels:
+                raise InputError(f"{where}: level {level} before its level line")
+            entry = levels[level]
+            if record[0] == ("macro" if entry["kind"] == "lef" else "design") and len(record) > 1:
+                table, key, values = entry["attributes"], record[1], tuple(record[2:])
+            elif record[0] == "block" and entry["kind"] == "def" and len(record) > 2:
+                table, key, values = entry["blocks"], record[1], tuple(record[2:])
+            elif record[0] == "pin" and len(record) > 1:
+                pin = entry["pins"].setdefault(record[1], {"attributes": {}, "ports": {}})
+                if record[2:3] != ["port"]:
+                    if len(record) > 2:
+                        table, key, values = pin["attributes"], record[2], tuple(record[3:])
+                    else:
+                        continue
+                elif len(record) > 3 and record[3].isdigit():
+                    port = pin["ports"].setdefault(int(record[3]), {"shapes": [], "placement": ()})
+                    if record[4:5] == ["shape"] and len(record) > 5:
+                        port["shapes"].append(tuple(record[5:]))
+                    elif record[4:5] == ["at"] and len(record) == 8 and not port["placement"]:
+                        port["placement"] = tuple(record[4:])
+                    elif len(record) != 4:
+                        raise InputError(f"{where}: unparsed port line")
+                    continue
+                else:
+                    raise InputError(f"{where}: unparsed port line")
+            else:
+                raise InputError(f"{where}: unparsed line '{' '.join(words[:4])}'")
+            if key in table:
+                raise InputError(f"{where}: {key} given twice")
+            table[key] = values
+
+    views = {}
+    for level, entry in levels.items():
+        if len(entry["pins"]) != entry["count"]:
+            raise InputError(f"{path}: level {level} declares {entry['count']} pins and holds {len(entry['pins'])}")
+        pins = {}
+        for name, pin in entry["pins"].items():
+            ports = [(tuple(sorted(port["shapes"])),) + port["placement"] for port in pin["ports"].values()]
+            pins[name] = {"attributes": pin["attributes"], "ports": sorted(ports)}
+        if entry["kind"] == "lef":
+            views[level] = ("lef", {entry["name"]: {"attributes": entry["attributes"], "pins": pins}})
+        else:
+            views[level] = ("def", (entry["name"], entry["attributes"], pins, entry["blocks"]))
+    if not views:
+        raise InputError(f"{path}: no level")
+    return views
+
+
+def compare_listing(path, pairs):
+    listing = read_listing(path)
+    sides = ("listing", "views")
+    counts, lines = [], []
+    given = [level for kind, level, view_path in pairs]
+    for level in sorted({level for level in given if given.count(level) > 1}):
+        lines.append(f"{level}: level given twice")
+    for level in sorted(listing.keys() - set(given)):
+        lines.append(f"{level}: level of the listing not compared")
+
+    # partitions first, since the top's blocks are their macros
+    blocks = {name for kind, view in listing.values() if kind == "lef" for name in view}
+    views = {}
+    for kind, level, view_path in pairs:
+        views[level] = read_view(kind, view_path)
+        if kind == "lef":
+            blocks |= set(views[level])
+    for kind, level, view_path in pairs:
+        if level not in listing or listing[level][0] != kind:
+            lines.append(f"{level}: no {kind.upper()} level of that name in {path}")
+        elif kind == "lef":
+            level_counts, level_lines = compare_lef(listing[level][1], views[level], path, view_path, sides, level)
+            counts += level_counts
+            lines += level_lines
+        else:
+            level_counts, level_lines = compare_def(listing[level][1], views[level], view_path, blocks, sides, level)
+            counts += level_counts
+            lines += level_lines
+    return counts, lines
+
+
+def compare_pairs(pairs):
+    sides = ("base", "final")
+    counts, lines = [], []
+    blocks = set()
+    for kind, base_path, final_path in pairs:
+        base, final = read_view(kind, base_path), read_view(kind, final_path)
+        if kind == "lef":
+            level_counts, level_lines = compare_lef(base, final, base_path, final_path, sides)
+            blocks |= set(base)
+        else:
+            level_counts, level_lines = compare_def(base, final, final_path, blocks, sides)
+        counts += level_counts
+        lines += level_lines
+    return counts, lines
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare every pin, outline and die area of two revisions.")
+    parser = argparse.ArgumentParser(
+        description="Compare every pin, outline and die area of two revisions, or of a listing and views.",
+        epilog="With --listing or --write-listing, the first of each pair names a level of the listing.")
     parser.add_argument("--lef", nargs=2, action="append", default=[], metavar=("BASE", "FINAL"))
     parser.add_argument("--def", dest="defs", nargs=2, action="append", default=[], metavar=("BASE", "FINAL"))
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--listing", metavar="FILE", help="listing that stands in for the base views")
+    parser.add_argument("--write-listing", metavar="FILE", help="write the views as a listing, and compare nothing")
+    parser.add_argument("--title", help="first line of the listing written")
+    parser.add_argument("--report")
     args = parser.parse_args()
+    pairs = [("lef", first, second) for first, second in args.lef] + [("def", first, second) for first, second in args.defs]
+
+    # writing a listing
+    if args.write_listing:
+        try:
+            if not pairs or not args.title:
+                raise InputError("a listing needs a title and at least one LEF or DEF view")
+            levels = [level for kind, level, path in pairs]
+            if len(set(levels)) != len(levels):
+                raise InputError("a level is named twice")
+            write_listing(args.write_listing, args.title, [(kind, level, read_view(kind, path)) for kind, level, path in pairs])
+        except (InputError, OSError, UnicodeError) as error:
+            sys.stderr.write(f"error: {error}\n")
+            return 1
+        sys.stdout.write(f"{args.write_listing}: {', '.join(levels)}\n")
+        return 0
+    if not args.report:
+        parser.error("a comparison needs --report")
 
     # every pair, then one verdict
     counts, lines = [], []
     try:
-        if not args.lef and not args.defs:
+        if not pairs:
             raise InputError("no LEF or DEF pair given")
-        blocks = set()
-        for base, final in args.lef:
-            level_counts, level_lines, macros = compare_lef(base, final)
-            counts += level_counts
-            lines += level_lines
-            blocks |= macros
-        for base, final in args.defs:
-            level_counts, level_lines = compare_def(base, final, blocks)
-            counts += level_counts
-            lines += level_lines
+        if args.listing:
+            counts, lines = compare_listing(args.listing, pairs)
+        else:
+            counts, lines = compare_pairs(pairs)
         verdict = "FAIL" if lines else "PASS"
     except (InputError, OSError, UnicodeError) as error:
         lines.append(f"error: {error}")

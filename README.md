@@ -103,9 +103,11 @@ RTL.
 `ukiah_ls`, `ls_sched_final` and `ukiah_ls_final` with `--record`, the project's own checks of each revision (`make own-
 checks`, `make own-checks-final`), and then reads every hand-off SDC alone against the recorded figures (`make check-
 handoff-sdc`). In run 012 it took 84 minutes on 15 cores and exited 2, because the base's own checks fail on the open
-utilization item. `make check-pins` compares every pin between the revisions. `make hold-cells`, `make hold-budget` and
-`make arbiter-loop` give the hold-cell classes, the flat hold measurements and the grant loop's slack. `make model` runs
-the ordering models and `make bench-16` the package at 16 banks, both outside CI.
+utilization item. `make check-pins` compares every pin between the revisions, and `make check-pins-release`, which
+`make signoff` also runs, holds both revisions to the pins of release 1.1 listed in
+[runs/pins-release-1.1.txt](runs/pins-release-1.1.txt) (written by `make pins-listing`). `make hold-cells`,
+`make hold-budget` and `make arbiter-loop` give the hold-cell classes, the flat hold measurements and the grant loop's
+slack. `make model` runs the ordering models and `make bench-16` the package at 16 banks, both outside CI.
 
 The project needs the sign-off command `signoff`, the team's synthesis, layout, simulation and equivalence tools
 (see [tools/README.rst](tools/README.rst)), OpenROAD, OpenSTA, Verilator, Yosys, KLayout, rumur for `make model`,
