@@ -115,6 +115,7 @@ $(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
 -include scripts/timing.mk
 -include scripts/handoff.mk
 include flow/eco.mk
+include flow/metal_eco.mk
 
 # the package at 16 banks: elaboration and testbench runs outside sign-off
 BANKS16 := $(BUILD)/banks16
