@@ -205,3 +205,23 @@ check-handoff-sdc-bad: $(HANDOFF)/base/manifest.txt $(HANDOFF_SEQ) scripts/hando
 	sed 's/^ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma).*/ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma)1.0/' $(HANDOFF_SIGNOFF_FIGURES) > $(HANDOFF_CHECK_BAD)/figures.csv
 	$(call handoff_timing_break,tolerance,true,+1000.0 ps,$(HANDOFF_CHECK_BAD)/figures.csv)
 	@echo "check-handoff-sdc-bad: every broken copy failed with its message"
+
+# worst setup paths of one level
+WORST_PATHS_REVISION ?= base
+WORST_PATHS_LEVEL ?= ukiah_ls
+WORST_PATHS_MODE ?= func
+WORST_PATHS_CORNER ?= SS
+WORST_PATHS_COUNT ?= 5
+WORST_PATHS := $(HANDOFF_CHECK)/worst_paths_$(WORST_PATHS_REVISION)_$(WORST_PATHS_LEVEL).txt
+
+.PHONY: worst-paths
+worst-paths: $(HANDOFF)/$(WORST_PATHS_REVISION)/manifest.txt scripts/worst_paths.tcl scripts/handoff_libraries.tcl \
+		$(HANDOFF_SEQ)
+	@mkdir -p $(HANDOFF_CHECK)
+	rm -f $(WORST_PATHS)
+	REVISION=$(WORST_PATHS_REVISION) LEVEL=$(WORST_PATHS_LEVEL) MODE=$(WORST_PATHS_MODE) CORNER=$(WORST_PATHS_CORNER) \
+		COUNT=$(WORST_PATHS_COUNT) FOLDER=$(HANDOFF)/$(WORST_PATHS_REVISION) BLOCKS="$(HANDOFF_BLOCKS_$(WORST_PATHS_LEVEL))" \
+		PLATFORM_DIR=$(HANDOFF_PLATFORM) SEQ_DIR=$(HANDOFF_LIBERTY) RESULT=$(WORST_PATHS) \
+		$(HANDOFF_STA) -threads 1 -no_init -no_splash -exit scripts/worst_paths.tcl > $(WORST_PATHS:.txt=.log) 2>&1 \
+		|| { tail -5 $(WORST_PATHS:.txt=.log); exit 1; }
+	@cat $(WORST_PATHS)
