@@ -101,13 +101,15 @@ signoff-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml --record || status=1; done; \
 	exit $$status
 
-# small layout pictures for the documents, made from each level's routed picture
+# small layout pictures for the documents, made from each level's routed picture, with the
+# spare groups framed
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/layout/$(level)_routed.png)
 define picture_level
 doc/layout/$(1)_routed.png: $$(BUILD)/pnr/$(1)/$(1).png
 	@mkdir -p $$(@D)
-	convert $$< -resize 800x800 -colors 32 PNG8:$$@
+	draw=$$$$(cat $$<.draw); convert $$< $$$${draw:+-fill none -stroke '#ff00ff' -strokewidth 6 -draw "$$$$draw"} \
+		-resize 800x800 -colors 32 PNG8:$$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
 

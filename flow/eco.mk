@@ -173,11 +173,13 @@ $(FINAL_TOP_DIR)/ukiah_ls.png: $(FINAL_TOP_DIR)/10_finish.odb flow/picture.tcl $
 
 doc/layout/ls_sched_final_routed.png: $(FINAL_DIR)/ls_sched.png
 	@mkdir -p $(@D)
-	convert $< -resize 800x800 -colors 32 PNG8:$@
+	draw=$$(cat $<.draw); convert $< $${draw:+-fill none -stroke '#ff00ff' -strokewidth 6 -draw "$$draw"} \
+		-resize 800x800 -colors 32 PNG8:$@
 
 doc/layout/ukiah_ls_final_routed.png: $(FINAL_TOP_DIR)/ukiah_ls.png
 	@mkdir -p $(@D)
-	convert $< -resize 800x800 -colors 32 PNG8:$@
+	draw=$$(cat $<.draw); convert $< $${draw:+-fill none -stroke '#ff00ff' -strokewidth 6 -draw "$$draw"} \
+		-resize 800x800 -colors 32 PNG8:$@
 
 .PHONY: final-pictures
 final-pictures: doc/layout/ls_sched_final_routed.png doc/layout/ukiah_ls_final_routed.png
