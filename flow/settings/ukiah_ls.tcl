@@ -39,9 +39,9 @@ set strap_pitch 5.4
 set place_density 0.60
 set buffer_ports 1
 # The scan inputs cross the die from the west edge to the far quadrants' pins in mission
-# mode too, and the extracted wires took 14 ps more than the repair saw, so setup is
-# repaired with 20 ps in hand.
-set setup_margin 20
+# mode too, and sign-off read those paths 20 to 22 ps worse than the repair saw, so setup
+# is repaired with 40 ps in hand.
+set setup_margin 40
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
