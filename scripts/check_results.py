@@ -76,7 +76,7 @@ def check_timing(args):
     failures = []
     estimates = set()
     seen = set()
-    keys = [r"parasitics", r"corner", r"mode", r"clocks", r"unannotated_drivers", r"unloaded_inputs",
+    keys = [r"parasitics", r"corner", r"mode", r"clocks", r"unannotated_drivers", r"unloaded_inputs", r"open_outputs",
             r"(setup|hold)_(wns_ps|tns_ps|violations)", r"complete"]
     print("| mode | corner | parasitics | clocks | setup WNS (ps) | setup TNS (ps) | setup failing | hold WNS (ps) "
           "| hold TNS (ps) | hold failing |")
@@ -99,11 +99,13 @@ def check_timing(args):
         if values["parasitics"] != "extracted":
             estimates.add(f"parasitics are {values['parasitics']}, not extracted")
         else:
-            # input ports that drive nothing have no net to annotate
-            missing = number(values, "unannotated_drivers", result) - number(values, "unloaded_inputs", result)
+            # input ports that drive nothing and outputs on no net have nothing to annotate
+            missing = (number(values, "unannotated_drivers", result) - number(values, "unloaded_inputs", result)
+                       - number(values, "open_outputs", result))
             if missing != 0:
                 failures.append(f"{result}: {values['unannotated_drivers']} drivers without parasitics, "
-                                f"{values['unloaded_inputs']} of them input ports that drive nothing")
+                                f"{values['unloaded_inputs']} of them input ports that drive nothing, "
+                                f"{values['open_outputs']} outputs on no net")
         if values["clocks"] != "propagated":
             estimates.add("clocks are ideal, because no level has a clock tree yet")
         print(f"| {values['mode']} | {values['corner']} | {values['parasitics']} | {values['clocks']} | "

@@ -17,9 +17,15 @@ set_propagated_clock [all_clocks]
 
 # latency of every register and macro clock pin
 # Each sink counts at its rising edge, midway between the early and late arrival.
+# The spare flip-flops' clock pins are tied low by plan, so they are counted apart.
 set latencies [dict create]
 set unclocked {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[regexp {(^|/)spare_g[0-9]+_[^/]*/[^/]+$} [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set found 0
   foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
@@ -31,10 +37,12 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 result unclocked_sinks [llength $unclocked]
+result spare_sinks $spares
 
 set report [open $::env(REPORT) w]
 puts $report "corner $corner, parasitics $parasitics"
 puts $report "unclocked sinks: [lrange $unclocked 0 20]"
+puts $report "spare flip-flops, clock tied: $spares"
 dict for {clock sinks} $latencies {
   set sorted [lsort -real -index 1 $sinks]
   lassign [lindex $sorted 0] early_pin early

@@ -20,6 +20,21 @@ set_timing_derate -late -cell_delay 1.10 $sram
 set_timing_derate -early -cell_check 1.10 $sram
 set_timing_derate -late -cell_check 1.10 $sram
 
+# Output pins on no net, such as the spare cells', have nothing to annotate.
+proc open_outputs {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin != "" && [lsearch -exact {"" NULL} [get_nets -quiet -of_objects $pin]] >= 0} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # annotation
 with_output_to_variable annotation {report_parasitic_annotation}
 if {$parasitics != "none"} {
@@ -37,6 +52,7 @@ if {$parasitics != "none"} {
     }
   }
   result unloaded_inputs $unloaded
+  result open_outputs [open_outputs]
 }
 
 # slack

@@ -12,6 +12,7 @@ KEYS = {
     "corner": str,
     "unannotated_drivers": int,
     "unloaded_inputs": int,
+    "open_outputs": int,
     "unconstrained_endpoints": int,
     "bounded_by_max_delay": int,
     "inputs_without_delay": int,
@@ -111,10 +112,10 @@ def main():
         if values is None:
             continue
         sessions.append(values)
-        if values["unannotated_drivers"] > values["unloaded_inputs"]:
+        if values["unannotated_drivers"] > values["unloaded_inputs"] + values["open_outputs"]:
             faults.append(
                 f"{name}: {values['unannotated_drivers']} drivers without parasitics, "
-                f"{values['unloaded_inputs']} of them unloaded inputs"
+                f"{values['unloaded_inputs']} of them unloaded inputs, {values['open_outputs']} outputs on no net"
             )
         for key, text in (
             ("unconstrained_endpoints", "unconstrained endpoints"),

@@ -23,6 +23,21 @@ if {[catch {read_sdc $sdc} message]} {
 puts "handoff_timing: read $sdc"
 read_spef $folder/$level/${level}_$corner.spef
 
+# Output pins on no net, such as the spare cells', have nothing to annotate.
+proc open_outputs {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin != "" && [lsearch -exact {"" NULL} [get_nets -quiet -of_objects $pin]] >= 0} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # annotation
 # Input ports that drive nothing have no net in the SPEF, so they are counted apart.
 with_output_to_variable annotation {report_parasitic_annotation}
@@ -36,7 +51,7 @@ foreach port [all_inputs] {
     incr unloaded
   }
 }
-lappend result_lines "unannotated_drivers $unannotated" "unloaded_inputs $unloaded"
+lappend result_lines "unannotated_drivers $unannotated" "unloaded_inputs $unloaded" "open_outputs [open_outputs]"
 
 # unconstrained endpoints and other gaps
 # An endpoint that only a set_max_delay times, as a reset synchronizer's first stage, has a
