@@ -40,7 +40,7 @@ connect spare_g06_ao220/Y trial_select
 
 # register
 # the spare flop's clock is tied low, so it moves to the nearest ungated leaf
-connect spare_g06_sdfh0/CLK clknet_leaf_58_clk
+connect spare_g06_sdfh0/CLK clknet_leaf_47_clk
 connect spare_g06_sdfh0/D trial_select
 connect spare_g06_sdfh0/QN trial_state_n
 connect spare_g06_buf0/A trial_state_n
