@@ -35,6 +35,10 @@ foreach level $partition_levels {
     set clock_times {}
     foreach pin [all_registers -clock_pins] {
       set pin_name [get_full_name $pin]
+      # the spare flip-flops' clock pins are tied low by plan
+      if {[regexp {(^|/)spare_g[0-9]+_[^/]*/[^/]+$} $pin_name]} {
+        continue
+      }
       if {[string first "$name/" $pin_name] == 0 && ![string match *u_macro/* $pin_name]} {
         if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} [arrival_text $pin] -> early late]} {
           error "no clock arrival at $pin_name"
