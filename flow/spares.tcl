@@ -303,6 +303,7 @@ proc insert_spares {} {
     incr group
   }
   close $record
+  global_connect
   puts [format "spare_groups %d spare_cells %d spare_area_um2 %.2f largest_distance_um %.1f" $group \
     [expr {$group * [llength $masters]}] [expr {$group * [microns $width] * [microns [[$db findMaster [lindex $masters 0]] getHeight]]}] \
     [microns [spare_worst $points $centres]]]
