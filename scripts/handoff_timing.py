@@ -17,6 +17,7 @@ KEYS = {
     "bounded_by_max_delay": int,
     "inputs_without_delay": int,
     "other_gaps": int,
+    "spare_clocks": int,
     "setup_ps": float,
     "setup_violations": int,
     "hold_ps": float,

@@ -92,18 +92,30 @@ foreach name [listed -no_input_delay] {
     puts "handoff_timing: gap: input $name has no input delay and no bound"
   }
 }
+# The spare flip-flops' clock pins are tied low by plan, so they are counted apart. Any other
+# unclocked pin still counts as a gap.
 set other 0
+set spare_clocks 0
 foreach flag {-no_output_delay -no_clock -multiple_clock -loops -generated_clocks} {
   with_output_to_variable text [list check_setup -verbose $flag]
   foreach line [split [string trim $text] \n] {
-    if {[string trim $line] ne ""} {
-      incr other
-      puts "handoff_timing: gap: $flag: [string trim $line]"
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
     }
+    if {$flag eq "-no_clock" && [regexp {(^|/)spare_g[0-9]+_[^/]*/[^/]+$} $line]} {
+      incr spare_clocks
+      continue
+    }
+    if {$flag eq "-no_clock" && [regexp {^Warning: There (are|is) \d+ unclocked} $line]} {
+      continue
+    }
+    incr other
+    puts "handoff_timing: gap: $flag: $line"
   }
 }
 lappend result_lines "unconstrained_endpoints $unconstrained" "bounded_by_max_delay $bounded" \
-  "inputs_without_delay $undelayed" "other_gaps $other"
+  "inputs_without_delay $undelayed" "other_gaps $other" "spare_clocks $spare_clocks"
 
 # slack
 set report [open $::env(REPORT) w]
