@@ -13,14 +13,14 @@ Revisions
 The base revision ships without write-to-read forwarding, and the final revision adds it. The final revision changes
 only the scheduler, which was synthesized from the final RTL and placed and routed again inside its base outline with
 no pin moved. The top keeps the base top's ports, pins, outline and every base cell in its place. Because the final
-scheduler's inputs need more hold and one more setup margin at its pins, an ECO adds 206 buffers and delay cells to the
+scheduler's inputs need more hold and one more setup margin at its pins, an ECO adds 327 buffers and delay cells to the
 top's free rows on the scheduler's input nets and routes only the nets that they touch. The quadrant's one layout serves
 both tops. The chip's floorplan, pin connections, power hookup and scan hookup are therefore the same for both revisions.
 The ports behave alike except where the Ukiah-LS interface says otherwise under "Final revision: write-to-read
 forwarding".
 
 ``make check-pins`` compares every partition pin (LEF) and every top pin (DEF) of the two revisions, and its record is
-``runs/pins-base-final.txt`` (run 010).
+``runs/pins-base-final.txt`` (run 013).
 
 .. list-table::
    :header-rows: 1
@@ -81,13 +81,13 @@ that it is built with. The partitions' views are delivered with them, because th
      - base
      - final
    * - ``ukiah_ls``
-     - routed top of run 012
-     - the base top's layout with the final scheduler's views and 215 cells added by the ECO (run 012)
+     - routed top of run 013
+     - the base top's layout with the final scheduler's views and 327 cells added by the ECO (run 013)
    * - ``ls_sched``
-     - routed scheduler of run 009 (unchanged in run 012)
-     - final scheduler, placed afresh in the base floorplan and routed (run 010, unchanged in run 012)
+     - routed scheduler of run 013
+     - final scheduler, placed afresh in the base floorplan and routed (run 013)
    * - ``ls_quad``
-     - routed quadrant of run 012
+     - routed quadrant of run 013
      - the same layout and views as the base
 
 The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
@@ -136,7 +136,7 @@ Port budgets count from the mean clock arrival at the level's registers, with th
 gates and the divider left out. The writing session picks, for each clock, the register whose arrival lies nearest
 that mean at all three corners and names its clock pin as the reference, so the budgets follow the tree at every corner
 without any procedure in the reader. The comment lines at the head of each file name those registers with their
-arrival and the mean at SS, TT and FF. On the layouts of run 012 the two agree within 0.5 ps on ``clk`` and 0.4 ps
+arrival and the mean at SS, TT and FF. On the layouts of run 013 the two agree within 1.6 ps on ``clk`` and 0.4 ps
 on ``clk_axi``. The references are written afresh from each layout, so a new clock tree brings new reference
 registers.
 
@@ -159,9 +159,9 @@ moved beyond the tolerance.
 
 The hand-off SPEF files are extracted again from each routed level by OpenROAD's extractor with the platform's rules
 and its layer and via resistances, which is how the sign-off command extracts a layout: on the quadrant the two files
-are the same, byte for byte, but for the date. The partitions' Liberty views were written from the router's own
-extraction, which carries 6.2% more wire capacitance in the quadrant, so the views are a little pessimistic. The top
-was signed off with the views as they are.
+are the same, byte for byte, but for the date. The partitions' Liberty views are written from the same extraction,
+so a view and the level's hand-off SPEF agree. Up to release 1.1 the views came from the router's own extraction,
+which carried 5.7% more wire capacitance in the quadrant and 8.8% more in the scheduler.
 
 The tolerance of 2 ps covers the one reference register that the writing session chooses for all three corners, where
 sign-off chooses one at each corner. With sign-off's own parasitics this left every hold figure exact and each setup
@@ -309,7 +309,7 @@ Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncerta
 Each minimum input budget is held against the earliest arrival at its input group, flat across all levels at FF in
 ``func`` and counted from the mean clock arrival at the partition's registers. Every input is measured at the cells
 that it drives inside the partition. ``make hold-budget`` measures the layouts at hand and prints one line for each
-group, from which the table below is refreshed. Its figures are from the layouts of run 012, the earliest of the four
+group, from which the table below is refreshed. Its figures are from the layouts of run 013, the earliest of the four
 quadrants where a group has four instances. ``scan_en`` is held constant in both modes and has no arrival.
 
 .. list-table:: earliest arrival at FF in ps, from the partition's mean clock arrival
@@ -324,153 +324,153 @@ quadrants where a group has four instances. ``scan_en`` is held constant in both
    * - ``ls_quad``
      - ``rd0_valid``
      - 30
-     - +40.6
-     - +40.6
+     - +50.5
+     - +50.5
    * - ``ls_quad``
      - ``rd0_bank``
      - 30
-     - +33.9
-     - +33.9
+     - +49.7
+     - +49.7
    * - ``ls_quad``
      - ``rd0_row``
      - 30
-     - +34.2
-     - +34.2
+     - +50.0
+     - +50.0
    * - ``ls_quad``
      - ``rd1_valid``
      - 30
-     - +43.9
-     - +43.9
+     - +54.9
+     - +54.9
    * - ``ls_quad``
      - ``rd1_bank``
      - 30
-     - +40.5
-     - +40.5
+     - +49.8
+     - +49.8
    * - ``ls_quad``
      - ``rd1_row``
      - 30
-     - +38.6
-     - +38.6
+     - +59.4
+     - +59.4
    * - ``ls_quad``
      - ``wr_valid``
      - 30
-     - +43.6
-     - +43.6
+     - +56.7
+     - +56.7
    * - ``ls_quad``
      - ``wr_bank``
      - 30
-     - +52.9
-     - +52.9
+     - +41.8
+     - +41.8
    * - ``ls_quad``
      - ``wr_row``
      - 30
-     - +38.8
-     - +38.8
+     - +50.6
+     - +50.6
    * - ``ls_quad``
      - ``wr_data``
      - 30
-     - +44.8
-     - +44.8
+     - +46.3
+     - +46.3
    * - ``ls_quad``
      - ``rst_in``
      - 30
-     - +72.4
-     - +72.4
+     - +106.7
+     - +106.7
    * - ``ls_quad``
      - ``scan_in``
      - 30
-     - +75.7
-     - +76.8
+     - +77.8
+     - +81.3
    * - ``ls_sched``
      - ``rd0_req_valid``
      - 60
-     - +8.1
-     - +16.0
+     - +15.5
+     - +13.4
    * - ``ls_sched``
      - ``rd0_req_acc``
      - 60
-     - -3.5
-     - -3.8
+     - -15.8
+     - -18.2
    * - ``ls_sched``
      - ``rd0_req_addr``
      - 60
-     - -7.7
-     - -3.6
+     - -15.2
+     - -19.6
    * - ``ls_sched``
      - ``rd0_req_tag``
      - 60
-     - -4.7
-     - -4.2
+     - +0.5
+     - -2.3
    * - ``ls_sched``
      - ``rd1_req_valid``
      - 60
-     - -3.3
-     - +3.6
+     - +2.6
+     - +5.5
    * - ``ls_sched``
      - ``rd1_req_acc``
      - 60
-     - -3.6
-     - -3.5
+     - -14.3
+     - -17.5
    * - ``ls_sched``
      - ``rd1_req_addr``
      - 60
-     - -7.7
-     - -8.1
+     - -15.1
+     - -19.3
    * - ``ls_sched``
      - ``rd1_req_tag``
      - 60
-     - -3.6
-     - -1.1
+     - +1.4
+     - -2.9
    * - ``ls_sched``
      - ``wr_req_valid``
      - 60
-     - -2.9
-     - -4.4
+     - -15.2
+     - -19.4
    * - ``ls_sched``
      - ``wr_req_acc``
      - 60
-     - -3.9
-     - -4.4
+     - -11.1
+     - -14.4
    * - ``ls_sched``
      - ``wr_req_addr``
      - 60
-     - -3.8
-     - -5.5
+     - -15.2
+     - -19.1
    * - ``ls_sched``
      - ``wr_req_data``
      - 60
-     - -3.9
-     - +19.4
+     - -11.1
+     - +17.3
    * - ``ls_sched``
      - ``ret_rd0_data``
      - 60
-     - +35.0
-     - +33.8
+     - +32.6
+     - +25.2
    * - ``ls_sched``
      - ``ret_rd1_data``
      - 60
-     - +36.9
-     - +35.7
+     - +31.5
+     - +24.2
    * - ``ls_sched``
      - ``rst_in``
      - 60
-     - +62.8
-     - +61.7
+     - +66.9
+     - +59.4
    * - ``ls_sched``
      - ``scan_in``
      - 0
-     - -3.8
-     - -4.5
+     - -13.6
+     - -17.2
 
-Every quadrant input arrives at least 3.9 ps later than its 30 ps budget. The scheduler's 60 ps minimum was meant to be
+Every quadrant input arrives at least 11.8 ps later than its 30 ps budget. The scheduler's 60 ps minimum was meant to be
 delivered by the top's own delay cells and is not derived from the arrival. Its requests and scan inputs arrive up to
-8.1 ps before its mean clock arrival, and its merge data from 33.8 ps after it. Below the budget, hold across the
-boundary is covered by the flat timing. The worst hold, flat across the levels at FF, is +10.4 ps on the base and
-+12.5 ps on the final revision, and sign-off of the top gives +13.8 ps on both. On the final top, the delay cells that
-its ECO adds on the scheduler's input nets bring the write data's earliest arrival from -3.9 ps to +19.4 ps.
+19.6 ps before its mean clock arrival, and its merge data from 24.2 ps after it. Below the budget, hold across the
+boundary is covered by the flat timing. The worst hold, flat across the levels at FF, is +11.5 ps on the base and
++13.6 ps on the final revision, and sign-off of the top gives +14.1 ps on both. On the final top, the delay cells that
+its ECO adds on the scheduler's input nets bring the write data's earliest arrival from -11.1 ps to +17.3 ps.
 
-The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +5.5 ps at SS
-and hold +10.4 ps at FF on the base, and setup +3.6 ps at SS and hold +12.5 ps at FF on the final revision (run 012).
+The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +31.0 ps at SS
+and hold +11.5 ps at FF on the base, and setup +31.2 ps at SS and hold +13.6 ps at FF on the final revision (run 013).
 
 Clocks and ``axil_phase``
 -------------------------
@@ -486,26 +486,26 @@ ignored, because ``scan_en`` opens the divider's gate along with the other clock
 
    * - figure at SS, across the levels
      - limit
-     - base (run 012)
-     - final (run 012)
+     - base (run 013)
+     - final (run 013)
    * - insertion delay, ``clk``
      - 595 ps
-     - 466.8 ps
-     - 466.8 ps
+     - 478.8 ps
+     - 495.7 ps
    * - insertion delay, ``clk_axi``
      - 714 ps
-     - 462.1 ps
-     - 462.1 ps
+     - 462.9 ps
+     - 462.9 ps
    * - skew of the registers
      - 100 ps
-     - 24.5 ps
-     - 24.5 ps
+     - 42.7 ps
+     - 59.6 ps
    * - skew with the SRAM clock pins
      - 100 ps
-     - 79.6 ps
-     - 79.6 ps
+     - 81.5 ps
+     - 98.4 ps
 
-The SRAM clock pins lead their bank registers by about 56 ps at SS and 25 ps at FF, inside the skew limit, and a delay
+The SRAM clock pins lead their bank registers by about 43 ps at SS and 25 ps at FF, inside the skew limit, and a delay
 cell at each SRAM input covers the rest of the inputs' hold at FF.
 
 Resets
@@ -557,26 +557,59 @@ adds no scan port, so the hookup is the same for both revisions and only the sch
      - 0 to 47, 12 each
      - 4,697
      - 391 to 392
-     - run 012, both revisions
+     - run 013, both revisions
    * - ``ls_sched``, base
      - 48 to 59
      - 4,230
      - 352 to 353
-     - run 009
+     - run 013
    * - ``ls_sched``, final
      - 48 to 59
      - 4,292
      - 357 to 358
-     - run 010
+     - run 013
    * - ``ukiah_ls``
      - 60 to 63
      - 1,066
      - 55 (chain 60, the ``clk_axi`` registers), 337 (chains 61 to 63)
-     - run 012, both revisions
+     - run 013, both revisions
 
-The lengths are traced in the routed netlists of those runs, and the clock-tree stage records each level's chains
+The spare flip-flops (see "Spare cells") are on no chain and are not counted above. The lengths are traced in the
+routed netlists of those runs, and the clock-tree stage records each level's chains
 beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in both revisions, against the limit of
-400. The shift simulation through every chain passes on both revisions (run 012).
+400. The shift simulation through every chain passes on both revisions (run 013).
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells in its base layers for a functional fix by a change of metal and via layers
+alone. A group is one ``SDFHx1``, one each of ``AO22x1``, ``AOI22x1``, ``XNOR2x1``, ``XOR2x1`` and ``BUFx4``, two each
+of ``NAND2x1``, ``NOR2x1`` and ``INVx2``, and a ``TIELOx1`` and a ``TIEHIx1``. Its cells are named
+``spare_gNN_KIND<k>`` (for example ``spare_g03_nand21``), every input is on the group's ``spare_gNN_low`` net from the
+low tie, the flip-flop's clock pin too, and every output is open. The cells are locked and held from resizing,
+buffering and removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+   * - ``ls_quad``, each of four
+     - 11
+     - 154
+   * - ``ls_sched``, both revisions
+     - 13
+     - 182
+   * - ``ukiah_ls``, both revisions
+     - 10
+     - 140
+
+A fix is an edit file read by the metal-only stage (``flow/metal_eco.tcl``), which connects and disconnects pins of
+existing cells, routes the touched nets again and checks the route, with a sign-off configuration that holds the base
+layers, pins and outline frozen (``eco/trial`` holds one trial for each level). A fix that uses a spare flip-flop must
+also move its clock pin to a leaf of the clock it needs and stitch it into a chain, as the Ukiah-LS plan says under
+"Spare cells". The spare cells change no port, pin or outline of any level.
 
 Power hookup
 ------------
@@ -589,25 +622,25 @@ and 1.5% at the top, from its M8 pins to the partition pins, because the drops o
 The project's drop check takes the SRAM power that the requirements state, 2.5 mW for each accessed SRAM and 0.2 mW for
 each idle one, in place of the SRAM's figure from its Liberty view. A quadrant is run with each set of three adjacent
 SRAMs accessed, and the top with three accessed SRAMs in each quadrant in turn, as described under "Power grid and IR
-drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of both revisions as well (run 012).
+drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of both revisions as well (run 013).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - base (run 012)
-     - final (run 012)
+     - base (run 013)
+     - final (run 013)
    * - worst level
      - 1.5%
-     - 0.65%
-     - 0.64%
+     - 0.53%
+     - 0.53%
    * - summed across the levels
      - 3%
-     - 1.11%
-     - 1.11%
+     - 1.00%
+     - 1.00%
 
-In the sustained workload of run 009 the block draws about 107 mW at TT, 38.2 mW in standard cells and 68.9 mW in SRAMs.
+In the sustained workload of run 013 the block draws about 107 mW at TT, 38.0 mW in standard cells and 68.9 mW in SRAMs.
 The SRAM figure rests on its typical-only view and is an estimate.
 
 Idle power
@@ -626,13 +659,13 @@ the quadrant clocks keep running and these figures do not apply.
      - limit
      - layouts
    * - base
-     - 12.62%
+     - 12.64%
      - 15%
-     - run 012
+     - run 013
    * - final
      - 12.85%
      - 15%
-     - run 012, the final scheduler and the final top with the base quadrants
+     - run 013, the final scheduler and the final top with the base quadrants
 
 Sign-off
 --------
@@ -642,19 +675,19 @@ Sign-off
    :widths: 20 40 40
 
    * - level
-     - base (run 012)
-     - final (run 012)
+     - base (run 013)
+     - final (run 013)
    * - ``ls_quad``
-     - SIGNOFF PASS, release passes
+     - SIGNOFF PASS
      - the base layout and its run
    * - ``ls_sched``
-     - SIGNOFF PASS, release passes
-     - SIGNOFF PASS as ``ls_sched_final`` (setup +65.8 ps, hold +13.1 ps), release passes
+     - SIGNOFF PASS
+     - SIGNOFF PASS as ``ls_sched_final`` (setup +59.4 ps, hold +13.6 ps)
    * - ``ukiah_ls``
-     - SIGNOFF PASS, release passes
-     - SIGNOFF PASS as ``ukiah_ls_final`` (setup +2.5 ps, hold +13.8 ps), release passes
+     - SIGNOFF PASS
+     - SIGNOFF PASS as ``ukiah_ls_final`` (setup +26.8 ps, hold +14.1 ps)
    * - the project's own checks
-     - pass, except the scheduler's routed utilization (50.17% against 49% +- 1)
+     - pass, except the scheduler's routed utilization (50.32% against 49% +- 1)
      - pass
 
 The open check of the base is listed in ``signoff/pending``, so the base is not signed off in full.

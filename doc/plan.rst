@@ -347,6 +347,12 @@ share below, counted from the mean clock arrival, and flat timing across the hie
 The quadrant's inside share on its inputs is large because the bank input registers stand in the logic channels, up to
 about 300 um from the pins. Every top share holds its wire with at least 150 ps to spare at the rates above.
 
+The core ports' 50 ps did not hold. The top's port buffers took 97 ps, and the scheduler's registers clock ahead of the
+top's mean, so the requests reached the scheduler about 80 ps later than its budget allows (run 013), and the final
+scheduler's view asked 321 ps of setup at ``rd0_req_valid``. The scheduler's layout constraints therefore repair the
+request paths against 650 ps of input delay, 100 ps more than the sign-off budget, in both revisions. The sign-off
+constraints keep the 550 ps.
+
 Floorplan
 ---------
 
@@ -506,6 +512,12 @@ insertion delay over all levels together.
 The estimates take about 45 ps for each 100 um of trunk on M6 and M7 with large buffers at SS. The scheduler's tree
 and the top's own registers are delayed to match the quadrants.
 
+The top's tree is balanced to the partitions' views, and the final scheduler takes the base's place under the base
+top, so both revisions of the scheduler must arrive alike. The tree builder gave the scheduler a mean register arrival
+of 210 to 238 ps at SS between placements of one netlist, and up to 304 ps with a dozen spare flip-flops among its
+sinks. Buffers at the scheduler's clock root therefore bring each revision's mean arrival to 250 ps at SS, within
+8 ps, measured on the placement right after the tree.
+
 SRAM clock pins are clocked ahead of their bank registers, and that lead counts in the 100 ps skew across the hierarchy.
 Run 011 had the registers of all levels within 30.1 ps at SS, so the lead at SS, from the bank registers' mean to the
 SRAM pins' mean, is set to at most 58 ps, which leaves 12 ps for the SRAM pins' own spread and for the change of the
@@ -659,24 +671,24 @@ Each level takes about 1% of its own cells in spares.
      - area (um2)
      - of the core
    * - ``ls_quad``
-     - 15,700
+     - 15,000
      - 11
      - 154
      - 1.0%
      - 18.1
      - 0.06 points
    * - ``ls_sched``
-     - 18,100 (final 21,600)
+     - 18,100 (final 21,800)
      - 13
      - 182
      - 1.0% (final 0.8%)
      - 21.4
      - 0.36 points
    * - ``ukiah_ls``
-     - 13,500
+     - 13,000
      - 10
      - 140
-     - 1.0%
+     - 1.1%
      - 16.5
      - 0.01 points
 
@@ -706,13 +718,13 @@ which ``make check-spares`` measures on the routed layout.
      - 46.3 um
      - 50 um
    * - ``ls_sched``
-     - 25.9 um
+     - 26.1 um
      - 30 um
    * - ``ukiah_ls``
-     - 82.3 um
+     - 82.9 um
      - 90 um
 
-The figures are those of the layouts built for run 013. The top's logic lies in long channels and along the spine,
+The figures are those of run 013, base revision. The top's logic lies in long channels and along the spine,
 and at about 1% of its cells its ten groups leave the farthest cells of the channels' ends some 80 um away, a wire of
 about 40 ps on the top's layers.
 

@@ -5,6 +5,54 @@ A release is the commit whose ``make signoff``, from a clean checkout with an em
 its entry, and the ``signoff run --release`` of each configuration on that checkout. Each entry is written in the commit
 after the run, because a commit cannot name its own hash. The commit's files rebuild every result of the release.
 
+Release 1.2
+-----------
+
+Commit 1b3eadc, run 013 (``runs/013-spare-cells-release.rst``). Run 013 is ``make signoff`` and the release runs on a
+clean checkout of b0fa2ce. Commit 1b3eadc adds three fixes found by that run and by CI (the spares' supplies connected at
+insertion, and the hand-off and port-arrival scripts counting the spare flip-flops' tied clocks apart), and a rebuild of
+it gives the same routed layouts, GDS and hand-off views byte for byte (the SPEF files but for their date). Every level of both revisions carries spare-cell
+groups in its base layers, about 1% of its cells, for a functional fix in metal alone, and a trial on each base level
+wires one group in metal alone and passes the frozen check on the base layers, pins and outline. The partitions' timing
+views come from sign-off's extraction, the scheduler's clock tree is brought to one insertion delay in both revisions,
+and the top's setup is closed again on the new views. No pin of any level moved against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+     - setup SS / hold FF (ps)
+   * - ``ls_quad`` (both revisions)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +184.9 / +18.0
+   * - ``ls_sched``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +56.3 / +20.3
+   * - ``ukiah_ls``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +23.1 / +14.1
+   * - ``ls_sched_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +59.4 / +13.6
+   * - ``ukiah_ls_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +26.8 / +14.1
+
+Closed: the sign-off command at every level of both revisions; the spare cells of every level against the plan
+(``make check-spares``); every own check of the final revision; the hand-off SDC files, read alone within 1.6 ps
+of the sign-off figures with the check of 1b3eadc (in run 013 the check took the spare flip-flops' tied clocks as gaps); every pin of every level against release 1.1 (``make check-pins-release``).
+
+Open: the base scheduler's routed utilization, 50.32% against 49% +- 1 with its spares in, listed in
+``signoff/pending``, so ``make signoff`` exits 2 on the base's own checks. The final revision's skew across the
+hierarchy is 98.4 ps at SS against 100 ps, inside the limit with little room.
+
 Release 1.1
 -----------
 

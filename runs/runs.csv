@@ -47,3 +47,14 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 012,2026-12-24,all,own checks,5.5,0,10.4,,,,993eb7b,"base: scan, x-check, idle 12.62%, flat timing, skew 79.6 ps with SRAM pins, SLVT, drop 0.65%/1.11% pass; utilization (scheduler 50.17%) fails"
 012,2026-12-24,all final,own checks,3.6,0,12.5,,,,993eb7b,"final: every own check passes; skew 79.6 ps, idle 12.85%, drop 0.64%/1.11%, scheduler 57.68%"
 012,2026-12-24,all,hand-off SDC,,,,,,,993eb7b,"every hand-off SDC of both revisions read alone; worst setup and hold within 0.6 ps of the sign-off figures"
+013,2026-12-24,ukiah_ls_final,signoff slack,-13.1,,14.1,,,,69384ca,"scratch: new views and top repaired with 40 ps in hand; base top +26.5 ps; final top misses on rd0_req_valid into the final scheduler (view setup 321 ps); with 20 ps both tops -0.38 ps"
+013,2026-12-24,ukiah_ls_final,signoff slack,26.8,,14.1,,,,11bc22e,"scratch: scheduler request paths repaired against 650 ps of input delay; base top +23.1 ps; final scheduler routed 57.07%"
+013,2026-12-24,ls_quad,signoff,184.9,0,18.0,0,0,2592,b0fa2ce,"make signoff from a clean checkout: SIGNOFF PASS; 11 spare groups; routed 52.73%"
+013,2026-12-24,ls_sched,signoff,56.3,0,20.3,0,0,2914,b0fa2ce,"make signoff from a clean checkout: SIGNOFF PASS; 13 spare groups; routed 50.32% against 49% +- 1"
+013,2026-12-24,ukiah_ls,signoff,23.1,0,14.1,0,0,1366,b0fa2ce,"make signoff from a clean checkout: SIGNOFF PASS; 10 spare groups; views from sign-off's extraction"
+013,2026-12-24,ls_sched_final,signoff,59.4,0,13.6,0,0,3313,b0fa2ce,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen pins, pin order, outline; routed 57.07%"
+013,2026-12-24,ukiah_ls_final,signoff,26.8,0,14.1,0,0,1387,b0fa2ce,"make signoff from a clean checkout: SIGNOFF PASS incl. frozen placement, pins, outline; ECO 327 cells added"
+013,2026-12-24,all,own checks,31.0,0,11.5,,,,b0fa2ce,"base: scan, x-check, idle 12.64%, flat timing, skew 81.5 ps with SRAM pins, SLVT, drop 0.53%/1.00%, spares pass; utilization (scheduler 50.32%) fails"
+013,2026-12-24,all final,own checks,31.2,0,13.6,,,,b0fa2ce,"final: every own check passes; skew 98.4 ps, idle 12.85%, drop 0.53%/1.00%, scheduler 57.07%, spares pass"
+013,2026-12-24,all,hand-off SDC,,,,,,,b0fa2ce,"make signoff: every figure within 1.6 ps, but the check took the spare flip-flops' tied clocks as gaps: FAIL"
+013,2026-12-24,all,hand-off SDC,,,,,,,1b3eadc,"fixed check on a rebuild of 1b3eadc (same layouts and views as run 013): PASS, top within 1.6 ps, partitions exact; CI passed in 6 min 45 s"

@@ -2,89 +2,89 @@ name,figure,value
 ls_quad,bench_quadrant_accesses_per_cycle,0.7362
 ls_quad,bench_workload_end_ns,5011.25
 ls_quad,bench_workload_start_ns,11.25
-ls_quad,cell_area_um2,2611.72
+ls_quad,cell_area_um2,2592.5
 ls_quad,core_area_um2,28680.4
 ls_quad,die_area_um2,29051.1
 ls_quad,excepted_endpoints,0
 ls_quad,exceptions,2
-ls_quad,hold_slack_ns,0.018414
+ls_quad,hold_slack_ns,0.018042
 ls_quad,period_ns,1.25
-ls_quad,power_mw,22.914
-ls_quad,setup_slack_ns,0.17012
+ls_quad,power_mw,22.8997
+ls_quad,setup_slack_ns,0.184893
 ls_quad,synth_cells,9630
 ls_quad,timed_endpoints,24096
-ls_quad,wire_length_um,382704
+ls_quad,wire_length_um,383127
 ls_sched,bench_idle_end_ns,7514.53
 ls_sched,bench_idle_start_ns,6014.53
 ls_sched,bench_sustained_accesses_per_cycle,2.9577
 ls_sched,bench_unblocked_read_latency_cycles,8
 ls_sched,bench_workload_end_ns,5913.28
 ls_sched,bench_workload_start_ns,913.281
-ls_sched,cell_area_um2,2904.96
+ls_sched,cell_area_um2,2914.16
 ls_sched,core_area_um2,5916.91
 ls_sched,die_area_um2,6257.09
 ls_sched,excepted_endpoints,0
 ls_sched,exceptions,2
-ls_sched,hold_slack_ns,0.018624
+ls_sched,hold_slack_ns,0.020337
 ls_sched,period_ns,1.25
-ls_sched,power_mw,7.66805
-ls_sched,setup_slack_ns,0.075317
+ls_sched,power_mw,7.62133
+ls_sched,setup_slack_ns,0.056334
 ls_sched,synth_cells,14978
 ls_sched,timed_endpoints,18614
-ls_sched,wire_length_um,173623
+ls_sched,wire_length_um,168318
 ls_sched_final,bench_idle_end_ns,7514.53
 ls_sched_final,bench_idle_start_ns,6014.53
 ls_sched_final,bench_sustained_accesses_per_cycle,2.9552
 ls_sched_final,bench_unblocked_read_latency_cycles,8
 ls_sched_final,bench_workload_end_ns,5913.28
 ls_sched_final,bench_workload_start_ns,913.281
-ls_sched_final,cell_area_um2,3349.46
+ls_sched_final,cell_area_um2,3313.13
 ls_sched_final,core_area_um2,5916.91
 ls_sched_final,die_area_um2,6257.09
 ls_sched_final,excepted_endpoints,0
 ls_sched_final,exceptions,2
-ls_sched_final,hold_slack_ns,0.013138
+ls_sched_final,hold_slack_ns,0.013566
 ls_sched_final,period_ns,1.25
-ls_sched_final,power_mw,8.09603
-ls_sched_final,setup_slack_ns,0.065829
+ls_sched_final,power_mw,7.82434
+ls_sched_final,setup_slack_ns,0.059364
 ls_sched_final,synth_cells,17947
 ls_sched_final,timed_endpoints,18862
-ls_sched_final,wire_length_um,188836
+ls_sched_final,wire_length_um,188684
 ukiah_ls,bench_idle_end_ns,7514.53
 ukiah_ls,bench_idle_start_ns,6014.53
 ukiah_ls,bench_sustained_accesses_per_cycle,2.9577
 ukiah_ls,bench_unblocked_read_latency_cycles,8
 ukiah_ls,bench_workload_end_ns,5913.28
 ukiah_ls,bench_workload_start_ns,913.281
-ukiah_ls,cell_area_um2,1337.95
+ukiah_ls,cell_area_um2,1365.65
 ukiah_ls,core_area_um2,150944
 ukiah_ls,die_area_um2,154349
 ukiah_ls,excepted_endpoints,28
 ukiah_ls,exceptions,10
-ukiah_ls,hold_slack_ns,0.013786
+ukiah_ls,hold_slack_ns,0.014078
 ukiah_ls,max_delays_ns,3.75
 ukiah_ls,period_ns,1.25
-ukiah_ls,power_mw,105.449
-ukiah_ls,setup_slack_ns,0.002506
+ukiah_ls,power_mw,105.656
+ukiah_ls,setup_slack_ns,0.023092
 ukiah_ls,synth_cells,3753
 ukiah_ls,timed_endpoints,9604
-ukiah_ls,wire_length_um,420506
+ukiah_ls,wire_length_um,420843
 ukiah_ls_final,bench_idle_end_ns,7514.53
 ukiah_ls_final,bench_idle_start_ns,6014.53
 ukiah_ls_final,bench_sustained_accesses_per_cycle,2.9552
 ukiah_ls_final,bench_unblocked_read_latency_cycles,8
 ukiah_ls_final,bench_workload_end_ns,5913.28
 ukiah_ls_final,bench_workload_start_ns,913.281
-ukiah_ls_final,cell_area_um2,1351.71
+ukiah_ls_final,cell_area_um2,1386.51
 ukiah_ls_final,core_area_um2,150944
 ukiah_ls_final,die_area_um2,154349
 ukiah_ls_final,excepted_endpoints,28
 ukiah_ls_final,exceptions,10
-ukiah_ls_final,hold_slack_ns,0.013786
+ukiah_ls_final,hold_slack_ns,0.014078
 ukiah_ls_final,max_delays_ns,3.75
 ukiah_ls_final,period_ns,1.25
-ukiah_ls_final,power_mw,105.908
-ukiah_ls_final,setup_slack_ns,0.002506
+ukiah_ls_final,power_mw,105.893
+ukiah_ls_final,setup_slack_ns,0.02679
 ukiah_ls_final,synth_cells,3753
 ukiah_ls_final,timed_endpoints,9604
-ukiah_ls_final,wire_length_um,420585
+ukiah_ls_final,wire_length_um,421008
