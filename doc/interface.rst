@@ -375,8 +375,14 @@ AXI4-Lite registers
 -------------------
 
 Registers are 32 bits wide at the byte offsets below. ``awaddr[1:0]`` and ``araddr[1:0]`` are ignored. Writes use the
-strobes. Writes to read-only registers are ignored with an OKAY response. Offsets above ``0x020`` read 0 with SLVERR
-(``rresp`` = 2) and ignore writes with SLVERR (``bresp`` = 2). Reserved bits read 0.
+strobes. Only ``CTRL`` and ``CLEAR`` take writes. A write to any other offset (``ID``, ``STATUS``, the five counters and
+every offset above ``0x020``) is ignored and answered with SLVERR (``bresp`` = 2). The response depends on the address
+alone, so a write with no strobes set is answered OKAY at ``CTRL`` and ``CLEAR``, where it changes nothing, and SLVERR
+at every other offset. Offsets above ``0x020`` read 0 with SLVERR (``rresp`` = 2). Reserved bits read 0.
+
+The register behaviour stated here is that of the change for release 1.3, in both revisions. Releases 1.0 to 1.2
+differ in two points. They answer writes to ``ID``, ``STATUS`` and the counters with OKAY (and ignore them), and their
+``STATUS`` bit 2 is reserved and reads 0. The release notes say which release carries the change.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +409,7 @@ strobes. Writes to read-only registers are ignored with an OKAY response. Offset
      - RO
      - 
      - bit 0 ``CORE_RESET``: the core logic is in reset. Bit 1 ``BUSY``: a request is queued or a read is in flight.
+       Bit 2 ``WRITE_ERROR``: a write was answered with SLVERR since the bit was last cleared (0 at reset).
    * - ``0x00C``
      - ``CLEAR``
      - WO
@@ -445,6 +452,15 @@ are cleared by the core reset. A write of ``CLEAR`` clears them at both core edg
 events in those two cycles are not counted. A counter read returns the value that the counter holds just before the ``clk_axi`` edge that
 follows the read address handshake.
 
+``WRITE_ERROR`` is set at the ``clk_axi`` edge that raises ``bvalid`` for a write answered with SLVERR, whatever the
+write's address and strobes. A write of 1 to ``CLEAR`` bit 0 with ``wstrb[0]`` set clears it at the edge that raises
+its own ``bvalid``, together with the counters. The AXI4-Lite reset clears it, and the core reset leaves it as it is.
+Writes are performed one at a time, so a refused write and a ``CLEAR`` write never take effect at the same edge, and the
+bit follows the later of the two. A ``STATUS`` read returns the bit as it stands just before the edge that follows the
+read address handshake. A read whose address handshake is at or after the edge that raises a refused write's ``bvalid``
+therefore returns 1, and one whose handshake is earlier returns the bit's previous value. The same holds for a
+``CLEAR`` write, with 0.
+
 Handshakes are registered. ``awready`` and ``wready`` are high while no write is in progress. The address and data may
 arrive in either order or together. The write is performed at the ``clk_axi`` edge after both have been accepted, and
 ``bvalid`` is raised with it. ``awready`` and ``wready`` rise again after the response is accepted. ``arready`` is high
@@ -468,9 +484,10 @@ their own clock. The logic then takes the reset synchronously.
      - leaves alone
    * - ``rst_n``
      - every queue, the scoreboard, every request and response in flight, the counters, ``STATUS.BUSY``
-     - SRAM contents, ``CTRL``, the AXI4-Lite port and the ``axil_phase`` registers
+     - SRAM contents, ``CTRL``, ``STATUS.WRITE_ERROR``, the AXI4-Lite port and the ``axil_phase`` registers
    * - ``s_axil_aresetn``
-     - ``CTRL`` (to its reset value), every AXI4-Lite transaction in progress, a pending ``CLEAR``
+     - ``CTRL`` (to its reset value), ``STATUS.WRITE_ERROR``, every AXI4-Lite transaction in progress, a pending
+       ``CLEAR``
      - the store's contents, queues and counters, and the core ports
 
 Core reset. The core logic's synchronous reset rises at the fourth or fifth rising edge of ``clk`` after ``rst_n``
@@ -489,7 +506,9 @@ whose master shares its reset. The register file's synchronous reset rises at th
 the pin falls, and falls at the second or third edge after the pin rises. ``awready``, ``wready`` and ``arready`` rise
 in the first ``clk_axi`` cycle after it falls. A write whose address and data were both accepted
 before the reset reached the register file was performed. A ``CLEAR`` written in the last ``clk_axi`` cycle before that
-may be lost.
+may be lost. ``WRITE_ERROR`` is 0 from the first edge at which the register file is in reset, also when a refused
+write is performed at that edge, and stays 0 until a write is refused after the reset ends. The first write accepted
+after the reset is answered and sets the bit as at any other time.
 
 Transfers between the domains. ``CTRL`` and the ``CLEAR`` flag pass from the AXI4-Lite domain to the core, and the
 counters and ``STATUS`` pass the other way. Both clocks come from ``clk``, so these paths are timed and need no
