@@ -74,6 +74,8 @@ set block [ord::get_db_block]
 set start_wires [wire_shapes]
 set held {}
 set touched_nets [dict create]
+set lost_pins [dict create]
+set new_pins [dict create]
 set touched_insts [dict create]
 set new_nets {}
 set moved_loads {}
@@ -128,9 +130,11 @@ foreach text $lines {
         set old_name [$old getName]
         release $old
         dict set touched_nets $old_name $old
+        dict set lost_pins $old_name 1
         $iterm disconnect
       }
       $iterm connect $net
+      dict lappend new_pins $net_name $pin_name
       dict set touched_nets $net_name $net
       dict set touched_insts [$inst getName] $inst
       puts "metal_eco connect $pin_name $old_name -> $net_name"
@@ -153,8 +157,22 @@ foreach text $lines {
       release $old
       $iterm disconnect
       dict set touched_nets [$old getName] $old
+      dict set lost_pins [$old getName] 1
       dict set touched_insts [$inst getName] $inst
       puts "metal_eco disconnect $pin_name [$old getName]"
+    }
+    reroute {
+      if {[llength $words] != 2} {
+        error "edit line $line: expected reroute NET"
+      }
+      set net [$block findNet [lindex $words 1]]
+      if {$net == "NULL" || [$net isSpecial]} {
+        error "edit line $line: no signal net [lindex $words 1]"
+      }
+      release $net
+      dict set touched_nets [lindex $words 1] $net
+      dict set lost_pins [lindex $words 1] 1
+      puts "metal_eco reroute [lindex $words 1]"
     }
     default {
       error "edit line $line: unknown edit [lindex $words 0]"
@@ -192,6 +210,57 @@ dict for {name inst} $touched_insts {
       error "$name/[[$iterm getMTerm] getName] is left open"
     }
   }
+}
+
+# Held wires: a net that only gains pins keeps its wires and gets a branch to each new pin,
+# and only new nets and nets that lost a pin are routed whole. The routing itself runs in a
+# scratch session on the DEF, with every other wire held.
+if {[info exists ::env(HOLD_WIRES)] && $::env(HOLD_WIRES)} {
+  # A net with wires above the change's layers, or a clock net, keeps its wires; every
+  # other touched net is routed whole.
+  set top_level [[[ord::get_db_tech] findLayer [lindex $::env(ROUTE_LAYERS) 1]] getRoutingLevel]
+  set list [open $out_dir/eco_nets.txt w]
+  dict for {name net} $touched_nets {
+    set keep [expr {[$net getSigType] == "CLOCK"}]
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layer [$via getTopLayer]
+          } else {
+            set layer [$shape getTechLayer]
+          }
+          if {[$layer getRoutingLevel] > $top_level} {
+            set keep 1
+          }
+        }
+      }
+    }
+    if {[lsearch -exact $new_nets $name] >= 0 || [dict exists $lost_pins $name] || !$keep} {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $list "route $name"
+    } else {
+      puts $list "branch $name [dict get $new_pins $name]"
+    }
+  }
+  close $list
+  puts "metal_eco nets_touched [dict size $touched_nets]"
+  puts "metal_eco nets_new [llength $new_nets]"
+  puts "metal_eco nets_lost_pins [dict size $lost_pins]"
+  puts "metal_eco instances_touched [dict size $touched_insts]"
+  puts "metal_eco loads_moved [llength $moved_loads]"
+  write_def $out_dir/eco_edited.def
+  write_verilog $out_dir/eco_edited.v
+  exit
 }
 
 # new routes for every touched net

@@ -490,14 +490,36 @@ class Scheduler:
         raise AssertionError(f"not drained after {limit} cycles")
 
 
-class Registers:
-    """AXI4-Lite register file and counters as seen at the port."""
+RELEASES = ("1.0", "1.1", "1.2", "1.3")
+WRITABLE = (CTRL, CLEAR)
 
-    def __init__(self):
+
+def write_response(addr, release="1.2"):
+    """Response to a write, which depends on the address alone."""
+    offset = addr & 0xFFC
+    if offset in WRITABLE:
+        return OKAY
+    if release != "1.3" and offset <= WB_ERRORS:
+        return OKAY
+    return SLVERR
+
+
+class Registers:
+    """AXI4-Lite register file and counters as seen at the port.
+
+    Release 1.3 refuses writes to the read-only registers with SLVERR and records every refused
+    write in STATUS bit 2 (WRITE_ERROR) until a CLEAR write or the AXI4-Lite reset.
+    """
+
+    def __init__(self, release="1.2"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}")
+        self.release = release
         self.ctrl = CTRL_RESET
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.core_in_reset = False
         self.busy = False
+        self.write_error = False
 
     @property
     def gate_en(self):
@@ -507,6 +529,10 @@ class Registers:
     def count_en(self):
         return bool(self.ctrl & 2)
 
+    @property
+    def status(self):
+        return int(self.core_in_reset) | (int(self.busy) << 1) | (int(self.write_error) << 2)
+
     def read(self, addr):
         offset = addr & 0xFFC
         if offset == ID:
@@ -514,7 +540,7 @@ class Registers:
         if offset == CTRL:
             return self.ctrl, OKAY
         if offset == STATUS:
-            return int(self.core_in_reset) | (int(self.busy) << 1), OKAY
+            return self.status, OKAY
         if offset == CLEAR:
             return 0, OKAY
         if offset in self.counters:
@@ -527,20 +553,19 @@ class Registers:
         for byte in range(4):
             if strobes >> byte & 1:
                 mask |= 0xFF << (8 * byte)
+        response = write_response(addr, self.release)
         if offset == CTRL:
             self.ctrl = (self.ctrl & ~mask | data & mask) & 0x3
-            return OKAY
-        if offset == CLEAR:
-            if data & mask & 1:
-                self.clear()
-            return OKAY
-        if offset <= WB_ERRORS:
-            return OKAY
-        return SLVERR
+        elif offset == CLEAR and data & mask & 1:
+            self.clear()
+        if response == SLVERR and self.release == "1.3":
+            self.write_error = True
+        return response
 
     def clear(self):
         for offset in self.counters:
             self.counters[offset] = 0
+        self.write_error = False
 
     def count(self, offset, events=1):
         if self.count_en:
@@ -548,7 +573,10 @@ class Registers:
 
     def axi_reset(self):
         self.ctrl = CTRL_RESET
+        self.write_error = False
 
+    # the core reset clears the counters alone, not WRITE_ERROR
     def core_reset(self):
-        self.clear()
+        for offset in self.counters:
+            self.counters[offset] = 0
         self.busy = False

@@ -182,6 +182,57 @@ def test_register_map():
     assert registers.read(0x004) == (0x3, 0)
 
 
+def test_release_1_2_answers_read_only_writes_with_okay():
+    registers = Registers("1.2")
+    for offset in range(0x000, 0x024, 4):
+        for strobes in (0xF, 0x1, 0x0):
+            assert registers.write(offset, 0xFFFFFFFE, strobes) == 0
+    assert registers.write(0xFFC, 0x1) == 2
+    assert registers.read(0x008) == (0, 0)
+
+
+@pytest.mark.parametrize("strobes", [0xF, 0x1, 0xE, 0x0])
+def test_release_1_3_write_responses(strobes):
+    registers = Registers("1.3")
+    for offset in list(range(0x000, 0x040, 4)) + [0x800, 0xFFC]:
+        expected = 0 if offset in (0x004, 0x00C) else 2
+        assert ls_model.write_response(offset | 0x3, "1.3") == expected
+        data = 0x3 if offset == 0x004 else 0xFFFFFFFE
+        assert registers.write(offset, data, strobes) == expected
+        assert registers.read(0x000) == (0x554C5301, 0)
+        assert registers.read(0x004) == (0x3, 0)
+    assert registers.write_error
+    assert registers.read(0x008) == (0x4, 0)
+
+
+def test_release_1_3_write_error_set_and_clear():
+    registers = Registers("1.3")
+    registers.count(ls_model.WB_ERRORS, 2)
+    assert registers.write(0x004, 0x2, 0x0) == 0
+    assert registers.write(0x00C, 0x1, 0x0) == 0
+    assert not registers.write_error and registers.read(0x020) == (2, 0)
+    assert registers.write(0x020, 0x0, 0x0) == 2
+    assert registers.read(0x008) == (0x4, 0)
+    assert registers.read(0x020) == (2, 0)
+    registers.write(0x00C, 0x1, 0b1110)
+    registers.write(0x00C, 0xFFFFFFFE)
+    registers.write(0x004, 0x3)
+    assert registers.write_error and registers.read(0x020) == (2, 0)
+    assert registers.write(0x00C, 0x1, 0b0001) == 0
+    assert registers.read(0x008) == (0, 0) and registers.read(0x020) == (0, 0)
+    registers.write(0x024, 0x1)
+    registers.core_in_reset = True
+    assert registers.read(0x008) == (0x5, 0)
+    registers.core_reset()
+    registers.core_in_reset = False
+    assert registers.read(0x008) == (0x4, 0)
+    registers.write(0x004, 0x1)
+    registers.axi_reset()
+    assert registers.read(0x008) == (0, 0) and registers.read(0x004) == (0x3, 0)
+    with pytest.raises(ValueError):
+        Registers("1.4")
+
+
 def test_plain_read_after_the_write_back_is_accepted():
     store = Store({A: OLD})
     store.accept(1, rd0=(A, 0, True))

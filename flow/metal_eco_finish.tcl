@@ -1,0 +1,30 @@
+source [file dirname [info script]]/setup.tcl
+
+# the spliced layout of a metal-only change, read again and checked as a whole
+read_corner_libraries $repair_corners
+read_physical
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+apply_timing_setup
+
+# checks
+detailed_route -check_only -output_drc $out_dir/10_finish_drc.rpt
+set violations [violation_count $out_dir/10_finish_drc.rpt]
+set faults [check_wiring]
+puts "route_violations $violations"
+puts "wiring_faults $faults"
+if {$violations > 0 || $faults > 0} {
+  error "the route is not clean: $violations violations, $faults wiring faults"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# final views
+save_stage 10_finish
+write_verilog $out_dir/10_finish.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage_timing 10_finish $repair_corners
