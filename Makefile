@@ -60,6 +60,13 @@ include tools/equiv.mk
 bench:
 	$(SIGNOFF) run signoff/ukiah_ls.toml --only lock,design,bench,coverage,mutants
 
+# the write error change: its own bench runs, and mutants of the changed register file
+.PHONY: bench-eco1
+bench-eco1:
+	status=0; for config in ukiah_ls_eco1 ukiah_ls_final_eco1; do \
+		$(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$config-bench || status=1; \
+	done; exit $$status
+
 # reference model
 .PHONY: test-model
 test-model:
@@ -83,15 +90,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
-ci: test-model bench check-final-rtl $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
+ci: test-model bench bench-eco1 check-final-rtl check-eco1-sources $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
 
 # every level of both revisions to GDS and its hand-off views, the whole sign-off of each
 # level, then the project's own checks on each revision, and the hand-off constraints read
 # alone against the figures that the sign-off runs recorded
 # The sign-off runs go in order, since a top's run needs its partitions' runs, and the own
 # checks of each revision run beside them on the same layouts.
-SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final
-SIGNOFF_PREREQUISITES ?= handoff
+SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1
+SIGNOFF_PREREQUISITES ?= handoff eco1-synth eco1-layout eco1-gds
 signoff: $(SIGNOFF_PREREQUISITES)
 	status=0; $(MAKE) -k -j3 signoff-runs own-checks own-checks-final || status=1; \
 	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; exit $$status
