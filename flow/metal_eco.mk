@@ -64,3 +64,31 @@ $(foreach revision,base final,$(eval $(call eco1_layout,$(revision))))
 
 .PHONY: eco1-layout
 eco1-layout: eco1-layout-base eco1-layout-final
+
+ECO1_LEFS_base := $(PNR_BLOCK_LEFS_ukiah_ls)
+ECO1_GDS_base := $(PNR_GDS_ukiah_ls)
+ECO1_LEFS_final := $(FINAL_TOP_LEFS)
+ECO1_GDS_final := $(FINAL_TOP_GDS)
+
+define eco1_gds
+.PHONY: eco1-gds-$(1)
+eco1-gds-$(1):
+	@test -f $$(ECO1_OUT_$(1))/10_finish.def || { echo "no changed top $$(ECO1_OUT_$(1))/10_finish.def"; exit 1; }
+	$$(KLAYOUT) -zz -r flow/merge_gds.py -rd def=$$(ECO1_OUT_$(1))/10_finish.def -rd out=$$(ECO1_OUT_$(1))/ukiah_ls.gds \
+		-rd lyt=$$(PNR_PLATFORM)/KLayout/asap7.lyt -rd empty="$$(PNR_SRAMS)" \
+		-rd lefs="$$(PNR_LEFS) $$(ECO1_LEFS_$(1))" -rd gds="$$(PNR_KIT_GDS) $$(ECO1_GDS_$(1))" \
+		> $$(ECO1_OUT_$(1))/gds.log 2>&1 || { tail -20 $$(ECO1_OUT_$(1))/gds.log; rm -f $$(ECO1_OUT_$(1))/ukiah_ls.gds; exit 1; }
+	tail -1 $$(ECO1_OUT_$(1))/gds.log
+endef
+$(foreach revision,base final,$(eval $(call eco1_gds,$(revision))))
+
+.PHONY: eco1-gds eco1-masks
+eco1-gds: eco1-gds-base eco1-gds-final
+
+# masks that the change altered, layer by layer against release 1.2's GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+eco1-masks:
+	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(PNR_DIR)/ukiah_ls/ukiah_ls.gds $(ECO1_OUT_base)/ukiah_ls.gds \
+		--technology $(PNR_PLATFORM)/KLayout/asap7.lyt --out $(ECO1_OUT_base)/masks.csv
+	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(FINAL_PNR)/ukiah_ls/ukiah_ls.gds $(ECO1_OUT_final)/ukiah_ls.gds \
+		--technology $(PNR_PLATFORM)/KLayout/asap7.lyt --out $(ECO1_OUT_final)/masks.csv

@@ -83,3 +83,28 @@ connect spare_g08_aoi220/B2 status_read_n_lower
 connect spare_g08_aoi220/Y read_data_2_next
 connect u_axil_regs.s_axil_rdata[2]$_DFF_P_/D read_data_2_next
 
+
+# neighbours routed again with the change
+# The scratch route does not see corner and end-of-line spacing to held wires. These nets,
+# all on M2 to M4, came too close to the change's new wires in the whole layout's check,
+# round by round, until none did.
+
+reroute _01056_
+reroute _05681_
+reroute _06017_
+reroute net4772
+reroute net4781
+reroute net6126
+reroute net6215
+reroute _01055_
+reroute _06037_
+reroute _01057_
+reroute _06038_
+reroute _06030_
+reroute net4783
+reroute _01065_
+reroute _05988_
+reroute _06048_
+reroute _01038_
+reroute _06053_
+reroute _04249_
