@@ -755,6 +755,19 @@ disconnects pins of existing cells only, destroys the wires of every net that it
 incrementally and checks the route. The sign-off configuration of such a change holds the base layers, pins and outline
 frozen.
 
+The router also moves wires beside the touched nets, so a change that must keep masks is routed with every other wire
+held. A net that only gains pins keeps its wires when they reach above the change's layers or carry a clock, and gets a
+branch from its old pin nearest to the new ones. Every other touched net is routed whole. A scratch session on the
+edited DEF turns every other net into special wiring, routes on the change's layers, and the routes are spliced back
+into the edited DEF and checked as a whole. The scratch router does not apply corner and end-of-line spacing to the
+held wires, so a neighbour that the whole check finds too close is routed again with the change (a ``reroute`` edit),
+as long as its wires lie on the change's layers. Every pin lies on M1, and a via to a pin has an M1 pad that can
+stand beyond it, so a change on M2 to M4 also changes M1.
+
+The first such change is the register file's write error change for release 1.3, made in 12 spare cells of the top's
+groups 8 and 9, on both revisions with the same edits. Its spare flip-flop joins the register file's ``clk_axi`` leaf
+and chain 60.
+
 Sizes and bank count
 --------------------
 

@@ -58,3 +58,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 013,2026-12-24,all final,own checks,31.2,0,13.6,,,,b0fa2ce,"final: every own check passes; skew 98.4 ps, idle 12.85%, drop 0.53%/1.00%, scheduler 57.07%, spares pass"
 013,2026-12-24,all,hand-off SDC,,,,,,,b0fa2ce,"make signoff: every figure within 1.6 ps, but the check took the spare flip-flops' tied clocks as gaps: FAIL"
 013,2026-12-24,all,hand-off SDC,,,,,,,1b3eadc,"fixed check on a rebuild of 1b3eadc (same layouts and views as run 013): PASS, top within 1.6 ps, partitions exact; CI passed in 6 min 45 s"
+014,2026-12-24,ukiah_ls,metal change,39.27,0,14.29,0,0,,fff906f,"write error change on both tops: 12 spares, 52 nets on M1-M4 and V1-V3, others held; flow timing SS setup (scan_en low) and FF hold; frozen, equiv, rtl, bench, mutants PASS; whole sign-off not run"

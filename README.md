@@ -22,6 +22,12 @@ of commit b0fa2ce, which rebuilt both revisions from the committed files, and fr
 Release 1.2, the latest in [doc/releases.rst](doc/releases.rst), is commit 1b3eadc, which fixes three own scripts and
 the placed database's supply connections and rebuilds the same routed layouts, GDS and views byte for byte.
 
+The write error change for release 1.3 (writes to read-only registers answered with SLVERR, and a sticky
+`STATUS.WRITE_ERROR`, in both revisions) is made in the RTL as a second patch in `eco/` and on release 1.2's routed tops
+as a metal-only change, on release 1.2's partitions. Its figures come from run 014 on commit fff906f
+([runs/014-write-error-metal-change.rst](runs/014-write-error-metal-change.rst)). Release 1.3 is not made yet: the
+table below is release 1.2's.
+
 | target | limit | base | final | run |
 |---|---|---|---|---|
 | setup at SS, 1.25 ns, 5% OCV, extracted | slack at least 0 | +184.9 ps quadrant, +56.3 ps scheduler, +23.1 ps top | +59.4 ps scheduler, +26.8 ps top | 013 |
@@ -87,6 +93,15 @@ Open, listed in [signoff/pending](signoff/pending):
   shares the scripts, under its own floor with a setup miss (runs 011 and 012). The outline is fixed by the lock's
   die-area goal.
 
+The write error change (run 014) is open. Done: the specification, the RTL patch, the reference model and the bench
+from the specification, the resynthesized top, and both changed tops in 12 spare cells with every other wire held
+(`make eco1-layout`, `eco1-gds`, `eco1-masks`). On both, the route check is clean, and `ukiah_ls_eco1` and
+`ukiah_ls_final_eco1` pass lock, design, bench, coverage, mutants (30 of 30, 20 of 20), frozen, equiv and rtl. Not yet
+run: the two configurations' whole sign-off (timing on the new paths, DRC, LVS and the rest), the own checks of the
+changed tops, their hand-off views and the release run. M1 changes with the via pads on the cells' pins, so `[frozen]`
+holds V4 to M9 rather than M1 as well. The router's check finds one wire loop on a spare group's low tie, which is
+listed and not counted.
+
 Also open, though no check fails on them:
 
 - The final revision's skew across the hierarchy is 98.4 ps at SS against 100 ps. The scheduler's trees are brought to
@@ -103,17 +118,20 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks,
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks (also
+of the two configurations of the write error change),
 synthesis and placement of every level with the placement checks, the early sign-off on each placed layout, and the
-equivalence check of the placed quadrant, and checks that the final revision's RTL is the patch applied to the frozen
-RTL.
+equivalence check of the placed quadrant, and checks that the final revision's RTL and the write error change's
+sources are their patches applied to the frozen files.
 
 `make signoff` builds every level of both revisions to GDS and their hand-off views (`make handoff`, into
-`build/handoff/base` and `build/handoff/final` with a manifest each), runs the whole sign-off of `ls_quad`, `ls_sched`,
-`ukiah_ls`, `ls_sched_final` and `ukiah_ls_final` with `--record`, the project's own checks of each revision (`make own-
+`build/handoff/base` and `build/handoff/final` with a manifest each) and both tops with the write error change (`make
+eco1-layout eco1-gds`), runs the whole sign-off of `ls_quad`, `ls_sched`, `ukiah_ls`, `ls_sched_final`,
+`ukiah_ls_final`, `ukiah_ls_eco1` and `ukiah_ls_final_eco1` with `--record`, the project's own checks of each revision (`make own-
 checks`, `make own-checks-final`), and then reads every hand-off SDC alone against the recorded figures (`make check-
 handoff-sdc`) and every pin against release 1.1 (`make check-pins-release`). In run 013 it took 94 minutes on 15 cores
-and exited 2, because the base's own checks fail on the open utilization item. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
+and exited 2, because the base's own checks fail on the open utilization item; it has not been run with the two
+configurations of the write error change. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
 revisions to the pins of release 1.1 listed in [runs/pins-release-1.1.txt](runs/pins-release-1.1.txt) (written by
 `make pins-listing`). `make check-spares` holds every level's spare cells to the plan, `make trial` and
 `make trial-signoff` wire one spare group of each base level in metal alone and check the result frozen, and
