@@ -1,6 +1,6 @@
 --- a/tb/ukiah_ls_tb.sv
 +++ b/tb/ukiah_ls_tb.sv
-@@ -126,6 +126,10 @@ module ukiah_ls_tb;
+@@ -126,6 +126,10 @@
    // The final revision forwards writes to reads. Only the expectations that differ look at this.
    bit final_revision;
  
@@ -11,7 +11,7 @@
    store_model sb;
  
    // operand engine queues
-@@ -204,7 +208,7 @@ module ukiah_ls_tb;
+@@ -204,7 +208,7 @@
    int axi_resets /*verilator public_flat_rw*/;
    bit axi_rise_pending /*verilator public_flat_rw*/;
    int axi_edges_after_rise /*verilator public_flat_rw*/;
@@ -20,7 +20,7 @@
    bit timing_checks /*verilator public_flat_rw*/;
    int aresetn_toggles /*verilator public_flat_rw*/;
    bit response_known /*verilator public_flat_rw*/;
-@@ -219,6 +223,17 @@ module ukiah_ls_tb;
+@@ -219,6 +223,17 @@
    int wb_expected /*verilator public_flat_rw*/;
    int bogus_accepted;
  
@@ -38,7 +38,7 @@
    // configuration and clock
    initial begin
      configured = 0;
-@@ -233,6 +248,14 @@ module ukiah_ls_tb;
+@@ -233,6 +248,14 @@
      end
      keep_going = $test$plusargs("keep_going");
      final_revision = $test$plusargs("final");
@@ -53,7 +53,7 @@
      trace_on = $test$plusargs("trace");
      seed_random(seed + 7919 * test_name.len());
      period = period_ns * 1.0ns;
-@@ -315,6 +338,14 @@ module ukiah_ls_tb;
+@@ -315,6 +338,14 @@
      count_en = 1;
      wb_expected = 0;
      bogus_accepted = 0;
@@ -68,7 +68,7 @@
      configured = 1;
      forever begin
        #(half) clk = 1;
-@@ -322,6 +353,17 @@ module ukiah_ls_tb;
+@@ -322,6 +353,17 @@
      end
    end
  
@@ -86,15 +86,16 @@
    // watchdog
    initial begin
      int limit;
-@@ -782,6 +824,55 @@ module ukiah_ls_tb;
+@@ -782,6 +824,56 @@
          held_rresp = s_axil_rresp;
          held_rdata = s_axil_rdata;
        end
 +
 +      // A write is performed at the edge that raises bvalid, and a STATUS read returns WRITE_ERROR as
 +      // it stands after the edge of its address handshake. The samples here are those before this
-+      // edge, so a rise seen now happened at the previous edge.
-+      if (!s_axil_aresetn) begin
++      // edge, so a rise seen now happened at the previous edge. Nothing is judged before the first
++      // AXI4-Lite reset has acted, since the register file starts in an unknown state.
++      if (!s_axil_aresetn || !axi_judged) begin
 +        write_error = 0;
 +        bvalid_before = 0;
 +        rvalid_before = 0;
@@ -142,7 +143,7 @@
      end else begin
        aw_hs = 0;
        w_hs = 0;
-@@ -1122,6 +1213,7 @@ module ukiah_ls_tb;
+@@ -1122,6 +1214,7 @@
      int address_edge;
      int address_axi_edge;
      axi_read(addr, data, resp, done, 0, address_edge, address_axi_edge);
@@ -150,7 +151,7 @@
      if (done && resp != expected) begin
        fail($sformatf("AXI4-Lite read of %03h: rresp %0d, expected %0d", addr, resp, expected));
      end
-@@ -1130,6 +1222,11 @@ module ukiah_ls_tb;
+@@ -1130,6 +1223,11 @@
    task reg_expect(logic [11:0] addr, logic [31:0] expected, logic [1:0] expected_resp = OKAY);
      logic [31:0] data;
      reg_read(addr, data, expected_resp);
@@ -162,7 +163,7 @@
      if (data !== expected) begin
        fail($sformatf("register %03h reads %08h, expected %08h", addr, data, expected));
      end
-@@ -1207,7 +1304,14 @@ module ukiah_ls_tb;
+@@ -1207,7 +1305,14 @@
        "workload": run.test_workload();
        "ordering": run.test_ordering();
        "random": run.test_random();
@@ -178,7 +179,7 @@
        "core_reset": run.test_core_reset();
        "axi_reset": run.test_axi_reset();
        "reset_min_core": run.test_reset_min(0);
-@@ -1215,6 +1319,9 @@ module ukiah_ls_tb;
+@@ -1215,6 +1320,9 @@
        "reset_min_both": run.test_reset_min(2);
        "reset_transfer": run.test_reset_transfer();
        "forwarding": run.test_forwarding();
@@ -190,7 +191,7 @@
          $finish;
 --- a/tb/ukiah_ls_tests.svh
 +++ b/tb/ukiah_ls_tests.svh
-@@ -1169,10 +1169,10 @@ task test_registers();
+@@ -1169,10 +1169,10 @@
    end
  
    // read-only registers ignore writes
@@ -205,7 +206,7 @@
    reg_expect(REG_ID, ID_VALUE);
    reg_expect(REG_STATUS, 32'h0);
    reg_expect(REG_RD0_CONFLICT, 32'h0);
-@@ -1327,7 +1327,7 @@ task test_registers();
+@@ -1327,7 +1327,7 @@
      offset = last_accept_edge[2] - address_edge;
      if (offset != delay - 1) begin
        fail($sformatf("lone write accepted %0d edges after the STATUS address handshake, not %0d", offset, delay - 1));
@@ -214,7 +215,7 @@
        fail($sformatf("STATUS %08h for a lone write accepted %0d edges after the address handshake", value, offset));
      end
      wait_drained(40, "lone write");
-@@ -2527,3 +2527,434 @@ task test_forwarding();
+@@ -2527,3 +2527,434 @@
    forwarding_hazards();
    expect_wb_errors(wb_expected, "after the forwarding hazards");
  endtask
@@ -651,7 +652,7 @@
 +endtask
 --- a/tb/xcheck_tb.sv
 +++ b/tb/xcheck_tb.sv
-@@ -369,10 +369,52 @@ module xcheck_tb;
+@@ -369,10 +369,52 @@
      end
      for (logic [11:0] offset = REG_STATUS; offset <= REG_WB_ERRORS; offset += 4) begin
        axi_read(offset, OKAY, value);
@@ -704,7 +705,7 @@
    initial begin
      core_fall = START_CYCLES;
      core_rise = core_fall + CORE_RESET_CYCLES;
-@@ -419,6 +461,7 @@ module xcheck_tb;
+@@ -419,6 +461,7 @@
        core_traffic();
        axi_traffic();
      join

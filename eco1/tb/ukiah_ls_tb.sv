@@ -828,8 +828,9 @@ module ukiah_ls_tb;
 
       // A write is performed at the edge that raises bvalid, and a STATUS read returns WRITE_ERROR as
       // it stands after the edge of its address handshake. The samples here are those before this
-      // edge, so a rise seen now happened at the previous edge.
-      if (!s_axil_aresetn) begin
+      // edge, so a rise seen now happened at the previous edge. Nothing is judged before the first
+      // AXI4-Lite reset has acted, since the register file starts in an unknown state.
+      if (!s_axil_aresetn || !axi_judged) begin
         write_error = 0;
         bvalid_before = 0;
         rvalid_before = 0;
