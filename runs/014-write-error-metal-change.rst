@@ -38,6 +38,11 @@ bench-eco1``, both configurations:
      - 100%, 100%
      - 30 of 30, 20 of 20
 
+The first gate-level runs (sign-off's gatesim, from three random starts) failed ``reset_min_core`` at the first
+``clk_axi`` edge, where the register file had not yet been reset and showed a random write response, which the new
+response check judged. That check now starts with the bench's other AXI4-Lite checks, after the first AXI4-Lite reset,
+and gatesim passes on both configurations (22 of 22 and 24 of 24 runs).
+
 The draw is limited to the register file and the top's own logic; every other module is kept, as its mutants are drawn
 in the release 1.2 configurations. One mutant survived the first draw: ``awready`` forced high while ``bvalid`` waits.
 The bench now checks that ``awready`` and ``wready`` stay low while a response waits, which catches it.
