@@ -216,6 +216,71 @@ the plan alone.
      - None: the reference is cited by its subject and chapter, as the project cites documents.
      - none
 
+Review of the write error change
+--------------------------------
+
+The write error change of release 1.3 was reviewed from the specification change and the plan alone, by reading the
+RTL patch and the edits against the routed netlists. The review drove a model of its own, written from the
+specification, over eight seeds of 200,000 cycles against the changed RTL (no errors, and 32,167 against release 1.2's
+RTL), and compared the changed netlist's next-state logic of the three changed registers with the RTL over 200,000
+random inputs (no mismatch). Rows R4-1 to R4-7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Chain 60 of the changed tops holds 56 flip-flops, with the spare flip-flop between ``s_axil_rdata[7]`` and
+       ``clear``, and its inversion parity changes. A pattern shifted with release 1.2's chain list comes out of
+       ``scan_out[60]`` one cycle late and inverted, and the integration notes still give 55 flip-flops.
+     - high
+     - The changed tops need their own chain list, and the integration notes their chain 60. Open.
+     - Not yet covered: the scan shift simulation and the four-state check are not yet run on the changed netlists.
+   * - R4-2
+     - The spare flip-flop's clock is a branch of about 20 um on M2 to M4 from the nearest sink of the register file's
+       ``clk_axi`` leaf, with the default wire rule, and no tree repair follows. Its own output and the reset
+       synchronizer reach its data input in short paths, so a late clock costs hold at FF.
+     - medium
+     - None in the layout. The router's estimate of the worst hold is unchanged (+14.29 ps at FF).
+     - Sign-off timing of ``ukiah_ls_eco1`` and ``ukiah_ls_final_eco1`` and the skew check with the new sink; not
+       yet run in full.
+   * - R4-3
+     - The route check finds a wire loop on group 8's low tie, which the finish stage lists and does not count.
+     - low
+     - Listed in the finish log and the run record. A loop between two points of one constant carries no signal.
+     - The finish stage's ``wiring_tie_loop`` line; sign-off's DRC and LVS of the changed tops, not yet run.
+   * - R4-4
+     - The edits' comment gave the read index bits 1 and 0 swapped. Edits made from the comment would show the bit on
+       ``CTRL`` reads instead of ``STATUS``. The gates themselves select index 2.
+     - low
+     - Comment corrected.
+     - The bench's ``write_map`` test reads every register, ``CTRL`` and ``STATUS`` included, after each refused write
+       with the bit set, on RTL and in gatesim on the synthesized and changed netlists of both revisions.
+   * - R4-5
+     - Four old cells of the write address compare and of read data bit 2 keep their inputs but drive nothing.
+     - low
+     - None: a metal-only change cannot remove cells. They add load to the address inputs and to read data bit 2's
+       old next value.
+     - equiv and rtl of both changed tops pass with the cells in place.
+   * - R4-6
+     - The specification said the bit is 0 "from the first edge at which the register file is in reset". A refused
+       write performed at the edge at which the reset rises leaves the bit at 1 for one cycle, which no port shows,
+       since ready and valid are forced low by the pin.
+     - low
+     - Wording changed to the first edge that takes the reset.
+     - ``write_error_resets``: an AXI4-Lite reset at ten offsets around a refused write always leaves 0.
+   * - R4-7
+     - The two comments of the RTL patch are full sentences with a colon and a semicolon, where the team writes lower
+       case labels.
+     - low
+     - Left as they are, since the runs of record were made with this patch; the next change of the patch takes it.
+     - None needed.
+
 Mutant survivors
 ----------------
 

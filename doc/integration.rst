@@ -579,6 +579,10 @@ routed netlists of those runs, and the clock-tree stage records each level's cha
 beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in both revisions, against the limit of
 400. The shift simulation through every chain passes on both revisions (run 013).
 
+The write error change of release 1.3 puts group 9's spare flip-flop into chain 60 of both tops, between
+``s_axil_rdata[7]`` and ``clear``, so chain 60 holds 56 flip-flops there and its inversion parity changes. The chain
+list and the shift simulation of the changed tops are not yet made (run 014).
+
 Spare cells
 -----------
 

@@ -506,8 +506,8 @@ whose master shares its reset. The register file's synchronous reset rises at th
 the pin falls, and falls at the second or third edge after the pin rises. ``awready``, ``wready`` and ``arready`` rise
 in the first ``clk_axi`` cycle after it falls. A write whose address and data were both accepted
 before the reset reached the register file was performed. A ``CLEAR`` written in the last ``clk_axi`` cycle before that
-may be lost. ``WRITE_ERROR`` is 0 from the first edge at which the register file is in reset, also when a refused
-write is performed at that edge, and stays 0 until a write is refused after the reset ends. The first write accepted
+may be lost. ``WRITE_ERROR`` is 0 from the first edge that takes the register file's reset, also when a refused
+write is performed at the edge at which that reset rises, and stays 0 until a write is refused after the reset ends. The first write accepted
 after the reset is answered and sets the bit as at any other time.
 
 Transfers between the domains. ``CTRL`` and the ``CLEAR`` flag pass from the AXI4-Lite domain to the core, and the

@@ -60,7 +60,7 @@ connect spare_g09_nor21/A _01048_
 connect spare_g09_nor21/B write_error_flag_n
 connect spare_g09_nor21/Y write_error_flag_read
 
-# STATUS bit 2: read index 2 (_04319_, _04321_, _04317_, _04316_ are index bits 3 to 0),
+# STATUS bit 2: read index 2 (_04319_, _04321_, _04316_, _04317_ are index bits 3 to 0),
 # no read error (_04324_)
 connect spare_g08_nor20/A _04319_
 connect spare_g08_nor20/B _04321_
