@@ -206,11 +206,35 @@ The changed DEF has the same 120,587 instances at the same places as release 1.2
 change. The one added cell that the frozen figures count is not in the instance lists; which cell the figure means was
 not found.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/ukiah_ls_eco1.toml`` (without ``--record``, in the working build folder, on the layout of commit
+fff906f and the bench before its gate-level fix) passed 28 checks, DRC on 315 of 1,575 windows and LVS among them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  gatesim      20 of 22 items passed
+   FAIL  levels       0 of 2 items passed
+           fail ls_sched: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ukiah_ls_eco1: run once with --record, and commit it
+   figures: ... setup_slack_ns=0.023092 hold_slack_ns=0.014078 timed_endpoints=9608 ...
+
+Setup at SS is +23.1 ps and hold at FF +14.1 ps, as on release 1.2's top (+23.1 and +14.1 ps, run 013), over 9,608
+timed endpoints (9,604 before). gatesim is the bench fault above, fixed after this run. levels and record need the
+partitions' own runs and a ``--record`` run in one build folder, which ``make signoff`` gives and this run did not.
+The same run on ``ukiah_ls_final_eco1``, with the fixed bench, passed every check up to IR drop, gatesim included, and
+had not finished DRC and LVS when this record was written.
+
 Left open
 ---------
 
-* The whole sign-off runs of ``ukiah_ls_eco1`` and ``ukiah_ls_final_eco1`` (timing at SS and FF on the new paths,
-  DRC, LVS, antennas, power), and the release run.
+* ``make signoff`` with the two new configurations recorded, and the release run of all seven. Timing of the new
+  paths path by path (into the spare flip-flop and read data bit 2) is not tabulated.
 * The own checks on the changed tops: scan shift through chain 60 at 56 flip-flops, the four-state check on the changed
   netlists, flat timing, skew and insertion with the new sink, idle ratio and drop, and pins against release 1.1 and
   between the revisions. They are not yet wired to the changed tops.
