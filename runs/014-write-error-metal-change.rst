@@ -227,8 +227,14 @@ fff906f and the bench before its gate-level fix) passed 28 checks, DRC on 315 of
 Setup at SS is +23.1 ps and hold at FF +14.1 ps, as on release 1.2's top (+23.1 and +14.1 ps, run 013), over 9,608
 timed endpoints (9,604 before). gatesim is the bench fault above, fixed after this run. levels and record need the
 partitions' own runs and a ``--record`` run in one build folder, which ``make signoff`` gives and this run did not.
-The same run on ``ukiah_ls_final_eco1``, with the fixed bench, passed every check up to IR drop, gatesim included, and
-had not finished DRC and LVS when this record was written.
+The same run on ``ukiah_ls_final_eco1``, on commit e04296f with the fixed bench, passed 29 checks, gatesim (24 of 24),
+DRC and LVS among them, with setup +26.8 ps at SS and hold +14.1 ps at FF (release 1.2: +26.8 and +14.1), and failed
+only levels and record, for the same reason.
+
+One CI run of ``make ci`` on e04296f, made while that sign-off run was drawing most of the cores, stopped in
+``bench-eco1`` with an error of the sign-off command's mutant runner (``prlimit: failed to execute ... .sh: Text file
+busy``), before any mutant was judged. ``make bench-eco1`` again on the same checkout passed both configurations. The
+error is listed as a weakness of the command under load; it was not seen on an idle machine.
 
 Left open
 ---------

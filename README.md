@@ -97,9 +97,9 @@ The write error change (run 014) is open. Done: the specification, the RTL patch
 from the specification, the resynthesized top, and both changed tops in 12 spare cells with every other wire held
 (`make eco1-layout`, `eco1-gds`, `eco1-masks`). On both, the route check is clean, and `ukiah_ls_eco1` and
 `ukiah_ls_final_eco1` pass lock, design, bench, coverage, mutants (30 of 30, 20 of 20), frozen, equiv and rtl. A whole
-sign-off run of `ukiah_ls_eco1` outside `make signoff` passed 28 checks, DRC and LVS among them, with setup +23.1 ps
-at SS and hold +14.1 ps at FF, and failed only on the partitions' runs and the record that `make signoff` provides,
-and on a bench fault fixed since. Not yet done: `make signoff` with both configurations, the own checks of the changed
+sign-off run of each configuration outside `make signoff` passed DRC, LVS and timing, with setup +23.1 ps (base) and
++26.8 ps (final) at SS and hold +14.1 ps at FF, as in release 1.2, and failed only on the partitions' runs and the
+record that `make signoff` provides (and the base run on a bench fault fixed since). Not yet done: `make signoff` with both configurations, the own checks of the changed
 tops, their hand-off views and the release run. M1 changes with the via pads on the cells' pins, so `[frozen]`
 holds V4 to M9 rather than M1 as well. The router's check finds one wire loop on a spare group's low tie, which is
 listed and not counted.
