@@ -5,10 +5,14 @@ saif=$2
 from_ps=$(awk -v t="$3" 'BEGIN { printf "%d", t * 1000 + 0.5 }')
 to_ps=$(awk -v t="$4" 'BEGIN { printf "%d", t * 1000 + 0.5 }')
 shift 4
+includes=
+for folder in ${SIM_INCLUDE:-tb}; do
+  includes="$includes -I $folder"
+done
 status=${log%.log}.status
 rm -f "$saif" "$status"
 
-${POPPY:-poppy} sim --top ukiah_ls_tb --threads ${SIM_THREADS:-4} --timescale 1ns/1ps -I tb \
+${POPPY:-poppy} sim --top ukiah_ls_tb --threads ${SIM_THREADS:-4} --timescale 1ns/1ps $includes \
   --two-state=random:${SIM_SEED:-1} --two-state-module fakeram7_64x256 \
   --activity "$saif" --activity-scope ukiah_ls_tb.dut --activity-from "$from_ps" -timeout "$to_ps" \
   --status "$status" --status-ended "$@" > "$log" 2>&1
