@@ -63,12 +63,36 @@ check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 XCHECK_OVERRIDE ?=
 XCHECK_SOURCES = $(foreach file,$(SOURCES_ukiah_ls),$(or $(filter %/$(notdir $(file)),$(XCHECK_OVERRIDE)),$(file)))
 
+XCHECK_BENCH ?= tb/xcheck_tb.sv
+
 check-xcheck:
 	@rm -rf $(CHECKS)/xcheck && mkdir -p $(CHECKS)/xcheck
-	$(call simulate,xcheck_tb,,$(XCHECK_SOURCES) $(ICG_MODEL) sim/fakeram7_64x256.sv tb/xcheck_tb.sv,, \
+	$(call simulate,xcheck_tb,,$(XCHECK_SOURCES) $(ICG_MODEL) sim/fakeram7_64x256.sv $(XCHECK_BENCH),, \
 		$(CHECKS)/xcheck/xcheck.log) || { grep -v '^XCHECK' $(CHECKS)/xcheck/xcheck.log | tail -20; \
 		grep '^XCHECK' $(CHECKS)/xcheck/xcheck.log | tail -20; exit 1; }
 	@grep -x 'XCHECK PASS' $(CHECKS)/xcheck/xcheck.log || { tail -20 $(CHECKS)/xcheck/xcheck.log; exit 1; }
+
+# four-state run of the routed netlists from an unknown start, with the cells' zero-delay models
+XCHECK_NETLISTS = $(SCAN_FILES_ukiah_ls)
+
+.PHONY: check-xcheck-netlist
+check-xcheck-netlist: $(CHECK_CELLS)
+	@rm -rf $(CHECKS)/xcheck-netlist && mkdir -p $(CHECKS)/xcheck-netlist
+	python3 scripts/sim_cells.py --netlist $(XCHECK_NETLISTS) --models $(CHECK_MODELS) -o $(CHECKS)/xcheck-netlist/physical.v
+	$(call simulate,xcheck_tb,,$(CHECK_MODELS) $(CHECKS)/xcheck-netlist/physical.v $(XCHECK_NETLISTS) rtl/ls_pkg.sv \
+		$(XCHECK_BENCH),,$(CHECKS)/xcheck-netlist/xcheck.log) || { grep '^XCHECK' $(CHECKS)/xcheck-netlist/xcheck.log | tail -20; exit 1; }
+	@grep -x 'XCHECK PASS' $(CHECKS)/xcheck-netlist/xcheck.log || { tail -20 $(CHECKS)/xcheck-netlist/xcheck.log; exit 1; }
+
+# The write error change's four-state bench on release 1.2's base netlists must fail on the
+# refused write.
+XCHECK_NETLIST_BAD := $(CHECKS)/xcheck-netlist-bad
+.PHONY: check-xcheck-netlist-bad
+check-xcheck-netlist-bad:
+	! $(MAKE) --no-print-directory check-xcheck-netlist CHECKS=$(XCHECK_NETLIST_BAD) XCHECK_BENCH=eco1/tb/xcheck_tb.sv \
+		CHECK_LAYOUT_ukiah_ls=$(BUILD)/pnr/ukiah_ls CHECK_LAYOUT_ls_sched=$(BUILD)/pnr/ls_sched CHECK_LAYOUT_ls_quad=$(BUILD)/pnr/ls_quad
+	grep -q 'XCHECK FAIL cycle [0-9]*: STATUS bit 2 reads 0 after a refused write, expected 1' \
+		$(XCHECK_NETLIST_BAD)/xcheck-netlist/xcheck.log
+	@echo "the missing write error bit was found"
 
 # idle standard-cell power against the sustained workload's
 # The netlists and layouts are copied first, so that every step reads the same files while
@@ -89,7 +113,8 @@ POWER := $(CHECKS)/power
 CHECK_BENCH_PLUSARGS ?=
 POWER_PLUSARGS = $(strip +test=workload $(CHECK_BENCH_PLUSARGS))
 POWER_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(POWER)/inputs/$(level).v)
-POWER_BENCH = rtl/ls_pkg.sv tb/ls_tb_pkg.sv tb/ukiah_ls_tb.sv $(CHECK_MODELS) $(POWER)/physical.v $(POWER_NETLISTS)
+CHECK_BENCH ?= tb/ukiah_ls_tb.sv
+POWER_BENCH = rtl/ls_pkg.sv tb/ls_tb_pkg.sv $(CHECK_BENCH) $(CHECK_MODELS) $(POWER)/physical.v $(POWER_NETLISTS)
 
 $(POWER)/inputs.txt: FORCE
 	@rm -rf $(POWER) && mkdir -p $(POWER)/inputs
@@ -154,13 +179,16 @@ hold-cells:
 # pins of the final revision against the base
 PINS_BASE ?= $(BUILD)/pnr
 PINS_FINAL ?= $(BUILD)/pnr-final
+PINS_TOP_BASE ?= $(PINS_BASE)/ukiah_ls/10_finish.def
+PINS_TOP_FINAL ?= $(PINS_FINAL)/ukiah_ls/10_finish.def
 pins_views = $(foreach level,$(PNR_PARTITIONS),--lef $(1)/$(level)/abstract/$(level).lef $(2)/$(level)/abstract/$(level).lef) \
-	--def $(1)/ukiah_ls/10_finish.def $(2)/ukiah_ls/10_finish.def
+	--def $(3) $(4)
 
 .PHONY: check-pins check-pins-bad
 check-pins:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/pins.txt
-	python3 scripts/compare_pins.py $(call pins_views,$(PINS_BASE),$(PINS_FINAL)) --report $(CHECKS)/pins.txt
+	python3 scripts/compare_pins.py $(call pins_views,$(PINS_BASE),$(PINS_FINAL),$(PINS_TOP_BASE),$(PINS_TOP_FINAL)) \
+		--report $(CHECKS)/pins.txt
 
 # The scheduler's clk pin is moved north by one M6 track (0.064 um) in a copy of its view,
 # and the comparison must fail on that pin alone.
@@ -185,7 +213,7 @@ PINS_LISTING ?= $(CHECKS)/pins_listing.txt
 PINS_LISTING_COMMIT ?= $(shell git -C $(abspath $(PINS_LISTING_FROM)/..) rev-parse --short=7 HEAD 2>/dev/null)
 pins_levels = $(foreach level,$(PNR_PARTITIONS),--lef $(level) $(1)/$(level)/abstract/$(level).lef) \
 	--lef ls_sched_final $(2)/ls_sched/abstract/ls_sched.lef \
-	--def ukiah_ls $(1)/ukiah_ls/10_finish.def --def ukiah_ls_final $(2)/ukiah_ls/10_finish.def
+	--def ukiah_ls $(or $(3),$(1)/ukiah_ls/10_finish.def) --def ukiah_ls_final $(or $(4),$(2)/ukiah_ls/10_finish.def)
 
 .PHONY: pins-listing check-pins-release check-pins-release-bad
 pins-listing:
@@ -197,8 +225,8 @@ pins-listing:
 
 check-pins-release:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/pins_release.txt
-	python3 scripts/compare_pins.py --listing $(PINS_RELEASE_LISTING) $(call pins_levels,$(PINS_BASE),$(PINS_FINAL)) \
-		--report $(CHECKS)/pins_release.txt
+	python3 scripts/compare_pins.py --listing $(PINS_RELEASE_LISTING) \
+		$(call pins_levels,$(PINS_BASE),$(PINS_FINAL),$(PINS_TOP_BASE),$(PINS_TOP_FINAL)) --report $(CHECKS)/pins_release.txt
 
 # A listing is written from the views, the scheduler's clk pin is moved north by one M6 track
 # (0.064 um) in a copy of it, and the copy against the same views must fail on that pin alone.

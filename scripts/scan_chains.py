@@ -153,6 +153,10 @@ def read_chain_list(path):
             fields = line.replace("\\", "").split()
             if len(fields) >= 5:
                 listed[fields[0]] = {"out": fields[1], "length": int(fields[2]), "first": fields[3], "last": fields[4]}
+            if len(fields) == 7 and fields[5] == "parity":
+                listed[fields[0]]["parity"] = int(fields[6])
+            elif len(fields) not in (0, 5):
+                raise TraceError(f"{path}: unreadable line '{line.strip()}'")
     return listed
 
 
@@ -210,7 +214,10 @@ def command_trace(arguments):
     if arguments.chains and not os.path.isfile(arguments.chains):
         problems.append(f"chain list {arguments.chains} is missing")
     elif arguments.chains:
-        listed = read_chain_list(arguments.chains)
+        try:
+            listed = read_chain_list(arguments.chains)
+        except TraceError as error:
+            return finish(arguments.out, problems + [str(error)], lines)
         own = {start: chain for start, chain in chains.items() if not chain["blocks"]}
         if set(listed) != set(own):
             problems.append(f"{arguments.chains} lists {sorted(listed)}, the netlist has own chains {sorted(own)}")
@@ -218,8 +225,8 @@ def command_trace(arguments):
             chain = own.get(start)
             if chain is None:
                 continue
-            for key in ("out", "length", "first", "last"):
-                if entry[key] != chain[key]:
+            for key in ("out", "length", "first", "last", "parity"):
+                if key in entry and entry[key] != chain[key]:
                     problems.append(f"{start}: {key} {chain[key]} in the netlist, {entry[key]} in {arguments.chains}")
         lines.append(f"chain list {arguments.chains}: {len(listed)} chains compared")
     else:
