@@ -92,3 +92,56 @@ eco1-masks:
 		--technology $(PNR_PLATFORM)/KLayout/asap7.lyt --out $(ECO1_OUT_base)/masks.csv
 	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(FINAL_PNR)/ukiah_ls/ukiah_ls.gds $(ECO1_OUT_final)/ukiah_ls.gds \
 		--technology $(PNR_PLATFORM)/KLayout/asap7.lyt --out $(ECO1_OUT_final)/masks.csv
+
+# chain list of each changed top: release 1.2's list with the chains that the change lengthens
+# The scan check traces the changed netlist against it.
+define eco1_chains
+$$(ECO1_OUT_$(1))/scan_chains.txt: $$(ECO1_START_$(1))/ukiah_ls/scan_chains.txt eco/eco1/scan_chains.edits
+	@test -f $$(ECO1_OUT_$(1))/10_finish.def || { echo "no changed top $$(ECO1_OUT_$(1))/10_finish.def"; exit 1; }
+	awk 'NR == FNR { if ($$$$1 !~ /^#/ && NF == 5 && $$$$2 == "length" && $$$$4 == "parity") { length_of[$$$$1] = $$$$3; \
+		parity_of[$$$$1] = $$$$5 } else if ($$$$1 !~ /^#/ && NF) { bad = 1 } next } \
+		$$$$1 in length_of { $$$$3 = length_of[$$$$1]; $$$$6 = "parity"; $$$$7 = parity_of[$$$$1]; found[$$$$1] = 1 } { print } \
+		END { for (chain in length_of) if (!(chain in found)) bad = 1; exit bad }' eco/eco1/scan_chains.edits $$< > $$@.new \
+		|| { echo "eco/eco1/scan_chains.edits names a chain that $$< lacks, or has an unreadable line"; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach revision,base final,$(eval $(call eco1_chains,$(revision))))
+
+.PHONY: eco1-chains
+eco1-chains: $(ECO1_OUT_base)/scan_chains.txt $(ECO1_OUT_final)/scan_chains.txt
+
+# hand-off views of each changed top, written as the flow writes release 1.2's top views
+# BLOCK_DIR is the folder of the partitions that the top ships on. These rules read routed files
+# only, and a missing changed top stops them rather than starting its layout.
+define eco1_views
+$$(ECO1_OUT_$(1))/10_finish.odb $$(ECO1_OUT_$(1))/10_finish.def:
+	@echo "no changed top $$@, which eco1-layout-$(1) writes"; exit 1
+
+$$(ECO1_OUT_$(1))/10_finish.spef: $$(ECO1_OUT_$(1))/10_finish.odb $$(ECO1_OUT_$(1))/10_finish.def scripts/extract_parasitics.tcl
+	LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
+		DEF=$$(ECO1_OUT_$(1))/10_finish.def SPEF=$$@.new $$(OPENROAD) -threads 4 -no_init -no_splash \
+		-exit scripts/extract_parasitics.tcl > $$(ECO1_OUT_$(1))/extract.log 2>&1 \
+		|| { tail -20 $$(ECO1_OUT_$(1))/extract.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+
+$$(ECO1_OUT_$(1))/abstract/ukiah_ls_%.lib: $$(ECO1_OUT_$(1))/10_finish.odb $$(ECO1_OUT_$(1))/10_finish.spef flow/abstract.tcl
+	@mkdir -p $$(@D)
+	LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
+		SDC=constraints/ukiah_ls/layout.sdc CORNER=$$* SPEF=$$(ECO1_OUT_$(1))/10_finish.spef \
+		$$(call pnr_run,flow/abstract.tcl,$$(ECO1_OUT_$(1))/abstract_$$*.log) \
+		|| { tail -20 $$(ECO1_OUT_$(1))/abstract_$$*.log; rm -f $$@; exit 1; }
+
+$$(ECO1_OUT_$(1))/abstract/ukiah_ls.lef: $$(ECO1_OUT_$(1))/abstract/ukiah_ls_SS.lib
+	@test -f $$@
+
+$$(ECO1_OUT_$(1))/abstract/ukiah_ls_%.spef: $$(ECO1_OUT_$(1))/abstract/ukiah_ls_%.lib
+	@test -f $$@
+
+.PHONY: eco1-views-$(1)
+eco1-views-$(1): $$(ECO1_OUT_$(1))/abstract/ukiah_ls.lef $$(foreach corner,$$(PNR_CORNERS), \
+	$$(ECO1_OUT_$(1))/abstract/ukiah_ls_$$(corner).lib $$(ECO1_OUT_$(1))/abstract/ukiah_ls_$$(corner).spef)
+endef
+$(foreach revision,base final,$(eval $(call eco1_views,$(revision))))
+
+.PHONY: eco1-views
+eco1-views: eco1-views-base eco1-views-final

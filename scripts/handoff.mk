@@ -1,7 +1,7 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BAD ?= $(BUILD)/handoff-bad
 HANDOFF_WORK ?= $(HANDOFF)-work
-HANDOFF_REVISIONS ?= base final
+HANDOFF_REVISIONS ?= base final eco1 final-eco1
 HANDOFF_LEVELS := ls_quad ls_sched ukiah_ls
 HANDOFF_BLOCKS_ukiah_ls := ls_quad ls_sched
 HANDOFF_CORNERS := SS TT FF
@@ -23,6 +23,17 @@ HANDOFF_FROM_base_ukiah_ls ?= $(HANDOFF_BASE)/ukiah_ls
 HANDOFF_FROM_final_ls_quad ?= $(HANDOFF_BASE)/ls_quad
 HANDOFF_FROM_final_ls_sched ?= $(HANDOFF_FINAL)/ls_sched
 HANDOFF_FROM_final_ukiah_ls ?= $(HANDOFF_FINAL)/ukiah_ls
+# The tops with the write error change ship on release 1.2's partitions of their revision.
+HANDOFF_ECO1 ?= $(BUILD)/eco1
+HANDOFF_ECO1_FINAL ?= $(BUILD)/eco1-final
+HANDOFF_FROM_eco1_ls_quad ?= $(HANDOFF_BASE)/ls_quad
+HANDOFF_FROM_eco1_ls_sched ?= $(HANDOFF_BASE)/ls_sched
+HANDOFF_FROM_eco1_ukiah_ls ?= $(HANDOFF_ECO1)/ukiah_ls
+HANDOFF_FROM_final-eco1_ls_quad ?= $(HANDOFF_BASE)/ls_quad
+HANDOFF_FROM_final-eco1_ls_sched ?= $(HANDOFF_FINAL)/ls_sched
+HANDOFF_FROM_final-eco1_ukiah_ls ?= $(HANDOFF_ECO1_FINAL)/ukiah_ls
+HANDOFF_BLOCK_DIR_eco1_ukiah_ls ?= $(HANDOFF_BASE)
+HANDOFF_BLOCK_DIR_final-eco1_ukiah_ls ?= $(HANDOFF_FINAL)
 
 # layouts
 # The copies name no layout file as a prerequisite, so only these targets bring the layouts
@@ -30,6 +41,10 @@ HANDOFF_FROM_final_ukiah_ls ?= $(HANDOFF_FINAL)/ukiah_ls
 HANDOFF_LAYOUT_base ?= $(foreach level,$(HANDOFF_LEVELS),views-$(level) finish-$(level))
 HANDOFF_LAYOUT_final ?= views-ls_quad finish-ls_quad final-views-ls_sched $(BUILD)/pnr-final/ls_sched/10_finish.odb \
 	final-views-ukiah_ls $(BUILD)/pnr-final/ukiah_ls/10_finish.v
+# The changed tops' targets read their routed files only, and the partitions are taken as
+# they stand, so that neither starts the layout flow. The mask list comes from eco1-masks.
+HANDOFF_LAYOUT_eco1 ?= eco1-views-base $(HANDOFF_ECO1)/ukiah_ls/scan_chains.txt
+HANDOFF_LAYOUT_final-eco1 ?= eco1-views-final $(HANDOFF_ECO1_FINAL)/ukiah_ls/scan_chains.txt
 
 # copies of one level
 # A missing source is reported by cp and again by the manifest writer, which also lists what
@@ -41,6 +56,14 @@ handoff_copy = mkdir -p $(3) && \
 	$(3)/ || status=1; \
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_EXTRACT)/$(4)_$(2).spef $(3)/$(2)_$(corner).spef || status=1;) \
 	cp $(1)/10_finish.v $(3)/$(2).v || status=1;
+
+# lists beside the top's views, named after the top
+HANDOFF_LISTS_base := scan_chains.txt
+HANDOFF_LISTS_final := scan_chains.txt
+HANDOFF_LISTS_eco1 := scan_chains.txt masks.csv
+HANDOFF_LISTS_final-eco1 := scan_chains.txt masks.csv
+# $(call handoff_lists,FROM,TO,REVISION)
+handoff_lists = $(foreach list,$(HANDOFF_LISTS_$(3)),cp $(1)/$(list) $(2)/ukiah_ls_$(list) || status=1;)
 
 # parasitics
 # Each routed level is extracted again by the timer's own extractor with the platform's rules,
@@ -54,14 +77,15 @@ define handoff_extract_rule
 $$(HANDOFF_EXTRACT)/$(1)_$(2).spef: $$(HANDOFF_FROM_$(1)_$(2))/10_finish.def scripts/extract_parasitics.tcl
 	@mkdir -p $$(@D)
 	LEVEL=$(2) PLATFORM_DIR=$$(HANDOFF_PLATFORM) OUT_DIR=$$(HANDOFF_EXTRACT) \
-		BLOCK_DIR=$$(patsubst %/,%,$$(dir $$(HANDOFF_FROM_$(1)_$(2)))) DEF=$$< SPEF=$$@.new \
+		BLOCK_DIR=$$(or $$(HANDOFF_BLOCK_DIR_$(1)_$(2)),$$(patsubst %/,%,$$(dir $$(HANDOFF_FROM_$(1)_$(2))))) DEF=$$< SPEF=$$@.new \
 		$$(HANDOFF_OPENROAD) -threads 4 -no_init -no_splash -exit scripts/extract_parasitics.tcl > $$(@:.spef=.log) 2>&1 \
 		|| { tail -5 $$(@:.spef=.log); rm -f $$@.new; exit 1; }
 	@unordered=$$$$(grep -c 'ODB-0395' $$(@:.spef=.log)); test "$$$$unordered" = 0 || { \
 		echo "$$$$unordered nets of $(2) have wires that reach no pin"; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach revision,base final,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_extract_rule,$(revision),$(level)))))
+$(foreach revision,base final eco1 final-eco1,$(foreach level,$(HANDOFF_LEVELS), \
+	$(eval $(call handoff_extract_rule,$(revision),$(level)))))
 
 # sequential cells
 # Every clock gate of the kit has a timing arc conditioned on its enables for the falling
@@ -90,7 +114,7 @@ $$(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $$(HANDOFF_CONSTRAINTS)/$(2)/$(3).sdc scrip
 		> $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log 2>&1 || { tail -5 $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "$$@: not written, see $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log"; exit 1; }
 endef
-$(foreach revision,base final,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+$(foreach revision,base final eco1 final-eco1,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
 	$(eval $(call handoff_sdc_rule,$(revision),$(level),$(mode))))))
 handoff_sdc_files = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(level)/$(level)_$(mode).sdc))
 
@@ -103,28 +127,29 @@ handoff-$(1): $$(HANDOFF_LAYOUT_$(1)) $$(HANDOFF_SEQ)
 	$$(MAKE) --no-print-directory $$(foreach level,$$(HANDOFF_LEVELS),$$(HANDOFF_EXTRACT)/$(1)_$$(level).spef)
 	status=0; \
 	$$(foreach level,$$(HANDOFF_LEVELS),$$(call handoff_copy,$$(HANDOFF_FROM_$(1)_$$(level)),$$(level),$$(HANDOFF)/$(1)/$$(level),$(1))) \
+	$$(call handoff_lists,$$(HANDOFF_FROM_$(1)_ukiah_ls),$$(HANDOFF)/$(1)/ukiah_ls,$(1)) \
 	$$(MAKE) --no-print-directory -k $$(call handoff_sdc_files,$(1)) || status=1; \
 	$$(HANDOFF_PYTHON) scripts/handoff.py --revision $(1) $$(HANDOFF)/$(1) && [ $$$$status -eq 0 ] \
 		|| { rm -f $$(HANDOFF)/$(1)/manifest.txt; exit 1; }
 endef
-$(foreach revision,base final,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,base final eco1 final-eco1,$(eval $(call handoff_revision,$(revision))))
 
 .PHONY: handoff handoff-bad
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-# broken copies of the base revision
-# Each copy links the base files and replaces the one that it breaks, never writing into a
-# linked file, so the base stays whole. A copy is kept only when its case goes wrong.
-# $(call handoff_break,CASE,COMMAND,MESSAGE)
+# broken copies of the base revision, and of the changed base top for its mask list
+# Each copy links the revision's files and replaces the one that it breaks, never writing into
+# a linked file, so the revision stays whole. A copy is kept only when its case goes wrong.
+# $(call handoff_break,CASE,COMMAND,MESSAGE[,REVISION])
 define handoff_break
-	rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD) && cp -al $(HANDOFF)/base $(HANDOFF_BAD)/$(1)
+	rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD) && cp -al $(HANDOFF)/$(or $(4),base) $(HANDOFF_BAD)/$(1)
 	cd $(HANDOFF_BAD)/$(1) && rm -f manifest.txt && $(2)
-	! $(HANDOFF_PYTHON) scripts/handoff.py --revision base $(HANDOFF_BAD)/$(1) > $(HANDOFF_BAD)/$(1).log 2>&1
+	! $(HANDOFF_PYTHON) scripts/handoff.py --revision $(or $(4),base) $(HANDOFF_BAD)/$(1) > $(HANDOFF_BAD)/$(1).log 2>&1
 	grep -F -- '$(3)' $(HANDOFF_BAD)/$(1).log
 	rm -rf $(HANDOFF_BAD)/$(1)
 endef
 
-handoff-bad: handoff-base
+handoff-bad: handoff-base handoff-eco1
 	$(call handoff_break,liberty-cell,sed 's/cell ("ls_sched")/cell ("ls_sched_old")/' ls_sched/ls_sched_TT.lib > broken && mv broken ls_sched/ls_sched_TT.lib,ls_sched/ls_sched_TT.lib: has no cell (ls_sched))
 	$(call handoff_break,liberty-library,cp --remove-destination ls_quad/ls_quad_TT.lib ls_quad/ls_quad_SS.lib,ls_quad/ls_quad_SS.lib: is library (ls_quad_TT))
 	$(call handoff_break,liberty-corner,sed 's/^library (ls_quad_TT)/library (ls_quad_SS)/' ls_quad/ls_quad_TT.lib > broken && mv broken ls_quad/ls_quad_SS.lib,ls_quad/ls_quad_SS.lib: is characterised at 0.7 V and 25 C)
@@ -142,6 +167,8 @@ handoff-bad: handoff-base
 	$(call handoff_break,sdc-clock,grep -v create_clock ls_quad/ls_quad_shift.sdc > broken && mv broken ls_quad/ls_quad_shift.sdc,ls_quad/ls_quad_shift.sdc: has no create_clock)
 	$(call handoff_break,sdc-source,{ cat ls_sched/ls_sched_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > broken && mv broken ls_sched/ls_sched_func.sdc,ls_sched/ls_sched_func.sdc: calls source)
 	$(call handoff_break,sdc-reference,sed '0$(handoff_comma)/-reference_pin/s/-reference_pin \[get_pins {[^}]*}\]//' ukiah_ls/ukiah_ls_shift.sdc > broken && mv broken ukiah_ls/ukiah_ls_shift.sdc,ukiah_ls/ukiah_ls_shift.sdc: has a port delay without a reference pin)
+	$(call handoff_break,chains-line,sed '1s/ [^ ]*$$//' ukiah_ls/ukiah_ls_scan_chains.txt > broken && mv broken ukiah_ls/ukiah_ls_scan_chains.txt,ukiah_ls/ukiah_ls_scan_chains.txt: line 1 has 4 fields)
+	$(call handoff_break,masks-area,sed '/^M2$(handoff_comma)/s/[^$(handoff_comma)]*$$/many/' ukiah_ls/ukiah_ls_masks.csv > broken && mv broken ukiah_ls/ukiah_ls_masks.csv,ukiah_ls/ukiah_ls_masks.csv: layer M2 gives the area many,eco1)
 	$(call handoff_break,extra-file,touch ls_quad/ls_quad.def,ls_quad/ls_quad.def: unexpected file)
 	@echo "handoff-bad: every broken copy failed with its message"
 
@@ -155,7 +182,9 @@ HANDOFF_CHECK_CORNERS := SS FF
 HANDOFF_SIGNOFF_FIGURES ?= runs/signoff.csv
 HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_SIGNOFF := base/ls_quad=ls_quad base/ls_sched=ls_sched base/ukiah_ls=ukiah_ls \
-	final/ls_quad=ls_quad final/ls_sched=ls_sched_final final/ukiah_ls=ukiah_ls_final
+	final/ls_quad=ls_quad final/ls_sched=ls_sched_final final/ukiah_ls=ukiah_ls_final \
+	eco1/ls_quad=ls_quad eco1/ls_sched=ls_sched eco1/ukiah_ls=ukiah_ls_eco1 \
+	final-eco1/ls_quad=ls_quad final-eco1/ls_sched=ls_sched_final final-eco1/ukiah_ls=ukiah_ls_final_eco1
 
 # $(call handoff_timing,FOLDER,REVISION,LEVEL,MODE,CORNER,RESULT)
 handoff_timing = REVISION=$(2) LEVEL=$(3) MODE=$(4) CORNER=$(5) FOLDER=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(3))" \
@@ -212,7 +241,9 @@ WORST_PATHS_LEVEL ?= ukiah_ls
 WORST_PATHS_MODE ?= func
 WORST_PATHS_CORNER ?= SS
 WORST_PATHS_COUNT ?= 5
-WORST_PATHS := $(HANDOFF_CHECK)/worst_paths_$(WORST_PATHS_REVISION)_$(WORST_PATHS_LEVEL).txt
+# ports whose paths are left out, such as scan_in* and scan_en in mission mode
+WORST_PATHS_EXCLUDE ?=
+WORST_PATHS := $(HANDOFF_CHECK)/worst_paths_$(WORST_PATHS_REVISION)_$(WORST_PATHS_LEVEL)$(if $(WORST_PATHS_EXCLUDE),_unscanned).txt
 
 .PHONY: worst-paths
 worst-paths: $(HANDOFF)/$(WORST_PATHS_REVISION)/manifest.txt scripts/worst_paths.tcl scripts/handoff_libraries.tcl \
@@ -220,7 +251,7 @@ worst-paths: $(HANDOFF)/$(WORST_PATHS_REVISION)/manifest.txt scripts/worst_paths
 	@mkdir -p $(HANDOFF_CHECK)
 	rm -f $(WORST_PATHS)
 	REVISION=$(WORST_PATHS_REVISION) LEVEL=$(WORST_PATHS_LEVEL) MODE=$(WORST_PATHS_MODE) CORNER=$(WORST_PATHS_CORNER) \
-		COUNT=$(WORST_PATHS_COUNT) FOLDER=$(HANDOFF)/$(WORST_PATHS_REVISION) BLOCKS="$(HANDOFF_BLOCKS_$(WORST_PATHS_LEVEL))" \
+		COUNT=$(WORST_PATHS_COUNT) EXCLUDE_FROM="$(WORST_PATHS_EXCLUDE)" FOLDER=$(HANDOFF)/$(WORST_PATHS_REVISION) BLOCKS="$(HANDOFF_BLOCKS_$(WORST_PATHS_LEVEL))" \
 		PLATFORM_DIR=$(HANDOFF_PLATFORM) SEQ_DIR=$(HANDOFF_LIBERTY) RESULT=$(WORST_PATHS) \
 		$(HANDOFF_STA) -threads 1 -no_init -no_splash -exit scripts/worst_paths.tcl > $(WORST_PATHS:.txt=.log) 2>&1 \
 		|| { tail -5 $(WORST_PATHS:.txt=.log); exit 1; }

@@ -27,6 +27,20 @@ REVISIONS = {
     "base": "Base revision, without write-to-read forwarding.",
     "final": "Final revision, with write-to-read forwarding in the scheduler. The quadrant's files are "
     "the base revision's, because its one layout serves both tops.",
+    "eco1": "Base revision of release 1.3, which is release 1.2's base top with the write error change made in "
+    "the metal and via layers only. The top ships on release 1.2's base partitions, unchanged, whose views here "
+    "come from the same layouts as the base revision's.",
+    "final-eco1": "Final revision of release 1.3, which is release 1.2's final top with the write error change "
+    "made in the metal and via layers only. The top ships on release 1.2's partitions of the final revision "
+    "(the base quadrant and the final scheduler), unchanged, whose views here come from the same layouts as the "
+    "final revision's.",
+}
+# lists beside the top's views, by revision
+LISTS = {
+    "base": ("chains",),
+    "final": ("chains",),
+    "eco1": ("chains", "masks"),
+    "final-eco1": ("chains", "masks"),
 }
 GDS_CONTENTS = {
     "ls_quad": "with the kit's cells, the SRAM macros as empty cells",
@@ -217,6 +231,82 @@ def check_sdc(path, level, mode):
     return description
 
 
+def check_chains(path, level, _):
+    chains = {}
+    for number, line in enumerate(read_text(path).split("\n"), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) not in (5, 7):
+            raise ViewError(f"line {number} has {len(fields)} fields, not 5 or 7")
+        chain = re.fullmatch(r"scan_in\[(\d+)\]", fields[0])
+        if not chain:
+            raise ViewError(f"line {number} starts with {fields[0]}, not scan_in[N]")
+        if fields[1] != f"scan_out[{chain.group(1)}]":
+            raise ViewError(f"line {number} pairs {fields[0]} with {fields[1]}")
+        if not re.fullmatch(r"[1-9]\d*", fields[2]):
+            raise ViewError(f"line {number} gives the length {fields[2]}, not a count of flops")
+        if len(fields) == 7 and (fields[5] != "parity" or fields[6] not in ("0", "1")):
+            raise ViewError(f"line {number} ends with {fields[5]} {fields[6]}, not parity 0 or 1")
+        if fields[0] in chains:
+            raise ViewError(f"line {number} lists {fields[0]} again")
+        chains[fields[0]] = int(fields[2])
+    if not chains:
+        raise ViewError("lists no chain")
+
+    numbers = sorted(int(name[len("scan_in[") : -1]) for name in chains)
+    lengths = sorted(chains.values())
+    listed = (
+        f"{len(chains)} chains from scan_in[{numbers[0]}] to scan_in[{numbers[-1]}] "
+        f"of {lengths[0]} to {lengths[-1]} flops"
+    )
+    if len(chains) == 1:
+        listed = f"1 chain on scan_in[{numbers[0]}] of {lengths[0]} flops"
+    return (
+        f"Scan chains of the {LEVELS[level]}, one a line with its scan input and output, length, first and last "
+        f"flop and, where given, its inversion parity: {listed}"
+    )
+
+
+MASKS_HEADER = "layer,gds,shapes_differing,area_um2"
+
+
+def check_masks(path, level, _):
+    lines = [line.strip() for line in read_text(path).split("\n") if line.strip()]
+    if not lines or lines[0] != MASKS_HEADER:
+        raise ViewError(f"does not start with the line {MASKS_HEADER}")
+    layers = {}
+    changed = []
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 4:
+            raise ViewError(f"has {len(fields)} fields in the line {line}")
+        name, number, shapes, area = fields
+        if not re.fullmatch(r"\d+/\d+", number):
+            raise ViewError(f"layer {name} gives the GDS layer {number}, not LAYER/DATATYPE")
+        if number in layers:
+            raise ViewError(f"lists the GDS layer {number} again")
+        if not re.fullmatch(r"\d+", shapes):
+            raise ViewError(f"layer {name} gives the shape count {shapes}")
+        if not re.fullmatch(r"\d+\.\d+", area):
+            raise ViewError(f"layer {name} gives the area {area}, not a number of square micrometres")
+        if int(shapes) == 0 and float(area) != 0:
+            raise ViewError(f"layer {name} has no differing shape but an area of {area}")
+        layers[number] = name
+        if int(shapes):
+            changed.append(name)
+    if not layers:
+        raise ViewError("lists no layer")
+
+    differing = f"none of {len(layers)} layers differs"
+    if changed:
+        differing = f"{len(changed)} of {len(layers)} layers differ ({', '.join(changed)})"
+    return (
+        f"Masks of the {LEVELS[level]} against release 1.2's GDS of the same revision, layer by layer with the "
+        f"count and area of differing shapes: {differing}"
+    )
+
+
 VIEWS = (
     ("GDS", check_gds),
     ("LEF", check_lef),
@@ -224,10 +314,17 @@ VIEWS = (
     ("SPEF", check_spef),
     ("netlist", check_netlist),
     ("SDC", check_sdc),
+    ("chains", check_chains),
+    ("masks", check_masks),
 )
+LIST_FILES = {
+    "chains": "scan_chains.txt",
+    "masks": "masks.csv",
+}
+LIST_LEVEL = "ukiah_ls"
 
 
-def expected_views():
+def expected_views(revision):
     for level in LEVELS:
         yield f"{level}/{level}.gds", "GDS", "-", level
         yield f"{level}/{level}.lef", "LEF", "-", level
@@ -238,6 +335,8 @@ def expected_views():
         yield f"{level}/{level}.v", "netlist", "-", level
         for mode in MODES:
             yield f"{level}/{level}_{mode}.sdc", "SDC", mode, level
+    for view in LISTS[revision]:
+        yield f"{LIST_LEVEL}/{LIST_LEVEL}_{LIST_FILES[view]}", view, "-", LIST_LEVEL
 
 
 def sha256(path):
@@ -255,7 +354,7 @@ def main():
     arguments = parser.parse_args()
 
     checks = dict(VIEWS)
-    expected = list(expected_views())
+    expected = list(expected_views(arguments.revision))
     rows = []
     errors = []
     for relative, view, corner, level in expected:

@@ -14,6 +14,20 @@ link_design $level
 read_sdc $folder/$level/${level}_$mode.sdc
 read_spef $folder/$level/${level}_$corner.spef
 
+# Paths from the ports named in EXCLUDE_FROM, such as the scan ports in mission mode, can be
+# left out of the list.
+set excluded {}
+if {[info exists ::env(EXCLUDE_FROM)] && $::env(EXCLUDE_FROM) ne ""} {
+  foreach pattern $::env(EXCLUDE_FROM) {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      error "no port matches $pattern"
+    }
+    lappend excluded {*}$ports
+  }
+  set_false_path -from $excluded
+}
+
 # paths
 # Every group gives its own worst endpoints, so the worst endpoints of all groups together
 # are among them.
@@ -334,7 +348,8 @@ foreach row $rows {
 }
 
 set stream [open $::env(RESULT).new w]
-puts $stream "worst [llength $worst] setup paths of $level, revision $::env(REVISION), mode $mode, corner $corner, in ps\n"
+set leaving [expr {[llength $excluded] ? ", none from the ports $::env(EXCLUDE_FROM)" : ""}]
+puts $stream "worst [llength $worst] setup paths of $level, revision $::env(REVISION), mode $mode, corner $corner$leaving, in ps\n"
 puts $stream [join $table \n]
 puts $stream "\nThe skew is the capture latency less the launch latency, with the reconvergence pessimism.
 The port delay holds the external delays and the drive of an input port. At a partition pin
