@@ -92,21 +92,46 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
 ci: test-model bench bench-eco1 check-final-rtl check-eco1-sources $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
 
-# every level of both revisions to GDS and its hand-off views, the whole sign-off of each
-# level, then the project's own checks on each revision, and the hand-off constraints read
-# alone against the figures that the sign-off runs recorded
-# The sign-off runs go in order, since a top's run needs its partitions' runs, and the own
-# checks of each revision run beside them on the same layouts.
+# every level of both revisions to GDS and its hand-off views, the changed tops of release 1.3,
+# the whole sign-off of each configuration, then the project's own checks on each revision, and
+# the hand-off constraints read alone against the figures that the sign-off runs recorded
+# A top's run needs its partitions' runs, so the runs follow that order, at most four at once,
+# and the own checks of each revision share the same jobs on the same layouts.
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1
-SIGNOFF_PREREQUISITES ?= handoff eco1-synth eco1-layout eco1-gds
-signoff: $(SIGNOFF_PREREQUISITES)
-	status=0; $(MAKE) -k -j3 signoff-runs own-checks own-checks-final || status=1; \
-	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; exit $$status
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1
 
-.PHONY: signoff-runs
-signoff-runs:
-	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml --record || status=1; done; \
+# The layouts are built in steps, each a make of its own that shares the jobs of make -j, because
+# the change's stages read routed files without naming them as prerequisites.
+SIGNOFF_STEPS ?= "handoff-base handoff-final" "eco1-synth eco1-layout" "eco1-gds eco1-chains eco1-views" eco1-masks \
+	"handoff-eco1 handoff-final-eco1"
+signoff:
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || exit 1; done
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; $(MAKE) check-pins-eco1 || status=1; \
 	exit $$status
+
+SIGNOFF_NEEDS_ukiah_ls := ls_quad ls_sched
+SIGNOFF_NEEDS_ukiah_ls_eco1 := ls_quad ls_sched
+SIGNOFF_NEEDS_ukiah_ls_final := ls_quad ls_sched_final
+SIGNOFF_NEEDS_ukiah_ls_final_eco1 := ls_quad ls_sched_final
+define signoff_run
+.PHONY: signoff-run-$(1)
+signoff-run-$(1): $$(addprefix signoff-run-,$$(SIGNOFF_NEEDS_$(1)))
+	@mkdir -p $$(BUILD)/signoff-runs && rm -f $$(BUILD)/signoff-runs/$(1).status
+	$$(SIGNOFF) run signoff/$(1).toml --record > $$(BUILD)/signoff-runs/$(1).log 2>&1; \
+		echo $$$$? > $$(BUILD)/signoff-runs/$(1).status; tail -n 1 $$(BUILD)/signoff-runs/$(1).log
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
+
+# A failed partition run still lets its tops run, and the runs fail together at the end.
+.PHONY: signoff-runs
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+		echo "$$config: exit $$(cat $(BUILD)/signoff-runs/$$config.status 2>/dev/null || echo none), \
+			$$(tail -n 1 $(BUILD)/signoff-runs/$$config.log 2>/dev/null)"; \
+		test "$$(cat $(BUILD)/signoff-runs/$$config.status 2>/dev/null)" = 0 || status=1; \
+	done; exit $$status
 
 # small layout pictures for the documents, made from each level's routed picture, with the
 # spare groups framed
@@ -121,10 +146,23 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call picture_level,$(level))))
 
 -include scripts/checks.mk
--include scripts/timing.mk
 -include scripts/handoff.mk
+-include scripts/timing.mk
 include flow/eco.mk
 include flow/metal_eco.mk
+
+# release 1.3's change on the base top, zoomed on the register file's corner: the nets that
+# the change routed filled in yellow, the spare cells that it took framed in magenta
+ECO1_PICTURE := doc/layout/ukiah_ls_eco1_change.png
+$(ECO1_PICTURE): flow/eco1_picture.tcl eco/eco1/ukiah_ls.edits
+	@test -f $(ECO1_OUT_base)/10_finish.def || { echo "no changed top $(ECO1_OUT_base)/10_finish.def"; exit 1; }
+	LEVEL=ukiah_ls PLATFORM_DIR=$(PNR_PLATFORM) BLOCK_DIR=$(ECO1_START_base) DEF=$(ECO1_OUT_base)/10_finish.def \
+		NETS=$(ECO1_OUT_base)/eco_nets.txt EDITS=eco/eco1/ukiah_ls.edits IMAGE=$(ECO1_OUT_base)/change.png RESOLUTION=0.02 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/eco1_picture.tcl > $(ECO1_OUT_base)/picture.log 2>&1 \
+		|| { tail -20 $(ECO1_OUT_base)/picture.log; exit 1; }
+	convert $(ECO1_OUT_base)/change.png -fill '#ffff00' -stroke '#ffff00' -strokewidth 10 -draw "$$(cat $(ECO1_OUT_base)/change.png.wires)" \
+		-fill none -stroke '#ff00ff' -strokewidth 16 -draw "$$(cat $(ECO1_OUT_base)/change.png.cells)" \
+		-resize 900x900 -colors 32 PNG8:$@
 
 # the package at 16 banks: elaboration and testbench runs outside sign-off
 BANKS16 := $(BUILD)/banks16

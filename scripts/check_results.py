@@ -99,13 +99,13 @@ def check_timing(args):
         if values["parasitics"] != "extracted":
             estimates.add(f"parasitics are {values['parasitics']}, not extracted")
         else:
-            # input ports that drive nothing and outputs on no net have nothing to annotate
+            # input ports and outputs that drive nothing have nothing to annotate
             missing = (number(values, "unannotated_drivers", result) - number(values, "unloaded_inputs", result)
                        - number(values, "open_outputs", result))
             if missing != 0:
                 failures.append(f"{result}: {values['unannotated_drivers']} drivers without parasitics, "
                                 f"{values['unloaded_inputs']} of them input ports that drive nothing, "
-                                f"{values['open_outputs']} outputs on no net")
+                                f"{values['open_outputs']} outputs that drive nothing")
         if values["clocks"] != "propagated":
             estimates.add("clocks are ideal, because no level has a clock tree yet")
         print(f"| {values['mode']} | {values['corner']} | {values['parasitics']} | {values['clocks']} | "

@@ -17,22 +17,24 @@ set_propagated_clock [all_clocks]
 
 # latency of every register and macro clock pin
 # Each sink counts at its rising edge, midway between the early and late arrival.
-# The spare flip-flops' clock pins are tied low by plan, so they are counted apart.
+# The spare flip-flops' clock pins are tied low by plan, so they are counted apart until a
+# change puts one on a clock.
 set latencies [dict create]
 set unclocked {}
 set spares 0
 foreach pin [all_registers -clock_pins] {
-  if {[regexp {(^|/)spare_g[0-9]+_[^/]*/[^/]+$} [get_full_name $pin]]} {
-    incr spares
-    continue
-  }
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set found 0
   foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
     dict lappend latencies $clock [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
     set found 1
   }
-  if {!$found} {
+  if {$found} {
+    continue
+  }
+  if {[regexp {(^|/)spare_g[0-9]+_[^/]*/[^/]+$} [get_full_name $pin]]} {
+    incr spares
+  } else {
     lappend unclocked [get_full_name $pin]
   }
 }

@@ -17,9 +17,18 @@ proc write_result {} {
 }
 
 # libraries
-# The partitions are read as netlists, so their timing views stay out of the session.
+# The partitions are read as netlists, so their timing views stay out of the session. The
+# sequential cells come from SEQ_DIR, whose clock gates pass the rising edge with the scan
+# enable held high, as in shift mode.
 set block_levels {}
 foreach file [liberty_files $corner] {
+  set name [file tail $file]
+  if {[string match *_SEQ_* $name]} {
+    set file $::env(SEQ_DIR)/$name
+    if {![file exists $file]} {
+      error "no sequential cells $file"
+    }
+  }
   read_liberty $file
 }
 

@@ -116,7 +116,7 @@ def main():
         if values["unannotated_drivers"] > values["unloaded_inputs"] + values["open_outputs"]:
             faults.append(
                 f"{name}: {values['unannotated_drivers']} drivers without parasitics, "
-                f"{values['unloaded_inputs']} of them unloaded inputs, {values['open_outputs']} outputs on no net"
+                f"{values['unloaded_inputs']} of them unloaded inputs, {values['open_outputs']} outputs that drive nothing"
             )
         for key, text in (
             ("unconstrained_endpoints", "unconstrained endpoints"),

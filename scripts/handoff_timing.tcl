@@ -23,14 +23,21 @@ if {[catch {read_sdc $sdc} message]} {
 puts "handoff_timing: read $sdc"
 read_spef $folder/$level/${level}_$corner.spef
 
-# Output pins on no net, such as the spare cells', have nothing to annotate.
+# Output pins on no net, such as the spare cells', and on a net without loads, such as the
+# logic that a metal-only change leaves behind, have nothing to annotate.
 proc open_outputs {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set count 0
   foreach line [split $text \n] {
     if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
       set pin [get_pins -quiet $name]
-      if {$pin != "" && [lsearch -exact {"" NULL} [get_nets -quiet -of_objects $pin]] >= 0} {
+      if {$pin == ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[lsearch -exact {"" NULL} $net] >= 0} {
+        incr count
+      } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
         incr count
       }
     }

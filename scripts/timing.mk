@@ -89,7 +89,7 @@ $(POWER)/inputs.txt: $(filter $(LAYOUT_CHECK_EXTRACTED),$(foreach level,$(LAYOUT
 # $(call layout_check_flat,CHECK,CORNER,SCRIPT,ENVIRONMENT)
 define layout_check_flat
 @mkdir -p $(@D)
-$(call layout_check_env,$(1)) CORNER=$(2) PARASITICS=$(LAYOUT_CHECK_PARASITICS) \
+$(call layout_check_env,$(1)) CORNER=$(2) PARASITICS=$(LAYOUT_CHECK_PARASITICS) SEQ_DIR=$(HANDOFF_LIBERTY) \
 	CLOCK_TREE_FANOUT=$(LAYOUT_CHECK_TREE_FANOUT) RESULT=$@ REPORT=$(@:.txt=.rpt) $(4) \
 	$(foreach level,$(LAYOUT_CHECK_LEVELS),NETLIST_$(level)=$(LAYOUT_CHECK_INPUTS)/$(level).v \
 	SPEF_$(level)=$(call layout_check_spef,$(level),$(2))) \
@@ -97,7 +97,7 @@ $(call layout_check_env,$(1)) CORNER=$(2) PARASITICS=$(LAYOUT_CHECK_PARASITICS) 
 @test -f $@
 endef
 layout_check_flat_inputs = $(LAYOUT_CHECK_NETLISTS) $(foreach level,$(LAYOUT_CHECK_LEVELS),$(call layout_check_spef,$(level),$(1))) \
-	scripts/flat_design.tcl $(LAYOUT_CHECK_FLOW) flow/settings/$(LAYOUT_CHECK_TOP).tcl
+	scripts/flat_design.tcl $(LAYOUT_CHECK_FLOW) flow/settings/$(LAYOUT_CHECK_TOP).tcl $(filter %_$(1)_nldm_220123.lib,$(HANDOFF_SEQ))
 
 # flat timing, one session for each mode and corner
 define layout_check_timing
@@ -128,6 +128,35 @@ check-clock-tree: $(LAYOUT_CHECK_CLOCK)
 	$(layout_check_results) clock --insertion clk=595 clk_axi=714 --skew 100 \
 		--results $(LAYOUT_CHECK_CLOCK) --logs $(LAYOUT_CHECK_CLOCK:.txt=.log) > $(LAYOUT_CHECK_DIR)/clock_tree.md; \
 		status=$$?; cat $(LAYOUT_CHECK_DIR)/clock_tree.md; exit $$status
+
+# every path into and out of release 1.3's write error flag and into the STATUS bit 2 read
+# register, setup at SS and hold at FF in each mode
+define layout_check_new_paths
+$$(LAYOUT_CHECK_DIR)/new_paths/$(1)_$(2).txt: $$(call layout_check_flat_inputs,$(2)) constraints/$$(LAYOUT_CHECK_TOP)/$(1).sdc \
+		scripts/new_paths.tcl
+	$$(call layout_check_flat,new_paths,$(2),scripts/new_paths.tcl,MODE=$(1))
+endef
+$(foreach mode,$(LAYOUT_CHECK_MODES),$(foreach corner,$(LAYOUT_CHECK_CORNERS),$(eval $(call layout_check_new_paths,$(mode),$(corner)))))
+LAYOUT_CHECK_NEW_PATHS := $(foreach mode,$(LAYOUT_CHECK_MODES),$(foreach corner,$(LAYOUT_CHECK_CORNERS),$(LAYOUT_CHECK_DIR)/new_paths/$(mode)_$(corner).txt))
+
+.PHONY: new-paths
+new-paths: $(LAYOUT_CHECK_NEW_PATHS) scripts/new_paths.py
+	$(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(LAYOUT_CHECK_NEW_PATHS) > $(LAYOUT_CHECK_DIR)/new_paths.md; \
+		status=$$?; cat $(LAYOUT_CHECK_DIR)/new_paths.md; exit $$status
+
+# One copy of a result gets a negative slack and another loses its last line, and the table
+# must fail on each.
+NEW_PATHS_BAD := $(LAYOUT_CHECK_DIR)/new_paths_bad
+.PHONY: new-paths-bad
+new-paths-bad: $(LAYOUT_CHECK_NEW_PATHS)
+	@rm -rf $(NEW_PATHS_BAD) && mkdir -p $(NEW_PATHS_BAD)
+	awk '!done && $$1 == "path" { $$4 = -1.5; done = 1 } { print }' $(LAYOUT_CHECK_DIR)/new_paths/func_FF.txt > $(NEW_PATHS_BAD)/negative.txt
+	! $(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(NEW_PATHS_BAD)/negative.txt > $(NEW_PATHS_BAD)/negative.md
+	grep -q '^FAIL func hold .*: -1.5 ps$$' $(NEW_PATHS_BAD)/negative.md
+	sed '$$d' $(LAYOUT_CHECK_DIR)/new_paths/shift_SS.txt > $(NEW_PATHS_BAD)/cut.txt
+	! $(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(NEW_PATHS_BAD)/cut.txt > $(NEW_PATHS_BAD)/cut.md
+	grep -q 'cut.txt: the session did not finish' $(NEW_PATHS_BAD)/cut.md
+	@echo "the negative slack and the cut result were found"
 
 # hold of the partitions flat and alone, and the earliest arrival at their inputs
 # These figures set the hold margin of the flow and the partitions' minimum input budgets.
@@ -249,8 +278,8 @@ layout-checks: check-timing check-clock-tree check-vt check-utilization check-ir
 # every own check on the routed levels
 # Each check runs in a make of its own and in this order, so that a failure leaves the rest
 # to run and the drop takes the activity that the idle power check has just written.
-OWN_CHECKS = $(addprefix check-scan-,$(CHECK_LEVELS)) check-xcheck check-idle-power check-timing check-clock-tree \
-	check-vt check-utilization check-ir check-spares
+OWN_CHECKS = $(addprefix check-scan-,$(CHECK_LEVELS)) check-xcheck check-xcheck-netlist check-idle-power check-timing \
+	check-clock-tree check-vt check-utilization check-ir check-spares
 
 .PHONY: own-checks
 own-checks:
@@ -277,5 +306,34 @@ own-checks-final:
 		SCAN_CHAINS_ukiah_ls=$(OWN_CHECKS_FINAL_CHAINS) XCHECK_OVERRIDE="$(OWN_CHECKS_FINAL_RTL)" \
 		SPARES_RECORD_ls_sched=$(OWN_CHECKS_FINAL_PNR)/ls_sched/spares.csv SPARES_RECORD_ukiah_ls=$(BUILD)/pnr/ukiah_ls/spares.csv \
 		CHECK_BENCH_PLUSARGS=+final LAYOUT_CHECK_SCHED_UTILIZATION=58
+
+# the same checks on the changed tops of release 1.3, and their pins
+# Each changed top ships on its revision's partitions of release 1.2, and takes the changed
+# register file, its bench and its four-state bench, with the table of the change's paths.
+# The spare check is left out, because it holds every spare to its tie cells and the change
+# has taken 12 of the top's spares.
+OWN_CHECKS_ECO1 = $(filter-out check-spares,$(OWN_CHECKS)) new-paths
+OWN_CHECKS_ECO1_RTL := eco1/rtl/ls_axil_regs.sv
+own_checks_eco1 = OWN_CHECKS="$(OWN_CHECKS_ECO1)" XCHECK_BENCH=eco1/tb/xcheck_tb.sv CHECK_BENCH=eco1/tb/ukiah_ls_tb.sv \
+	SIM_INCLUDE="eco1/tb tb"
+
+.PHONY: own-checks-eco1 own-checks-final-eco1 check-pins-eco1
+own-checks-eco1:
+	$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-eco1 CHECK_LAYOUT_ukiah_ls=$(ECO1_OUT_base) \
+		XCHECK_OVERRIDE="$(OWN_CHECKS_ECO1_RTL)" CHECK_BENCH_PLUSARGS=+release=1.3 $(own_checks_eco1)
+
+own-checks-final-eco1:
+	@test -n "$(OWN_CHECKS_FINAL_RTL)" || { echo "no final RTL files named"; exit 1; }
+	$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-final-eco1 CHECK_BLOCK_DIR=$(OWN_CHECKS_FINAL_PNR) \
+		CHECK_LAYOUT_ls_sched=$(OWN_CHECKS_FINAL_PNR)/ls_sched CHECK_LAYOUT_ukiah_ls=$(ECO1_OUT_final) \
+		XCHECK_OVERRIDE="$(OWN_CHECKS_FINAL_RTL) $(OWN_CHECKS_ECO1_RTL)" CHECK_BENCH_PLUSARGS="+final +release=1.3" \
+		LAYOUT_CHECK_SCHED_UTILIZATION=58 $(own_checks_eco1)
+
+# pins of the changed tops between the revisions and against release 1.1
+check-pins-eco1:
+	status=0; for check in check-pins check-pins-release; do \
+		$(MAKE) --no-print-directory $$check CHECKS=$(BUILD)/checks-eco1 PINS_TOP_BASE=$(ECO1_OUT_base)/10_finish.def \
+			PINS_TOP_FINAL=$(ECO1_OUT_final)/10_finish.def || status=1; \
+	done; exit $$status
 
 .DEFAULT_GOAL := $(LAYOUT_CHECK_DEFAULT_GOAL)
