@@ -59,3 +59,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 013,2026-12-24,all,hand-off SDC,,,,,,,b0fa2ce,"make signoff: every figure within 1.6 ps, but the check took the spare flip-flops' tied clocks as gaps: FAIL"
 013,2026-12-24,all,hand-off SDC,,,,,,,1b3eadc,"fixed check on a rebuild of 1b3eadc (same layouts and views as run 013): PASS, top within 1.6 ps, partitions exact; CI passed in 6 min 45 s"
 014,2026-12-24,ukiah_ls,metal change,39.27,0,14.29,0,0,,fff906f,"write error change on both tops: 12 spares, 52 nets on M1-M4 and V1-V3, others held; flow timing SS setup (scan_en low) and FF hold; frozen, equiv, rtl, bench, mutants PASS; whole sign-off not run"
+015,2026-12-24,ukiah_ls,release 1.3,23.1,0,14.1,0,0,,4597464,"make -j2 signoff on a clean checkout (112 min), then --release on all seven configurations; ukiah_ls_eco1 SIGNOFF PASS, frozen 1 cell counted (tie cell gaining its first connection), 52 nets rerouted; chain 60 at 56, parity 0; new paths hold at least +31.0 ps FF"
+015,2026-12-24,ukiah_ls_final,release 1.3,26.8,0,14.1,0,0,,4597464,"ukiah_ls_final_eco1 SIGNOFF PASS on the same run; skew 98.4 ps SS as in release 1.2; the five release 1.2 configurations PASS again"

@@ -69,6 +69,25 @@ ukiah_ls,setup_slack_ns,0.023092
 ukiah_ls,synth_cells,3753
 ukiah_ls,timed_endpoints,9604
 ukiah_ls,wire_length_um,420843
+ukiah_ls_eco1,bench_idle_end_ns,7514.53
+ukiah_ls_eco1,bench_idle_start_ns,6014.53
+ukiah_ls_eco1,bench_sustained_accesses_per_cycle,2.9577
+ukiah_ls_eco1,bench_unblocked_read_latency_cycles,8
+ukiah_ls_eco1,bench_workload_end_ns,5913.28
+ukiah_ls_eco1,bench_workload_start_ns,913.281
+ukiah_ls_eco1,cell_area_um2,1365.65
+ukiah_ls_eco1,core_area_um2,150944
+ukiah_ls_eco1,die_area_um2,154349
+ukiah_ls_eco1,excepted_endpoints,28
+ukiah_ls_eco1,exceptions,10
+ukiah_ls_eco1,hold_slack_ns,0.014078
+ukiah_ls_eco1,max_delays_ns,3.75
+ukiah_ls_eco1,period_ns,1.25
+ukiah_ls_eco1,power_mw,105.657
+ukiah_ls_eco1,setup_slack_ns,0.023092
+ukiah_ls_eco1,synth_cells,3764
+ukiah_ls_eco1,timed_endpoints,9608
+ukiah_ls_eco1,wire_length_um,421522
 ukiah_ls_final,bench_idle_end_ns,7514.53
 ukiah_ls_final,bench_idle_start_ns,6014.53
 ukiah_ls_final,bench_sustained_accesses_per_cycle,2.9552
@@ -88,3 +107,22 @@ ukiah_ls_final,setup_slack_ns,0.02679
 ukiah_ls_final,synth_cells,3753
 ukiah_ls_final,timed_endpoints,9604
 ukiah_ls_final,wire_length_um,421008
+ukiah_ls_final_eco1,bench_idle_end_ns,7514.53
+ukiah_ls_final_eco1,bench_idle_start_ns,6014.53
+ukiah_ls_final_eco1,bench_sustained_accesses_per_cycle,2.9552
+ukiah_ls_final_eco1,bench_unblocked_read_latency_cycles,8
+ukiah_ls_final_eco1,bench_workload_end_ns,5913.28
+ukiah_ls_final_eco1,bench_workload_start_ns,913.281
+ukiah_ls_final_eco1,cell_area_um2,1386.51
+ukiah_ls_final_eco1,core_area_um2,150944
+ukiah_ls_final_eco1,die_area_um2,154349
+ukiah_ls_final_eco1,excepted_endpoints,28
+ukiah_ls_final_eco1,exceptions,10
+ukiah_ls_final_eco1,hold_slack_ns,0.014078
+ukiah_ls_final_eco1,max_delays_ns,3.75
+ukiah_ls_final_eco1,period_ns,1.25
+ukiah_ls_final_eco1,power_mw,105.894
+ukiah_ls_final_eco1,setup_slack_ns,0.02679
+ukiah_ls_final_eco1,synth_cells,3764
+ukiah_ls_final_eco1,timed_endpoints,9608
+ukiah_ls_final_eco1,wire_length_um,421687
