@@ -239,21 +239,26 @@ random inputs (no mismatch). Rows R4-1 to R4-7 are its findings.
        ``clear``, and its inversion parity changes. A pattern shifted with release 1.2's chain list comes out of
        ``scan_out[60]`` one cycle late and inverted, and the integration notes still give 55 flip-flops.
      - high
-     - The changed tops need their own chain list, and the integration notes their chain 60. Open.
-     - Not yet covered: the scan shift simulation and the four-state check are not yet run on the changed netlists.
+     - The changed tops' chain lists give chain 60 at 56 flip-flops with parity 0 (``eco/eco1/scan_chains.edits``,
+       ``make eco1-chains``), and the integration notes give chain 60 of each release. Closed.
+     - The scan shift simulation through every chain of both changed netlists against those lists, and the four-state
+       check on the changed RTL and routed netlists, in ``make own-checks-eco1`` and ``own-checks-final-eco1`` (run
+       015).
    * - R4-2
      - The spare flip-flop's clock is a branch of about 20 um on M2 to M4 from the nearest sink of the register file's
        ``clk_axi`` leaf, with the default wire rule, and no tree repair follows. Its own output and the reset
        synchronizer reach its data input in short paths, so a late clock costs hold at FF.
      - medium
-     - None in the layout. The router's estimate of the worst hold is unchanged (+14.29 ps at FF).
-     - Sign-off timing of ``ukiah_ls_eco1`` and ``ukiah_ls_final_eco1`` and the skew check with the new sink; not
-       yet run in full.
+     - None in the layout. The flag is the latest ``clk_axi`` sink (464.5 ps at SS, against 462.9 ps before), and its
+       hold paths at FF hold +31.0 ps (scan input from ``s_axil_rdata[7]``), +37.5 ps (its output into ``clear``'s scan
+       input), +63.7 ps (its own output) and +100.2 ps (reset synchronizer). Closed.
+     - ``make new-paths`` on sign-off's extraction in both modes, the skew check with the new sink, and sign-off
+       timing of ``ukiah_ls_eco1`` and ``ukiah_ls_final_eco1`` (hold +14.1 ps at FF, as in release 1.2), run 015.
    * - R4-3
      - The route check finds a wire loop on group 8's low tie, which the finish stage lists and does not count.
      - low
      - Listed in the finish log and the run record. A loop between two points of one constant carries no signal.
-     - The finish stage's ``wiring_tie_loop`` line; sign-off's DRC and LVS of the changed tops, not yet run.
+     - The finish stage's ``wiring_tie_loop`` line; sign-off's DRC and LVS of both changed tops pass (run 015).
    * - R4-4
      - The edits' comment gave the read index bits 1 and 0 swapped. Edits made from the comment would show the bit on
        ``CTRL`` reads instead of ``STATUS``. The gates themselves select index 2.

@@ -47,7 +47,13 @@ Hand-off views
 
 ``make handoff`` builds the views of both revisions from their routed databases into ``build/handoff/base/LEVEL`` and
 ``build/handoff/final/LEVEL``, with a manifest of each revision's files. The chip takes the top's views of the revision
-that it is built with. The partitions' views are delivered with them, because the top was built from them.
+that it is built with. The partitions' views are delivered with them, because the top was built from them. From
+release 1.3 the tops carry the write error change, made in metal alone on release 1.2's routed tops, and ship on
+release 1.2's partitions unchanged. Their views go into ``build/handoff/eco1/LEVEL`` (base revision) and
+``build/handoff/final-eco1/LEVEL`` (final revision), with the partitions' files copied from release 1.2's layouts.
+Each top's folder also holds its scan chain list (``ukiah_ls_scan_chains.txt``, see "Scan chains"), and each changed
+top's folder its mask list (``ukiah_ls_masks.csv``), the layers whose shapes differ from release 1.2's GDS, with the
+count and area of the differing shapes.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +97,10 @@ that it is built with. The partitions' views are delivered with them, because th
      - the same layout and views as the base
 
 The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
-again for the final revision, because the scheduler inside them has changed.
+again for the final revision, because the scheduler inside them has changed. The changed tops keep release 1.2's
+outline and pins and every layer from V4 up, and change M1 to M4 and V1 to V3. Their GDS, netlist, Liberty, SPEF and
+chain list must be taken again, and a chip that already holds release 1.2's top needs new masks for those seven
+layers only.
 
 The SRAM's Liberty is a typical view only, so each timing figure of a path through an SRAM rests on it and is an
 estimate.
@@ -571,7 +580,7 @@ adds no scan port, so the hookup is the same for both revisions and only the sch
    * - ``ukiah_ls``
      - 60 to 63
      - 1,066
-     - 55 (chain 60, the ``clk_axi`` registers), 337 (chains 61 to 63)
+     - 55 (chain 60, the ``clk_axi`` registers; 56 in release 1.3), 337 (chains 61 to 63)
      - run 013, both revisions
 
 The spare flip-flops (see "Spare cells") are on no chain and are not counted above. The lengths are traced in the
@@ -580,8 +589,24 @@ beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in
 400. The shift simulation through every chain passes on both revisions (run 013).
 
 The write error change of release 1.3 puts group 9's spare flip-flop into chain 60 of both tops, between
-``s_axil_rdata[7]`` and ``clear``, so chain 60 holds 56 flip-flops there and its inversion parity changes. The chain
-list and the shift simulation of the changed tops are not yet made (run 014).
+``s_axil_rdata[7]`` and ``clear``. Every flip-flop of the kit drives its scan output from QN, so the flag turns the
+chain's inversion parity as well as lengthening it. The changed tops' chain list gives the chain's parity, and is
+delivered with the top's views (``ukiah_ls_scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - chain 60
+     - inversion parity (``scan_out[60]`` against ``scan_in[60]``)
+   * - 1.0 to 1.2
+     - 55
+     - 1
+   * - 1.3
+     - 56
+     - 0
+
+The shift simulation through every chain of both changed tops passes (run 015).
 
 Spare cells
 -----------

@@ -5,6 +5,66 @@ A release is the commit whose ``make signoff``, from a clean checkout with an em
 its entry, and the ``signoff run --release`` of each configuration on that checkout. Each entry is written in the commit
 after the run, because a commit cannot name its own hash. The commit's files rebuild every result of the release.
 
+Release 1.3
+-----------
+
+Commit 4597464, run 015 (``runs/015-release-1.3.rst``). A write to a read-only register (``ID``, ``STATUS`` and the five
+counters) is answered with SLVERR, and ``STATUS`` bit 2, ``WRITE_ERROR``, keeps the error until a write of 1 to
+``CLEAR`` bit 0 or the AXI4-Lite reset, as the interface document's "AXI4-Lite registers" and "Resets" sections give
+it; releases 1.0 to 1.2 accept such writes with OKAY. Both revisions carry the change. It is made on release 1.2's
+routed top of each revision in metal alone, from 12 spare cells of groups 8 and 9, and the tops ship on release 1.2's
+partitions unchanged.
+
+The masks that change against release 1.2, the same for both tops, are M1, V1, M2, V2, M3, V3 and M4. M2 to M4 and
+V1 to V3 carry the new and rerouted wires, and M1 changes only in the 18 x 22 nm pads of the vias on the cells' pins.
+Every cell, every pin and the outline, and every layer from V4 up, are release 1.2's. Scan chain 60 holds 56
+flip-flops with inversion parity 0, against 55 and 1 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+     - setup SS / hold FF (ps)
+   * - ``ls_quad`` (every revision)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +184.9 / +18.0
+   * - ``ls_sched``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +56.3 / +20.3
+   * - ``ls_sched_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +59.4 / +13.6
+   * - ``ukiah_ls`` (release 1.2 base top)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +23.1 / +14.1
+   * - ``ukiah_ls_final`` (release 1.2 final top)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +26.8 / +14.1
+   * - ``ukiah_ls_eco1`` (release 1.3 base top)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +23.1 / +14.1
+   * - ``ukiah_ls_final_eco1`` (release 1.3 final top)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +26.8 / +14.1
+
+Closed: the sign-off command at all seven configurations; the own checks of the changed tops (scan shift through
+every chain, four-state on RTL and routed netlists, flat timing, clocks with the flag as a ``clk_axi`` sink, idle
+ratio, drop, pins against release 1.1 and between the revisions) and every path into and out of the flag; the
+hand-off views of the changed tops with their chain and mask lists.
+
+Open: the base scheduler's routed utilization, 50.32% against 49% +- 1, as in release 1.2, so ``make signoff`` exits 2
+on the base revisions' own checks. The final revision's skew across the hierarchy stays at 98.4 ps at SS against 100
+ps. The spare check is not run on the changed tops, whose used spares no longer meet its tie rules.
+
 Release 1.2
 -----------
 
