@@ -20,7 +20,7 @@ foreach sram $srams {
 }
 
 # clock tree
-clock_tree_synthesis -max_skew $cts_max_skew
+clock_tree_synthesis -max_skew $cts_max_skew {*}[tool_clock_tree_options $cts_slew_ratio]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 report_clock_arrivals $repair_corners
@@ -318,7 +318,7 @@ estimate_parasitics -placement
 # Setup is repaired in mission mode, with scan_en held low. Hold is repaired with scan_en
 # free, so that the shift paths into the scan inputs get their hold too.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_after_tree
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 if {[llength $boundary] > 0} {

@@ -29,7 +29,7 @@ FINAL_PNR := $(BUILD)/pnr-final
 FINAL_DIR := $(FINAL_PNR)/ls_sched
 FINAL_NETLIST := $(FINAL_SYNTH)/ls_sched/ls_sched.v
 FINAL_BASE := $(PNR_DIR)/ls_sched
-FINAL_ENV = LEVEL=ls_sched PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_DIR) BLOCK_DIR=$(PNR_DIR) \
+FINAL_ENV = LEVEL=ls_sched REVISION=final PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_DIR) BLOCK_DIR=$(PNR_DIR) \
 	NETLIST=$(FINAL_NETLIST) SDC=constraints/ls_sched/layout.sdc \
 	BASE_DIR=$(FINAL_BASE) BASE_NETLIST=$(BUILD)/synth/ls_sched/ls_sched.v
 

@@ -52,7 +52,7 @@ if {[llength $boundary] > 0} {
 }
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_after_tree
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 

@@ -5,6 +5,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 file mkdir $out_dir
 
 source $flow_dir/util.tcl
+# options of the layout tool's own behind some settings
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 source $flow_dir/settings/common.tcl
 source $flow_dir/settings/$level.tcl
 

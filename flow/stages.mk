@@ -13,7 +13,7 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
 PNR_KIT_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE_RESOLUTION ?= 0.15
 
-PNR_COMMON := flow/setup.tcl flow/util.tcl flow/settings/common.tcl
+PNR_COMMON := flow/setup.tcl flow/util.tcl flow/settings/common.tcl $(PNR_HOOKS)
 PNR_STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_groute 9_droute 10_finish
 PNR_SCRIPT_1_floorplan := flow/floorplan.tcl flow/pins.tcl
 PNR_SCRIPT_2_grid := flow/grid.tcl

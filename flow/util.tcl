@@ -264,3 +264,21 @@ proc sram_delay_report {} {
   }
   return "cells [llength $cells] [dict map {master count} $masters {set count}]"
 }
+
+# Setup repair after the clock tree. With setup_vt_first, a first pass only swaps cells to
+# faster threshold voltages in their own footprints, so that sizing up is left to the ends
+# that this does not mend. With setup_spend_slack, the repair gives slack beyond its margin
+# back as area and power.
+proc repair_setup_after_tree {} {
+  global setup_margin setup_vt_first setup_spend_slack
+  if {$setup_spend_slack} {
+    tool_spend_slack 1
+  }
+  if {$setup_vt_first} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  if {$setup_spend_slack} {
+    tool_spend_slack 0
+  }
+}

@@ -50,6 +50,9 @@ set scan_buffer_fanout {24 8}
 # clock tree
 set clock_wire_layer M5
 set cts_max_skew 30
+# slew aim of the tree as a share of the libraries' pace (0.6 is the tree builder's own),
+# empty for its default
+set cts_slew_ratio {}
 set sram_clock_pin clk
 # The SRAMs' lead over their banks at SS is spent inside the 100 ps skew limit, after the
 # registers' 30 ps spread across the levels and a 12 ps margin.
@@ -86,6 +89,11 @@ set spare_pattern spare_*
 
 # timing repair
 set repair_corners {SS FF}
+# Setup repair after the clock tree, at the tree and at global route (repair_setup_after_tree).
+# A level's settings may have it try threshold voltages alone first, in each cell's own
+# footprint, and let it give slack beyond its margin back as area.
+set setup_vt_first 0
+set setup_spend_slack 0
 set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The SRAM inputs' delay cells clear the hold margin by one cell step (HB1, 13 ps at FF),

@@ -1,3 +1,13 @@
+# revision
+# Both revisions of the scheduler run these settings; the final one's stages set REVISION.
+set revision base
+if {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+}
+if {[lsearch -exact {base final} $revision] < 0} {
+  error "REVISION is $revision, not base or final"
+}
+
 # floorplan
 set die_size $sched_die
 set core_margin 0.54
@@ -24,6 +34,21 @@ set cts_max_skew 15
 # Both revisions' trees are brought to one mean arrival, above the 210 to 238 ps that the
 # tree builder gave them without it.
 set clock_latency_target 250
+
+# area after the tree in the base
+# The base strip must route within 49% +- 1, and its tree and the repairs after it added
+# 1.6 points to the placement (run 015: tree 61.4 um2, setup repair's new and resized cells
+# 20 um2 net, slew buffers 8.6 um2, hold cells 4.4 um2). Its tree aims its slew at the
+# libraries' pace (ratio 1.0, 62.5 ps at the registers in place of 37.5 ps), with
+# smaller buffers, and its setup repair after the tree tries threshold voltages in each
+# cell's own footprint before it sizes, and gives slack beyond its margin back as area.
+# The final scheduler keeps the tree and repair of release 1.3: with the base's tree it
+# routed under its utilization floor and missed setup (run 012).
+if {$revision == "base"} {
+  set cts_slew_ratio 1.0
+  set setup_vt_first 1
+  set setup_spend_slack 1
+}
 
 # spare cells
 set spare_groups 13
