@@ -27,6 +27,125 @@ proc edit_pin {name line} {
   return $iterm
 }
 
+# Pins and nets of an edit by query, so that the edits hold on a rebuilt layout whose
+# generated names differ. loads:NET is every load of NET that is no spare, scan_next:INST
+# the scan input that follows INST in its chain, pin:INST/PIN the net on that pin, and
+# leaf:NET the leaf of the buffered clock tree on NET nearest the edited instance.
+proc edit_pins {ref line} {
+  global spare_pattern
+  set block [ord::get_db_block]
+  if {[regexp {^loads:(.+)$} $ref -> net_name]} {
+    set net [$block findNet $net_name]
+    if {$net == "NULL"} {
+      error "edit line $line: no net $net_name"
+    }
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match $spare_pattern [[$iterm getInst] getName]]} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] == 0} {
+      error "edit line $line: net $net_name has no loads"
+    }
+  } elseif {[regexp {^scan_next:(.+)$} $ref -> inst_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      error "edit line $line: no instance $inst_name"
+    }
+    set output [$inst findITerm QN]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      error "edit line $line: $inst_name has no connected QN"
+    }
+    set iterms {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] == "SI" && ![string match $spare_pattern [[$iterm getInst] getName]]} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] != 1} {
+      error "edit line $line: $inst_name/QN reaches [llength $iterms] scan inputs, not one"
+    }
+  } else {
+    set iterms [list [edit_pin $ref $line]]
+  }
+  foreach iterm $iterms {
+    puts "metal_eco pin $ref [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $iterms
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc edit_net {ref target line} {
+  set block [ord::get_db_block]
+  if {[regexp {^pin:(.+)$} $ref -> pin_name]} {
+    set net [[edit_pin $pin_name $line] getNet]
+    if {$net == "NULL"} {
+      error "edit line $line: $pin_name is open"
+    }
+  } elseif {[regexp {^leaf:(.+)$} $ref -> root_name]} {
+    set root [$block findNet $root_name]
+    if {$root == "NULL"} {
+      error "edit line $line: no net $root_name"
+    }
+    # leaves: nets of the buffer tree on the root that clock flip-flops
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set clocks_registers 0
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] != "NULL"} {
+            lappend pending [$output getNet]
+          }
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] == "CLK"} {
+          set clocks_registers 1
+        }
+      }
+      if {$clocks_registers} {
+        lappend leaves $current
+      }
+    }
+    lassign [inst_centre $target] x y
+    set net NULL
+    foreach leaf $leaves {
+      set drivers [net_drivers $leaf]
+      if {[llength $drivers] != 1 || [lindex $drivers 0 0] == ""} {
+        continue
+      }
+      lassign [inst_centre [$block findInst [lindex $drivers 0 0]]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$net == "NULL" || $distance < $best} {
+        set net $leaf
+        set best $distance
+      }
+    }
+    if {$net == "NULL"} {
+      error "edit line $line: no clock leaf below $root_name"
+    }
+    puts [format "metal_eco leaf %s of %d below %s, driver %.1f um away" [$net getName] [llength $leaves] \
+      $root_name [expr {$best / 1000.0}]]
+  } else {
+    set net [$block findNet $ref]
+    if {$net == "NULL"} {
+      error "edit line $line: no net $ref"
+    }
+  }
+  puts "metal_eco net $ref [$net getName]"
+  return $net
+}
+
 # The spares and their tie nets are dont_touch, and odb refuses to change their connections
 # (ODB-0369, ODB-0370), so the flag is lifted for the edits and set again after them.
 proc release {object} {
@@ -82,6 +201,14 @@ set moved_loads {}
 set file [open $::env(EDITS)]
 set lines [split [read $file] \n]
 close $file
+# neighbours that an earlier round of the change's check found too close to its new wires
+if {[info exists ::env(REROUTE)] && [file exists $::env(REROUTE)]} {
+  set file [open $::env(REROUTE)]
+  foreach name [regexp -all -inline {\S+} [read $file]] {
+    lappend lines "reroute $name"
+  }
+  close $file
+}
 set line 0
 foreach text $lines {
   incr line
@@ -104,40 +231,41 @@ foreach text $lines {
     }
     connect {
       if {[llength $words] != 3} {
-        error "edit line $line: expected connect INSTANCE/PIN NET"
+        error "edit line $line: expected connect PIN NET"
       }
-      lassign $words - pin_name net_name
-      set iterm [edit_pin $pin_name $line]
-      set net [$block findNet $net_name]
-      if {$net == "NULL"} {
-        error "edit line $line: no net $net_name"
-      }
+      lassign $words - pin_ref net_ref
+      set iterms [edit_pins $pin_ref $line]
+      set net [edit_net $net_ref [[lindex $iterms 0] getInst] $line]
+      set net_name [$net getName]
       if {[$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND"} {
         error "edit line $line: $net_name is a supply net"
       }
-      set inst [$iterm getInst]
-      set old [$iterm getNet]
-      if {![string match $spare_pattern [$inst getName]]} {
-        if {[$iterm getIoType] != "INPUT" || $old == "NULL"} {
-          error "edit line $line: $pin_name is neither a spare pin nor a load that can move to a spare output"
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set old [$iterm getNet]
+        if {![string match $spare_pattern [$inst getName]]} {
+          if {[$iterm getIoType] != "INPUT" || $old == "NULL"} {
+            error "edit line $line: $pin_name is neither a spare pin nor a load that can move to a spare output"
+          }
+          lappend moved_loads [list $iterm $net $line]
         }
-        lappend moved_loads [list $iterm $net $line]
+        release $inst
+        release $net
+        set old_name open
+        if {$old != "NULL"} {
+          set old_name [$old getName]
+          release $old
+          dict set touched_nets $old_name $old
+          dict set lost_pins $old_name 1
+          $iterm disconnect
+        }
+        $iterm connect $net
+        dict lappend new_pins $net_name $pin_name
+        dict set touched_nets $net_name $net
+        dict set touched_insts [$inst getName] $inst
+        puts "metal_eco connect $pin_name $old_name -> $net_name"
       }
-      release $inst
-      release $net
-      set old_name open
-      if {$old != "NULL"} {
-        set old_name [$old getName]
-        release $old
-        dict set touched_nets $old_name $old
-        dict set lost_pins $old_name 1
-        $iterm disconnect
-      }
-      $iterm connect $net
-      dict lappend new_pins $net_name $pin_name
-      dict set touched_nets $net_name $net
-      dict set touched_insts [$inst getName] $inst
-      puts "metal_eco connect $pin_name $old_name -> $net_name"
     }
     disconnect {
       if {[llength $words] != 2} {

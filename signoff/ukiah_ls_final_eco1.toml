@@ -6,12 +6,12 @@ synth = "build/synth-eco1/ukiah_ls/ukiah_ls.v"
 def = "build/eco1-final/ukiah_ls/10_finish.def"
 gds = "build/eco1-final/ukiah_ls/ukiah_ls.gds"
 
-# the write error change on release 1.2's routed top, in metal and via layers only
+# the write error change on the routed top of its revision, in metal and via layers only
 [frozen]
 start = "build/pnr-final/ukiah_ls/10_finish.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the write error change is wired from spare cells on M2 to M4 and vias V1 to V3, so every cell, fill cell, pin and the outline stay as in release 1.2, and the layers from V4 up keep their shapes. M1 changes as well: every cell pin is on M1, and each via that reaches or leaves a pin has an M1 pad of 18 x 22 nm, which stands 2 nm beyond a horizontal pin of 18 nm (50 vias with their pads in the first frozen check, 58 M1 shapes in the mask comparison)"
+reason = "the write error change is wired from spare cells on M2 to M4 and vias V1 to V3, so every cell, fill cell, pin and the outline stay as in the routed top that it starts from, and the layers from V4 up keep their shapes. M1 changes as well: every cell pin is on M1, and each via that reaches or leaves a pin has an M1 pad of 18 x 22 nm, which stands 2 nm beyond a horizontal pin of 18 nm"
 
 [[mode]]
 name = "func"

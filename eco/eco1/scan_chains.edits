@@ -1,3 +1,3 @@
-# chain 60 takes the write error flag between s_axil_rdata[7] and clear, and the flag's qn
+# chain 60 takes the write error flag after s_axil_rdata[7], and the flag's qn
 # output turns the chain's inversion parity
 scan_in[60] length 56 parity 0

@@ -31,8 +31,8 @@ connect spare_g09_aoi220/B1 _06033_
 connect spare_g09_aoi220/B2 _01061_
 connect spare_g09_aoi220/Y write_error_next
 
-# the old compare's hold buffers now carry the new one
-connect hold6337/A write_error_next
+# the old compare's loads (its hold buffers) now carry the new one
+connect loads:_06050_ write_error_next
 
 # sticky flag
 # _06019_ is the set term (no reset, a write performed, write_error) and _06040_ the
@@ -46,14 +46,14 @@ connect spare_g09_ao220/B1 write_error_flag_kept
 connect spare_g09_ao220/B2 _03427_
 connect spare_g09_ao220/Y write_error_flag_next
 
-# flag register on the clk_axi leaf of the register file, in scan chain 60 between
-# s_axil_rdata[7] and clear
-connect spare_g09_sdfh0/CLK clknet_leaf_0__03421_
+# flag register on the clk_axi leaf nearest it (_03421_ is clk_axi behind its gate), in
+# scan chain 60 after s_axil_rdata[7], on that register's scan enable
+connect spare_g09_sdfh0/CLK leaf:_03421_
 connect spare_g09_sdfh0/D write_error_flag_next
-connect spare_g09_sdfh0/SE net5795
-connect spare_g09_sdfh0/SI _00847_
+connect spare_g09_sdfh0/SE pin:u_axil_regs.s_axil_rdata[7]$_DFF_P_/SE
+connect scan_next:u_axil_regs.s_axil_rdata[7]$_DFF_P_ write_error_flag_n
+connect spare_g09_sdfh0/SI pin:u_axil_regs.s_axil_rdata[7]$_DFF_P_/QN
 connect spare_g09_sdfh0/QN write_error_flag_n
-connect u_axil_regs.clear$_DFF_P_/SI write_error_flag_n
 
 # flag out of reset (_01048_ is the register file's reset)
 connect spare_g09_nor21/A _01048_
@@ -75,36 +75,11 @@ connect spare_g08_nand21/A write_error_flag_read
 connect spare_g08_nand21/B _04316_
 connect spare_g08_nand21/Y status_read_n_lower
 
-# or into read data bit 2 (net9839 is the old next value, inverted)
-connect spare_g08_aoi220/A1 net9839
+# or into read data bit 2 (the input of _08262_ is the old next value, inverted)
+connect spare_g08_aoi220/A1 pin:_08262_/A
 connect spare_g08_aoi220/A2 status_read_n_upper
-connect spare_g08_aoi220/B1 net9839
+connect spare_g08_aoi220/B1 pin:_08262_/A
 connect spare_g08_aoi220/B2 status_read_n_lower
 connect spare_g08_aoi220/Y read_data_2_next
 connect u_axil_regs.s_axil_rdata[2]$_DFF_P_/D read_data_2_next
 
-
-# neighbours routed again with the change
-# The scratch route does not see corner and end-of-line spacing to held wires. These nets,
-# all on M2 to M4, came too close to the change's new wires in the whole layout's check,
-# round by round, until none did.
-
-reroute _01056_
-reroute _05681_
-reroute _06017_
-reroute net4772
-reroute net4781
-reroute net6126
-reroute net6215
-reroute _01055_
-reroute _06037_
-reroute _01057_
-reroute _06038_
-reroute _06030_
-reroute net4783
-reroute _01065_
-reroute _05988_
-reroute _06048_
-reroute _01038_
-reroute _06053_
-reroute _04249_
