@@ -134,8 +134,8 @@ The new paths
 
 ``make new-paths`` (part of the changed tops' own checks) lists every start and end pair into and out of the write
 error flag (``spare_g09_sdfh0``) and into the register of ``s_axil_rdata[2]``, from the timer on sign-off's extraction,
-with each pair's worst slack. The full table of the base top is ``runs/015-new-paths.md``; the final top's holds are the
-same pair for pair, and its setup figures too. Mission mode:
+with each pair's worst slack. The full table of the base top is ``runs/015-new-paths.rst``; the final top's holds are
+the same pair for pair, and its setup figures too. Mission mode:
 
 .. list-table::
    :header-rows: 1

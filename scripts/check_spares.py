@@ -15,6 +15,8 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 TIE = re.compile(r"^TIE(LO|HI)")
 GROUP = re.compile(r"^spare_g(\d+)_")
 RECORD_HEADER = ["group", "instance", "master", "x", "y", "orient"]
+EDIT_WORDS = {"net": 2, "connect": 3, "disconnect": 2, "reroute": 2}
+PIN_QUERIES = ("loads", "scan_next")
 LIBRARY_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 
@@ -62,6 +64,40 @@ def read_plan(common_path, level_path):
             raise InputError(f"{path}: no {name}")
         settings[name] = match.group(1)
     return mix, settings["spare_pattern"], int(settings["spare_groups"]), float(settings["spare_distance"])
+
+
+def read_tie_low(common_path):
+    with open(common_path) as stream:
+        match = re.search(r"^set spare_tie_low (\S+)\s*$", stream.read(), re.M)
+    if match is None:
+        raise InputError(f"{common_path}: no spare_tie_low")
+    return match.group(1)
+
+
+def read_edits(path, pattern):
+    # The pins that a query selects on the left of an edit are loads and scan inputs of the
+    # existing logic, which the editor never takes from a spare.
+    named = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if EDIT_WORDS.get(words[0]) != len(words):
+                raise InputError(f"{path}:{number}: unparsed edit '{line.strip()}'")
+            if words[0] not in ("connect", "disconnect"):
+                continue
+            query = re.match(r"(\w+):", words[1])
+            if query is not None and query.group(1) in PIN_QUERIES:
+                continue
+            instance, slash, pin = words[1].rpartition("/")
+            if not slash or not instance or not pin or query is not None:
+                raise InputError(f"{path}:{number}: unparsed pin '{words[1]}'")
+            if fnmatch.fnmatchcase(instance, pattern):
+                named.setdefault(instance, number)
+    if not named:
+        raise InputError(f"{path}: no spare is connected")
+    return named
 
 
 def read_lef(path, masters):
@@ -388,6 +424,61 @@ def check_open(spares, design, masters, spare_set):
     return f"{outputs} outputs, ties load their own group's spare inputs only", faults
 
 
+def check_used(spares, design, masters, named, tie_low):
+    # A spare is found connected when an input has left its group's low tie net, or an
+    # output reaches any pin but the inputs of its own group on that net. The high tie
+    # drives nothing until it is used.
+    faults = []
+    groups = {}
+    for name in spares:
+        match = GROUP.match(unescape(name))
+        if match is not None:
+            groups.setdefault(int(match.group(1)), []).append(name)
+    tie_nets = {}
+    for group, names in sorted(groups.items()):
+        nets = [design["net_of"].get((name, pin)) for name in names if design["components"][name][0] == tie_low
+                for pin in masters[tie_low].outputs()]
+        if len(nets) != 1 or nets[0] is None:
+            faults.append(f"group {group:02d} has no single net on a {tie_low}")
+        else:
+            tie_nets[group] = nets[0]
+
+    connected = set()
+    for group, names in groups.items():
+        tie_net = tie_nets.get(group)
+        members = set(names)
+        for name in names:
+            master = masters[design["components"][name][0]]
+            if tie_net is not None and any(design["net_of"].get((name, pin)) != tie_net for pin in master.inputs()):
+                connected.add(unescape(name))
+            for pin in master.outputs():
+                net = design["net_of"].get((name, pin))
+                if net is None:
+                    continue
+                for instance, term in design["terms"][net]:
+                    if (instance, term) == (name, pin):
+                        continue
+                    if net == tie_net and instance in members and term in masters[design["components"][instance][0]].inputs():
+                        continue
+                    connected.add(unescape(name))
+
+    present = {unescape(name) for name in spares}
+    for name in sorted(named):
+        if name not in present:
+            faults.append(f"{name} named in the edits, no spare of the layout")
+        elif name not in connected:
+            faults.append(f"{name} named in the edits, not connected")
+    for name in sorted(connected - set(named)):
+        faults.append(f"{name} connected, not named in the edits")
+    by_group = {}
+    for name in named:
+        match = GROUP.match(name)
+        key = f"group {match.group(1)}" if match else "no group"
+        by_group[key] = by_group.get(key, 0) + 1
+    shares = ", ".join(f"{key} {count}" for key, count in sorted(by_group.items()))
+    return f"{len(named)} spares named in the edits ({shares}), {len(connected)} found connected", faults
+
+
 def check_kept(spares, design, record):
     faults = []
     kept = 0
@@ -462,6 +553,7 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--settings", default="flow/settings")
     parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--edits", help="metal change whose spares count as used")
     args = parser.parse_args()
     lefs = args.lef or [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef", name)
                         for name in LIBRARY_LEFS]
@@ -489,8 +581,24 @@ def main():
 
         summary, faults, complete = check_count(spares, mix, groups, design)
         results = [("count", summary, faults)]
-        results.append(("tied",) + check_tied(spares, design, masters, spare_set))
-        results.append(("open",) + check_open(spares, design, masters, spare_set))
+        unused = spares
+
+        # the spares of a metal change are used, and the rest of each group is held as before
+        if args.edits:
+            named = read_edits(args.edits, pattern)
+            tie_low = read_tie_low(os.path.join(args.settings, "common.tcl"))
+            if tie_low not in masters:
+                raise InputError(f"no LEF for {tie_low}")
+            results.append(("used",) + check_used(spares, design, masters, named, tie_low))
+            unused = [name for name in spares if unescape(name) not in named]
+            complete = {group: [name for name in names if unescape(name) not in named] for group, names in complete.items()}
+            complete = {group: names for group, names in complete.items() if names}
+
+        for item, check in (("tied", check_tied), ("open", check_open)):
+            summary, faults = check(unused, design, masters, spare_set)
+            if args.edits:
+                summary += f", {len(unused)} unused spares"
+            results.append((item, summary, faults))
         results.append(("kept",) + check_kept(spares, design, record))
         results.append(("distance",) + check_distance(design, masters, complete, spare_set, bound))
         for item, summary, faults in results:
@@ -502,7 +610,10 @@ def main():
         lines.append(f"error: {error}")
         verdict = "FAIL"
 
-    print("\n".join([f"{args.level}: {args.def_path} against {args.record}"] + lines + [verdict]))
+    title = f"{args.level}: {args.def_path} against {args.record}"
+    if args.edits:
+        title += f" with the spares of {args.edits}"
+    print("\n".join([title] + lines + [verdict]))
     return 0 if verdict == "PASS" else 1
 
 

@@ -252,12 +252,14 @@ SPARES := $(CHECKS)/spares
 $(foreach level,$(CHECK_LEVELS),$(eval SPARES_DEF_$(level) ?= $$(CHECK_LAYOUT_$(level))/10_finish.def))
 $(foreach level,$(CHECK_LEVELS),$(eval SPARES_RECORD_$(level) ?= $$(CHECK_LAYOUT_$(level))/spares.csv))
 
+# SPARES_EDITS_<level> names the metal change made on a level, whose spares count as used.
 define spares_level
 .PHONY: check-spares-$(1)
 check-spares-$(1):
 	@mkdir -p $$(SPARES)
 	python3 scripts/check_spares.py --level $(1) --def $$(SPARES_DEF_$(1)) --record $$(SPARES_RECORD_$(1)) \
-		> $$(SPARES)/$(1).txt; status=$$$$?; cat $$(SPARES)/$(1).txt; exit $$$$status
+		$$(if $$(SPARES_EDITS_$(1)),--edits $$(SPARES_EDITS_$(1))) > $$(SPARES)/$(1).txt; status=$$$$?; \
+		cat $$(SPARES)/$(1).txt; exit $$$$status
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call spares_level,$(level))))
 
@@ -303,3 +305,79 @@ check-spares-bad:
 		&& grep -qxE "  count: group $$group holds $$master [0-9]+ of [0-9]+" $(SPARES_BAD)/new.faults \
 		|| { echo "faults beyond the intact layout's:"; cat $(SPARES_BAD)/new.faults; exit 1; }
 	@echo "the removed spare and the floating input were found"
+
+# spare cells of the changed tops of release 1.3
+# The spares named on the left of the change's edits count as used, and must be exactly the
+# ones found connected in the layout. The rest of each group is held to the plan as on the
+# base top. Both changed tops keep the base top's spares and its record.
+SPARES_ECO1_EDITS ?= eco/eco1/ukiah_ls.edits
+SPARES_ECO1_RECORD ?= $(PNR_DIR)/ukiah_ls/spares.csv
+
+define spares_eco1
+.PHONY: check-spares-eco1-$(1)
+check-spares-eco1-$(1):
+	@mkdir -p $$(SPARES)
+	python3 scripts/check_spares.py --level ukiah_ls --def $$(ECO1_OUT_$(1))/10_finish.def --record $$(SPARES_ECO1_RECORD) \
+		--edits $$(SPARES_ECO1_EDITS) > $$(SPARES)/eco1_$(1).txt; status=$$$$?; cat $$(SPARES)/eco1_$(1).txt; exit $$$$status
+endef
+$(foreach revision,base final,$(eval $(call spares_eco1,$(revision))))
+
+.PHONY: check-spares-eco1 check-spares-eco1-bad
+check-spares-eco1:
+	@rm -f $(SPARES)/eco1_summary.txt; failed=; for revision in base final; do \
+		$(MAKE) --no-print-directory check-spares-eco1-$$revision || failed="$$failed $$revision"; \
+		grep -v -e '^  ' -e '^ukiah_ls: ' $(SPARES)/eco1_$$revision.txt | sed "s/^/eco1 $$revision /" >> $(SPARES)/eco1_summary.txt; \
+	done; echo; cat $(SPARES)/eco1_summary.txt; \
+	if [ -n "$$failed" ]; then echo "spare cells of the changed tops failed:$$failed"; exit 1; fi
+
+# Two copies of the changed base top. In the first an unused spare of group 8 is removed with
+# its connections, in a group whose loss leaves the largest distance as it was. In the second
+# an unused input of group 8 moves to group 9's low tie, and the high tie that the change
+# uses is taken off its net. The check must fail on each, with exactly these faults beyond
+# those of the intact layout.
+SPARES_ECO1_BAD := $(CHECKS)/spares_eco1_bad
+SPARES_ECO1_BAD_REMOVED := spare_g08_xnor20
+SPARES_ECO1_BAD_MOVED := spare_g08_inv0 A
+SPARES_ECO1_BAD_TIE := spare_g09_tielo0 L
+SPARES_ECO1_BAD_OPENED := spare_g09_tiehi0 H
+spares_eco1_check = python3 scripts/check_spares.py --level ukiah_ls --def $(SPARES_ECO1_BAD)/$(1).def \
+	--record $(SPARES_ECO1_RECORD) --edits $(SPARES_ECO1_EDITS) > $(SPARES_ECO1_BAD)/$(1).txt
+spares_eco1_faults = grep '^  ' $(SPARES_ECO1_BAD)/$(1).txt | LC_ALL=C sort > $(SPARES_ECO1_BAD)/$(1).faults
+spares_eco1_new = LC_ALL=C comm -13 $(SPARES_ECO1_BAD)/intact.faults $(SPARES_ECO1_BAD)/$(1).faults > $(SPARES_ECO1_BAD)/$(1).new; \
+	LC_ALL=C comm -23 $(SPARES_ECO1_BAD)/intact.faults $(SPARES_ECO1_BAD)/$(1).faults > $(SPARES_ECO1_BAD)/$(1).gone
+check-spares-eco1-bad:
+	@rm -rf $(SPARES_ECO1_BAD) && mkdir -p $(SPARES_ECO1_BAD)
+	cp $(ECO1_OUT_base)/10_finish.def $(SPARES_ECO1_BAD)/intact.def
+	-$(call spares_eco1_check,intact)
+	$(call spares_eco1_faults,intact)
+
+	awk -v removed="$(SPARES_ECO1_BAD_REMOVED)" '$$1 == "COMPONENTS" && NF == 3 { $$2 = $$2 - 1 } \
+		$$1 == "-" && $$2 == removed { next } $$1 == "NETS" { nets = 1 } nets { gsub("\\( " removed " [^ ]+ \\) ?", "") } \
+		{ print }' $(SPARES_ECO1_BAD)/intact.def > $(SPARES_ECO1_BAD)/removed.def
+	! $(call spares_eco1_check,removed)
+	cat $(SPARES_ECO1_BAD)/removed.txt
+	$(call spares_eco1_faults,removed); $(call spares_eco1_new,removed)
+	master=$$(awk '$$1 == "-" && $$2 == "$(SPARES_ECO1_BAD_REMOVED)" { print $$3; exit }' $(SPARES_ECO1_BAD)/intact.def); \
+		group=$$(echo $(SPARES_ECO1_BAD_REMOVED) | sed -E 's/^spare_g([0-9]+)_.*/\1/'); \
+		test -n "$$master" && test "$$(tail -1 $(SPARES_ECO1_BAD)/removed.txt)" = FAIL \
+		&& test ! -s $(SPARES_ECO1_BAD)/removed.gone && test "$$(wc -l < $(SPARES_ECO1_BAD)/removed.new)" = 3 \
+		&& grep -qx '  kept: $(SPARES_ECO1_BAD_REMOVED) removed' $(SPARES_ECO1_BAD)/removed.new \
+		&& grep -qxE "  count: $$master [0-9]+ of [0-9]+" $(SPARES_ECO1_BAD)/removed.new \
+		&& grep -qxE "  count: group $$group holds $$master 0 of 1" $(SPARES_ECO1_BAD)/removed.new \
+		|| { echo "faults beyond the intact layout's:"; cat $(SPARES_ECO1_BAD)/removed.new; exit 1; }
+
+	awk -v moved="$(SPARES_ECO1_BAD_MOVED)" -v tie="$(SPARES_ECO1_BAD_TIE)" -v opened="$(SPARES_ECO1_BAD_OPENED)" \
+		'$$1 == "NETS" { nets = 1 } nets { gsub("\\( " moved " \\) ?", ""); gsub("\\( " opened " \\) ?", "") } \
+		nets && index($$0, "( " tie " )") { sub(/ \(/, " ( " moved " ) (") } { print }' \
+		$(SPARES_ECO1_BAD)/intact.def > $(SPARES_ECO1_BAD)/moved.def
+	! $(call spares_eco1_check,moved)
+	cat $(SPARES_ECO1_BAD)/moved.txt
+	$(call spares_eco1_faults,moved); $(call spares_eco1_new,moved)
+	test "$$(tail -1 $(SPARES_ECO1_BAD)/moved.txt)" = FAIL \
+		&& test ! -s $(SPARES_ECO1_BAD)/moved.gone && test "$$(wc -l < $(SPARES_ECO1_BAD)/moved.new)" = 4 \
+		&& grep -qx '  used: $(word 1,$(SPARES_ECO1_BAD_OPENED)) named in the edits, not connected' $(SPARES_ECO1_BAD)/moved.new \
+		&& grep -qx '  used: $(word 1,$(SPARES_ECO1_BAD_MOVED)) connected, not named in the edits' $(SPARES_ECO1_BAD)/moved.new \
+		&& grep -qx '  used: $(word 1,$(SPARES_ECO1_BAD_TIE)) connected, not named in the edits' $(SPARES_ECO1_BAD)/moved.new \
+		&& grep -qx '  open: $(SPARES_ECO1_BAD_TIE) drives $(SPARES_ECO1_BAD_MOVED)' $(SPARES_ECO1_BAD)/moved.new \
+		|| { echo "faults beyond the intact layout's:"; cat $(SPARES_ECO1_BAD)/moved.new; exit 1; }
+	@echo "the removed spare, the moved input and the opened tie were found"

@@ -141,8 +141,8 @@ LAYOUT_CHECK_NEW_PATHS := $(foreach mode,$(LAYOUT_CHECK_MODES),$(foreach corner,
 
 .PHONY: new-paths
 new-paths: $(LAYOUT_CHECK_NEW_PATHS) scripts/new_paths.py
-	$(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(LAYOUT_CHECK_NEW_PATHS) > $(LAYOUT_CHECK_DIR)/new_paths.md; \
-		status=$$?; cat $(LAYOUT_CHECK_DIR)/new_paths.md; exit $$status
+	$(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(LAYOUT_CHECK_NEW_PATHS) > $(LAYOUT_CHECK_DIR)/new_paths.rst; \
+		status=$$?; cat $(LAYOUT_CHECK_DIR)/new_paths.rst; exit $$status
 
 # One copy of a result gets a negative slack and another loses its last line, and the table
 # must fail on each.
@@ -151,11 +151,11 @@ NEW_PATHS_BAD := $(LAYOUT_CHECK_DIR)/new_paths_bad
 new-paths-bad: $(LAYOUT_CHECK_NEW_PATHS)
 	@rm -rf $(NEW_PATHS_BAD) && mkdir -p $(NEW_PATHS_BAD)
 	awk '!done && $$1 == "path" { $$4 = -1.5; done = 1 } { print }' $(LAYOUT_CHECK_DIR)/new_paths/func_FF.txt > $(NEW_PATHS_BAD)/negative.txt
-	! $(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(NEW_PATHS_BAD)/negative.txt > $(NEW_PATHS_BAD)/negative.md
-	grep -q '^FAIL func hold .*: -1.5 ps$$' $(NEW_PATHS_BAD)/negative.md
+	! $(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(NEW_PATHS_BAD)/negative.txt > $(NEW_PATHS_BAD)/negative.rst
+	grep -q '^FAIL func hold .*: -1.5 ps$$' $(NEW_PATHS_BAD)/negative.rst
 	sed '$$d' $(LAYOUT_CHECK_DIR)/new_paths/shift_SS.txt > $(NEW_PATHS_BAD)/cut.txt
-	! $(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(NEW_PATHS_BAD)/cut.txt > $(NEW_PATHS_BAD)/cut.md
-	grep -q 'cut.txt: the session did not finish' $(NEW_PATHS_BAD)/cut.md
+	! $(LAYOUT_CHECK_PYTHON) scripts/new_paths.py --results $(NEW_PATHS_BAD)/cut.txt > $(NEW_PATHS_BAD)/cut.rst
+	grep -q 'cut.txt: the session did not finish' $(NEW_PATHS_BAD)/cut.rst
 	@echo "the negative slack and the cut result were found"
 
 # hold of the partitions flat and alone, and the earliest arrival at their inputs
@@ -310,12 +310,12 @@ own-checks-final:
 # the same checks on the changed tops of release 1.3, and their pins
 # Each changed top ships on its revision's partitions of release 1.2, and takes the changed
 # register file, its bench and its four-state bench, with the table of the change's paths.
-# The spare check is left out, because it holds every spare to its tie cells and the change
-# has taken 12 of the top's spares.
-OWN_CHECKS_ECO1 = $(filter-out check-spares,$(OWN_CHECKS)) new-paths
+# The spare check counts the spares that the change connects as used, against the base
+# top's record.
+OWN_CHECKS_ECO1 = $(OWN_CHECKS) new-paths
 OWN_CHECKS_ECO1_RTL := eco1/rtl/ls_axil_regs.sv
 own_checks_eco1 = OWN_CHECKS="$(OWN_CHECKS_ECO1)" XCHECK_BENCH=eco1/tb/xcheck_tb.sv CHECK_BENCH=eco1/tb/ukiah_ls_tb.sv \
-	SIM_INCLUDE="eco1/tb tb"
+	SIM_INCLUDE="eco1/tb tb" SPARES_EDITS_ukiah_ls=$(SPARES_ECO1_EDITS) SPARES_RECORD_ukiah_ls=$(SPARES_ECO1_RECORD)
 
 .PHONY: own-checks-eco1 own-checks-final-eco1 check-pins-eco1
 own-checks-eco1:
