@@ -217,6 +217,29 @@ check-utilization: $(LAYOUT_CHECK_UTILIZATION)
 		--channels 4 --channel-limit 12 --logs $(LAYOUT_CHECK_UTILIZATION) > $(LAYOUT_CHECK_DIR)/utilization.md; \
 		status=$$?; cat $(LAYOUT_CHECK_DIR)/utilization.md; exit $$status
 
+# cell area of the scheduler by class, placed and routed, in both revisions
+AREA_TABLE_LAYOUTS ?= base=$(BUILD)/pnr/ls_sched final=$(BUILD)/pnr-final/ls_sched
+AREA_TABLE_OUT ?= $(BUILD)/checks/area_table.txt
+
+.PHONY: area-table
+area-table: scripts/area_table.py
+	@mkdir -p $(dir $(AREA_TABLE_OUT))
+	rm -f $(AREA_TABLE_OUT).new; for layout in $(AREA_TABLE_LAYOUTS); do \
+		dir=$${layout#*=}; python3 scripts/area_table.py --lef-dir $(PNR_PLATFORM)/lef --label ls_sched_$${layout%%=*} \
+			--reference $$dir/3_scan_swap.def --placed $$dir/6_place.def --routed $$dir/10_finish.def \
+			>> $(AREA_TABLE_OUT).new || exit 1; \
+	done; mv $(AREA_TABLE_OUT).new $(AREA_TABLE_OUT); cat $(AREA_TABLE_OUT)
+
+# the table must stop on an instance that fits no class
+AREA_TABLE_BAD := $(BUILD)/checks/area_table_bad
+.PHONY: area-table-bad
+area-table-bad: scripts/area_table.py
+	@mkdir -p $(AREA_TABLE_BAD)
+	dir=$(BUILD)/pnr/ls_sched; sed '0,/^ *- rebuffer[0-9]* /s//    - unclassified0 /' $$dir/10_finish.def > $(AREA_TABLE_BAD)/routed.def; \
+	grep -q ' - unclassified0 ' $(AREA_TABLE_BAD)/routed.def || { echo "no instance renamed"; exit 1; }; \
+	! python3 scripts/area_table.py --lef-dir $(PNR_PLATFORM)/lef --label bad --reference $$dir/3_scan_swap.def \
+		--placed $$dir/6_place.def --routed $(AREA_TABLE_BAD)/routed.def
+
 # static IR drop with the stated SRAM mix
 # Cell power comes from the workload's activity on the netlists, which the idle power check
 # writes, under each level's instance: LAYOUT_CHECK_ACTIVITY names that SAIF or a VCD. With
