@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Adds the signal nets of a routing check's violations to a metal change's reroute list.
 
-Fails when the report has no violation, when a violation names no signal net, or when every
-net that it names is listed already, since another round would not change the route.
+A violation of a branch (a net that keeps its wires and gains pins) lists the branch's net
+in the branch list instead, once more each time, so that its branch starts from the next
+nearest old pin. Fails when the report has no violation, when a violation names no signal
+net, or when nothing new is listed, since another round would not change the route.
 """
 import re
 import sys
@@ -11,7 +13,7 @@ SUPPLIES = {"VDD", "VSS"}
 
 
 def main():
-    report, listing = sys.argv[1:3]
+    report, listing, branches = sys.argv[1:4]
     with open(report) as handle:
         text = handle.read()
     violations = re.findall(r"^violation type: [^\n]*\n\s*srcs: ([^\n]*)", text, re.MULTILINE)
@@ -24,21 +26,31 @@ def main():
     with open(listing) as handle:
         listed = handle.read().split()
     found = []
+    moved = []
     for sources in violations:
-        nets = [re.sub(r"_eco_branch$", "", word[4:]) for word in sources.split() if word.startswith("net:")]
-        nets = [net for net in nets if net not in SUPPLIES]
+        words = [word[4:] for word in sources.split() if word.startswith("net:")]
+        nets = [re.sub(r"_eco_branch$", "", word) for word in words if word not in SUPPLIES]
         if not nets:
             print(f"eco_neighbours: a violation names no signal net: {sources}", file=sys.stderr)
             return 1
-        found.extend(nets)
+        branched = [re.sub(r"_eco_branch$", "", word) for word in words if word.endswith("_eco_branch")]
+        if branched:
+            moved.extend(branched)
+        else:
+            found.extend(nets)
     new = sorted(set(found) - set(listed))
-    if not new:
+    moved = sorted(set(moved))
+    if not new and not moved:
         print("eco_neighbours: every net of the violations is rerouted already", file=sys.stderr)
         return 1
     with open(listing, "a") as handle:
         for net in new:
             handle.write(net + "\n")
-    print(f"eco_neighbours: {len(violations)} violations, {len(new)} nets added: {' '.join(new)}")
+    with open(branches, "a") as handle:
+        for net in moved:
+            handle.write(net + "\n")
+    print(f"eco_neighbours: {len(violations)} violations, {len(new)} nets added: {' '.join(new)}"
+          + (f"; branches moved to the next old pin: {' '.join(moved)}" if moved else ""))
     return 0
 
 

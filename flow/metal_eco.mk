@@ -31,9 +31,10 @@ trial-signoff:
 # The edits leave the other wires in place, a scratch session on the DEF routes the touched
 # nets on the change's layers with the rest held as special wiring, and their wires are
 # spliced back and checked in a session of their own. The scratch route does not see corner and
-# end-of-line spacing to held wires, and can short a branch to a held wire at a pin, so the
+# end-of-line spacing to held wires, and can short a branch to a held wire at a pin. So the
 # nets that the scratch route's or the whole layout's check names are routed again with the
-# change, round by round, until neither finds a violation.
+# change, and a branch in a violation starts from the next nearest old pin, round by round,
+# until neither check finds a violation.
 # The routed tops are no prerequisites, so that the change never starts the flow.
 ECO1_LAYERS := M2 M4
 ECO1_ROUNDS := 8
@@ -46,7 +47,7 @@ define eco1_layout
 .PHONY: eco1-layout-$(1)
 eco1-layout-$(1):
 	@test -f $$(ECO1_START_$(1))/ukiah_ls/10_finish.odb || { echo "no routed top $$(ECO1_START_$(1))/ukiah_ls/10_finish.odb"; exit 1; }
-	rm -rf $$(ECO1_OUT_$(1)) && mkdir -p $$(ECO1_OUT_$(1)) && : > $$(ECO1_OUT_$(1))/reroute.txt
+	rm -rf $$(ECO1_OUT_$(1)) && mkdir -p $$(ECO1_OUT_$(1)) && : > $$(ECO1_OUT_$(1))/reroute.txt && : > $$(ECO1_OUT_$(1))/branches.txt
 	round=1; while :; do \
 		echo "eco1 round $$$$round, neighbours rerouted: $$$$(wc -w < $$(ECO1_OUT_$(1))/reroute.txt)"; \
 		LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
@@ -54,7 +55,8 @@ eco1-layout-$(1):
 			EDITS=eco/eco1/ukiah_ls.edits REROUTE=$$(ECO1_OUT_$(1))/reroute.txt HOLD_WIRES=1 ROUTE_LAYERS="$$(ECO1_LAYERS)" \
 			$$(call pnr_run,flow/metal_eco.tcl,$$(ECO1_OUT_$(1))/edit.log) || { tail -20 $$(ECO1_OUT_$(1))/edit.log; exit 1; }; \
 		if LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
-			DEF=$$(ECO1_OUT_$(1))/eco_edited.def NETS=$$(ECO1_OUT_$(1))/eco_nets.txt ROUTE_LAYERS="$$(ECO1_LAYERS)" \
+			DEF=$$(ECO1_OUT_$(1))/eco_edited.def NETS=$$(ECO1_OUT_$(1))/eco_nets.txt \
+			BRANCH_SKIPS=$$(ECO1_OUT_$(1))/branches.txt ROUTE_LAYERS="$$(ECO1_LAYERS)" \
 			$$(OPENROAD) -threads $$(PNR_THREADS) -no_init -no_splash -exit flow/metal_eco_route.tcl \
 			> $$(ECO1_OUT_$(1))/route.log 2>&1; then \
 			python3 flow/splice_def.py $$(ECO1_OUT_$(1))/eco_edited.def $$(ECO1_OUT_$(1))/eco_route.def \
@@ -64,10 +66,12 @@ eco1-layout-$(1):
 				$$(call pnr_run,flow/metal_eco_finish.tcl,$$(ECO1_OUT_$(1))/finish.log); then break; fi; \
 			grep -E '^(route_violations|wiring_faults|Loop|Overlap)' $$(ECO1_OUT_$(1))/finish.log; \
 			rm -f $$(ECO1_OUT_$(1))/10_finish.*; \
-			python3 flow/eco_neighbours.py $$(ECO1_OUT_$(1))/10_finish_drc.rpt $$(ECO1_OUT_$(1))/reroute.txt || exit 1; \
+			python3 flow/eco_neighbours.py $$(ECO1_OUT_$(1))/10_finish_drc.rpt $$(ECO1_OUT_$(1))/reroute.txt \
+				$$(ECO1_OUT_$(1))/branches.txt || exit 1; \
 		else \
 			grep -E '^(route_violations|route_branch|Error)' $$(ECO1_OUT_$(1))/route.log; \
-			python3 flow/eco_neighbours.py $$(ECO1_OUT_$(1))/eco_route_drc.rpt $$(ECO1_OUT_$(1))/reroute.txt || exit 1; \
+			python3 flow/eco_neighbours.py $$(ECO1_OUT_$(1))/eco_route_drc.rpt $$(ECO1_OUT_$(1))/reroute.txt \
+				$$(ECO1_OUT_$(1))/branches.txt || exit 1; \
 		fi; \
 		round=$$$$((round + 1)); [ $$$$round -le $$(ECO1_ROUNDS) ] || { echo "eco1: still not clean after $$(ECO1_ROUNDS) rounds"; exit 1; }; \
 	done

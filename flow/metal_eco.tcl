@@ -12,11 +12,10 @@ global_route -start_incremental
 
 proc edit_pin {name line} {
   set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$slash < 1 || $inst == "NULL"} {
-    error "edit line $line: no instance $inst_name"
+  if {$slash < 1} {
+    error "edit line $line: no instance in $name"
   }
+  set inst [edit_inst [string range $name 0 [expr {$slash - 1}]] $line]
   set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
   if {$iterm == "NULL"} {
     error "edit line $line: no pin $name"
@@ -49,10 +48,7 @@ proc edit_pins {ref line} {
       error "edit line $line: net $net_name has no loads"
     }
   } elseif {[regexp {^scan_next:(.+)$} $ref -> inst_name]} {
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-      error "edit line $line: no instance $inst_name"
-    }
+    set inst [edit_inst $inst_name $line]
     set output [$inst findITerm QN]
     if {$output == "NULL" || [$output getNet] == "NULL"} {
       error "edit line $line: $inst_name has no connected QN"
@@ -73,6 +69,76 @@ proc edit_pins {ref line} {
     puts "metal_eco pin $ref [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return $iterms
+}
+
+# whether a net has wires above the change's top routing layer, which the change holds
+proc wired_above {net} {
+  if {![info exists ::env(ROUTE_LAYERS)]} {
+    return 0
+  }
+  set top_level [[[ord::get_db_tech] findLayer [lindex $::env(ROUTE_LAYERS) 1]] getRoutingLevel]
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# An instance by name, or chain_low:INST, the first register from INST on along its scan
+# chain whose scan output net is wired on the change's layers alone. The change takes the
+# scan input after that register, and its output net, which loses that pin, is routed again.
+proc edit_inst {ref line} {
+  set block [ord::get_db_block]
+  set low [regexp {^chain_low:(.+)$} $ref -> name]
+  if {!$low} {
+    set name $ref
+  }
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "edit line $line: no instance $name"
+  }
+  set steps 0
+  while {$low} {
+    set output [$inst findITerm QN]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      error "edit line $line: [$inst getName] has no connected QN"
+    }
+    if {![wired_above [$output getNet]]} {
+      break
+    }
+    set next {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] == "SI"} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1 || [incr steps] > 400} {
+      error "edit line $line: no register after $name in its chain has a scan output below the change's top layer"
+    }
+    set inst [lindex $next 0]
+  }
+  if {$low} {
+    puts "metal_eco register $ref [$inst getName], $steps along the chain"
+  }
+  return $inst
 }
 
 proc inst_centre {inst} {
@@ -297,6 +363,10 @@ foreach text $lines {
       if {$net == "NULL" || [$net isSpecial]} {
         error "edit line $line: no signal net [lindex $words 1]"
       }
+      if {[wired_above $net]} {
+        puts "metal_eco reroute_held [lindex $words 1], wired above the change's layers"
+        continue
+      }
       release $net
       dict set touched_nets [lindex $words 1] $net
       dict set lost_pins [lindex $words 1] 1
@@ -315,6 +385,12 @@ if {[dict size $touched_nets] == 0} {
 }
 
 # connections after the edits
+# A net that lost a pin is routed whole, which a net wired above the change's layers cannot be.
+foreach name [dict keys $lost_pins] {
+  if {[wired_above [dict get $touched_nets $name]]} {
+    error "net $name loses a pin and is wired above the change's layers"
+  }
+}
 foreach load $moved_loads {
   lassign $load iterm net line
   set drivers [net_drivers $net]

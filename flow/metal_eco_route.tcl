@@ -34,26 +34,33 @@ proc iterm_center {iterm} {
 # branches
 # A net that gains pins keeps its wires. Its new pins go on a branch net with the old pin
 # nearest to them, whose access the router finds beside the old wire's.
+# A branch that an earlier round found in a violation starts from the next nearest old pin,
+# once more for each time that its net is listed in BRANCH_SKIPS.
+set skips [dict create]
+if {[info exists ::env(BRANCH_SKIPS)] && [file exists $::env(BRANCH_SKIPS)]} {
+  set file [open $::env(BRANCH_SKIPS)]
+  foreach name [regexp -all -inline {\S+} [read $file]] {
+    dict incr skips $name
+  }
+  close $file
+}
 dict for {name pins} $branches {
   set net [$block findNet $name]
   set branch [odb::dbNet_create $block ${name}_eco_branch]
   lassign [iterm_center [iterm_of [lindex $pins 0]]] x y
-  set nearest NULL
-  set best 0
+  set old {}
   foreach iterm [$net getITerms] {
     if {[lsearch -exact $pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] >= 0} {
       continue
     }
     lassign [iterm_center $iterm] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$nearest == "NULL" || $distance < $best} {
-      set nearest $iterm
-      set best $distance
-    }
+    lappend old [list [expr {abs($ix - $x) + abs($iy - $y)}] $iterm]
   }
-  if {$nearest == "NULL"} {
-    error "net $name has no old pin to branch from"
+  set skip [expr {[dict exists $skips $name] ? [dict get $skips $name] : 0}]
+  if {[llength $old] <= $skip} {
+    error "net $name has no old pin to branch from after $skip skipped"
   }
+  lassign [lindex [lsort -real -index 0 $old] $skip] best nearest
   foreach pin $pins {
     set iterm [iterm_of $pin]
     $iterm disconnect

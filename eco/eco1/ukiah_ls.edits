@@ -47,12 +47,13 @@ connect spare_g09_ao220/B2 _03427_
 connect spare_g09_ao220/Y write_error_flag_next
 
 # flag register on the clk_axi leaf nearest it (_03421_ is clk_axi behind its gate), in
-# scan chain 60 after s_axil_rdata[7], on that register's scan enable
+# scan chain 60 after s_axil_rdata[7] or the first register after it whose scan output is
+# wired below M5, on that register's scan enable
 connect spare_g09_sdfh0/CLK leaf:_03421_
 connect spare_g09_sdfh0/D write_error_flag_next
-connect spare_g09_sdfh0/SE pin:u_axil_regs.s_axil_rdata[7]$_DFF_P_/SE
-connect scan_next:u_axil_regs.s_axil_rdata[7]$_DFF_P_ write_error_flag_n
-connect spare_g09_sdfh0/SI pin:u_axil_regs.s_axil_rdata[7]$_DFF_P_/QN
+connect spare_g09_sdfh0/SE pin:chain_low:u_axil_regs.s_axil_rdata[7]$_DFF_P_/SE
+connect scan_next:chain_low:u_axil_regs.s_axil_rdata[7]$_DFF_P_ write_error_flag_n
+connect spare_g09_sdfh0/SI pin:chain_low:u_axil_regs.s_axil_rdata[7]$_DFF_P_/QN
 connect spare_g09_sdfh0/QN write_error_flag_n
 
 # flag out of reset (_01048_ is the register file's reset)
