@@ -23,7 +23,7 @@ HANDOFF_FROM_base_ukiah_ls ?= $(HANDOFF_BASE)/ukiah_ls
 HANDOFF_FROM_final_ls_quad ?= $(HANDOFF_BASE)/ls_quad
 HANDOFF_FROM_final_ls_sched ?= $(HANDOFF_FINAL)/ls_sched
 HANDOFF_FROM_final_ukiah_ls ?= $(HANDOFF_FINAL)/ukiah_ls
-# The tops with the write error change ship on release 1.2's partitions of their revision.
+# The tops with the write error change ship on the partitions of their revision.
 HANDOFF_ECO1 ?= $(BUILD)/eco1
 HANDOFF_ECO1_FINAL ?= $(BUILD)/eco1-final
 HANDOFF_FROM_eco1_ls_quad ?= $(HANDOFF_BASE)/ls_quad

@@ -27,13 +27,12 @@ REVISIONS = {
     "base": "Base revision, without write-to-read forwarding.",
     "final": "Final revision, with write-to-read forwarding in the scheduler. The quadrant's files are "
     "the base revision's, because its one layout serves both tops.",
-    "eco1": "Base revision of release 1.3, which is release 1.2's base top with the write error change made in "
-    "the metal and via layers only. The top ships on release 1.2's base partitions, unchanged, whose views here "
-    "come from the same layouts as the base revision's.",
-    "final-eco1": "Final revision of release 1.3, which is release 1.2's final top with the write error change "
-    "made in the metal and via layers only. The top ships on release 1.2's partitions of the final revision "
-    "(the base quadrant and the final scheduler), unchanged, whose views here come from the same layouts as the "
-    "final revision's.",
+    "eco1": "Base revision with the write error change, which is the base top with the change made in the metal and "
+    "via layers only. The top ships on the base partitions, unchanged, whose views here come from the same layouts "
+    "as the base revision's.",
+    "final-eco1": "Final revision with the write error change, which is the final top with the change made in the "
+    "metal and via layers only. The top ships on the final revision's partitions (the base quadrant and the final "
+    "scheduler), unchanged, whose views here come from the same layouts as the final revision's.",
 }
 # lists beside the top's views, by revision
 LISTS = {
@@ -302,7 +301,7 @@ def check_masks(path, level, _):
     if changed:
         differing = f"{len(changed)} of {len(layers)} layers differ ({', '.join(changed)})"
     return (
-        f"Masks of the {LEVELS[level]} against release 1.2's GDS of the same revision, layer by layer with the "
+        f"Masks of the {LEVELS[level]} against the unchanged top's GDS of the same revision, layer by layer with the "
         f"count and area of differing shapes: {differing}"
     )
 

@@ -331,7 +331,7 @@ own-checks-final:
 		CHECK_BENCH_PLUSARGS=+final LAYOUT_CHECK_SCHED_UTILIZATION=58
 
 # the same checks on the changed tops of release 1.3, and their pins
-# Each changed top ships on its revision's partitions of release 1.2, and takes the changed
+# Each changed top ships on its revision's partitions, and takes the changed
 # register file, its bench and its four-state bench, with the table of the change's paths.
 # The spare check counts the spares that the change connects as used, against the base
 # top's record.
