@@ -61,3 +61,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 014,2026-12-24,ukiah_ls,metal change,39.27,0,14.29,0,0,,fff906f,"write error change on both tops: 12 spares, 52 nets on M1-M4 and V1-V3, others held; flow timing SS setup (scan_en low) and FF hold; frozen, equiv, rtl, bench, mutants PASS; whole sign-off not run"
 015,2026-12-24,ukiah_ls,release 1.3,23.1,0,14.1,0,0,,4597464,"make -j2 signoff on a clean checkout (112 min), then --release on all seven configurations; ukiah_ls_eco1 SIGNOFF PASS, frozen 1 cell counted (tie cell gaining its first connection), 52 nets rerouted; chain 60 at 56, parity 0; new paths hold at least +31.0 ps FF"
 015,2026-12-24,ukiah_ls_final,release 1.3,26.8,0,14.1,0,0,,4597464,"ukiah_ls_final_eco1 SIGNOFF PASS on the same run; skew 98.4 ps SS as in release 1.2; the five release 1.2 configurations PASS again"
+016,2026-12-24,ls_sched,release 1.4,70.4,0,16.1,0,0,2873.4,f6c0e35,"make -j2 signoff on a clean checkout, then --release on all seven configurations; base scheduler routed 49.64% (placed 48.72%): tree slew aim at the libraries' pace (47.7 um2, was 61.4), threshold voltage first and area recovery in setup repair after the tree; final scheduler byte for byte release 1.3's"
+016,2026-12-24,ukiah_ls,release 1.4,28.1,0,13.6,0,0,1416.7,f6c0e35,"tops rebuilt on the new scheduler views; write error change applied again by make with edits by query, clean in the fourth round; frozen 1 cell counted, 35 nets routed; skew 71.6 ps base, 86.5 ps final; every own check of the four revisions passes"

@@ -20,18 +20,18 @@ ls_sched,bench_sustained_accesses_per_cycle,2.9577
 ls_sched,bench_unblocked_read_latency_cycles,8
 ls_sched,bench_workload_end_ns,5913.28
 ls_sched,bench_workload_start_ns,913.281
-ls_sched,cell_area_um2,2914.16
+ls_sched,cell_area_um2,2873.43
 ls_sched,core_area_um2,5916.91
 ls_sched,die_area_um2,6257.09
 ls_sched,excepted_endpoints,0
 ls_sched,exceptions,2
-ls_sched,hold_slack_ns,0.020337
+ls_sched,hold_slack_ns,0.016124
 ls_sched,period_ns,1.25
-ls_sched,power_mw,7.62133
-ls_sched,setup_slack_ns,0.056334
+ls_sched,power_mw,7.41527
+ls_sched,setup_slack_ns,0.070416
 ls_sched,synth_cells,14978
 ls_sched,timed_endpoints,18614
-ls_sched,wire_length_um,168318
+ls_sched,wire_length_um,164403
 ls_sched_final,bench_idle_end_ns,7514.53
 ls_sched_final,bench_idle_start_ns,6014.53
 ls_sched_final,bench_sustained_accesses_per_cycle,2.9552
@@ -56,73 +56,73 @@ ukiah_ls,bench_sustained_accesses_per_cycle,2.9577
 ukiah_ls,bench_unblocked_read_latency_cycles,8
 ukiah_ls,bench_workload_end_ns,5913.28
 ukiah_ls,bench_workload_start_ns,913.281
-ukiah_ls,cell_area_um2,1365.65
+ukiah_ls,cell_area_um2,1416.68
 ukiah_ls,core_area_um2,150944
 ukiah_ls,die_area_um2,154349
 ukiah_ls,excepted_endpoints,28
 ukiah_ls,exceptions,10
-ukiah_ls,hold_slack_ns,0.014078
+ukiah_ls,hold_slack_ns,0.013588
 ukiah_ls,max_delays_ns,3.75
 ukiah_ls,period_ns,1.25
-ukiah_ls,power_mw,105.656
-ukiah_ls,setup_slack_ns,0.023092
+ukiah_ls,power_mw,105.365
+ukiah_ls,setup_slack_ns,0.028064
 ukiah_ls,synth_cells,3753
 ukiah_ls,timed_endpoints,9604
-ukiah_ls,wire_length_um,420843
+ukiah_ls,wire_length_um,420810
 ukiah_ls_eco1,bench_idle_end_ns,7514.53
 ukiah_ls_eco1,bench_idle_start_ns,6014.53
 ukiah_ls_eco1,bench_sustained_accesses_per_cycle,2.9577
 ukiah_ls_eco1,bench_unblocked_read_latency_cycles,8
 ukiah_ls_eco1,bench_workload_end_ns,5913.28
 ukiah_ls_eco1,bench_workload_start_ns,913.281
-ukiah_ls_eco1,cell_area_um2,1365.65
+ukiah_ls_eco1,cell_area_um2,1416.68
 ukiah_ls_eco1,core_area_um2,150944
 ukiah_ls_eco1,die_area_um2,154349
 ukiah_ls_eco1,excepted_endpoints,28
 ukiah_ls_eco1,exceptions,10
-ukiah_ls_eco1,hold_slack_ns,0.014078
+ukiah_ls_eco1,hold_slack_ns,0.013588
 ukiah_ls_eco1,max_delays_ns,3.75
 ukiah_ls_eco1,period_ns,1.25
-ukiah_ls_eco1,power_mw,105.657
-ukiah_ls_eco1,setup_slack_ns,0.023092
+ukiah_ls_eco1,power_mw,105.367
+ukiah_ls_eco1,setup_slack_ns,0.028064
 ukiah_ls_eco1,synth_cells,3764
 ukiah_ls_eco1,timed_endpoints,9608
-ukiah_ls_eco1,wire_length_um,421522
+ukiah_ls_eco1,wire_length_um,421606
 ukiah_ls_final,bench_idle_end_ns,7514.53
 ukiah_ls_final,bench_idle_start_ns,6014.53
 ukiah_ls_final,bench_sustained_accesses_per_cycle,2.9552
 ukiah_ls_final,bench_unblocked_read_latency_cycles,8
 ukiah_ls_final,bench_workload_end_ns,5913.28
 ukiah_ls_final,bench_workload_start_ns,913.281
-ukiah_ls_final,cell_area_um2,1386.51
+ukiah_ls_final,cell_area_um2,1438.91
 ukiah_ls_final,core_area_um2,150944
 ukiah_ls_final,die_area_um2,154349
 ukiah_ls_final,excepted_endpoints,28
 ukiah_ls_final,exceptions,10
-ukiah_ls_final,hold_slack_ns,0.014078
+ukiah_ls_final,hold_slack_ns,0.013588
 ukiah_ls_final,max_delays_ns,3.75
 ukiah_ls_final,period_ns,1.25
-ukiah_ls_final,power_mw,105.893
-ukiah_ls_final,setup_slack_ns,0.02679
+ukiah_ls_final,power_mw,105.814
+ukiah_ls_final,setup_slack_ns,0.028064
 ukiah_ls_final,synth_cells,3753
 ukiah_ls_final,timed_endpoints,9604
-ukiah_ls_final,wire_length_um,421008
+ukiah_ls_final,wire_length_um,420988
 ukiah_ls_final_eco1,bench_idle_end_ns,7514.53
 ukiah_ls_final_eco1,bench_idle_start_ns,6014.53
 ukiah_ls_final_eco1,bench_sustained_accesses_per_cycle,2.9552
 ukiah_ls_final_eco1,bench_unblocked_read_latency_cycles,8
 ukiah_ls_final_eco1,bench_workload_end_ns,5913.28
 ukiah_ls_final_eco1,bench_workload_start_ns,913.281
-ukiah_ls_final_eco1,cell_area_um2,1386.51
+ukiah_ls_final_eco1,cell_area_um2,1438.91
 ukiah_ls_final_eco1,core_area_um2,150944
 ukiah_ls_final_eco1,die_area_um2,154349
 ukiah_ls_final_eco1,excepted_endpoints,28
 ukiah_ls_final_eco1,exceptions,10
-ukiah_ls_final_eco1,hold_slack_ns,0.014078
+ukiah_ls_final_eco1,hold_slack_ns,0.013588
 ukiah_ls_final_eco1,max_delays_ns,3.75
 ukiah_ls_final_eco1,period_ns,1.25
-ukiah_ls_final_eco1,power_mw,105.894
-ukiah_ls_final_eco1,setup_slack_ns,0.02679
+ukiah_ls_final_eco1,power_mw,105.815
+ukiah_ls_final_eco1,setup_slack_ns,0.028064
 ukiah_ls_final_eco1,synth_cells,3764
 ukiah_ls_final_eco1,timed_endpoints,9608
-ukiah_ls_final_eco1,wire_length_um,421687
+ukiah_ls_final_eco1,wire_length_um,421784
