@@ -240,7 +240,9 @@ random inputs (no mismatch). Rows R4-1 to R4-7 are its findings.
        ``scan_out[60]`` one cycle late and inverted, and the integration notes still give 55 flip-flops.
      - high
      - The changed tops' chain lists give chain 60 at 56 flip-flops with parity 0 (``eco/eco1/scan_chains.edits``,
-       ``make eco1-chains``), and the integration notes give chain 60 of each release. Closed.
+       ``make eco1-chains``), and the integration notes give chain 60 of each release. Closed. In release 1.4 the flag
+       follows ``s_axil_rdata[0]``, the first register from ``s_axil_rdata[7]`` on whose scan output lies on M1 to M4,
+       with chain 60 again at 56 and parity 0 (run 016).
      - The scan shift simulation through every chain of both changed netlists against those lists, and the four-state
        check on the changed RTL and routed netlists, in ``make own-checks-eco1`` and ``own-checks-final-eco1`` (run
        015).
@@ -251,7 +253,10 @@ random inputs (no mismatch). Rows R4-1 to R4-7 are its findings.
      - medium
      - None in the layout. The flag is the latest ``clk_axi`` sink (464.5 ps at SS, against 462.9 ps before), and its
        hold paths at FF hold +31.0 ps (scan input from ``s_axil_rdata[7]``), +37.5 ps (its output into ``clear``'s scan
-       input), +63.7 ps (its own output) and +100.2 ps (reset synchronizer). Closed.
+       input), +63.7 ps (its own output) and +100.2 ps (reset synchronizer). Closed. On the rebuilt tops of release
+       1.4 the flag is a ``clk_axi`` sink at 448.0 ps, and its holds at FF are +41.8 ps (scan input from
+       ``s_axil_rdata[0]``), +58.4 ps (its output into ``s_axil_rdata[28]``'s scan input), +82.6 ps (its own output)
+       and +98.0 ps (reset synchronizer), run 016.
      - ``make new-paths`` on sign-off's extraction in both modes, the skew check with the new sink, and sign-off
        timing of ``ukiah_ls_eco1`` and ``ukiah_ls_final_eco1`` (hold +14.1 ps at FF, as in release 1.2), run 015.
    * - R4-3

@@ -48,11 +48,11 @@ Hand-off views
 ``make handoff`` builds the views of both revisions from their routed databases into ``build/handoff/base/LEVEL`` and
 ``build/handoff/final/LEVEL``, with a manifest of each revision's files. The chip takes the top's views of the revision
 that it is built with. The partitions' views are delivered with them, because the top was built from them. From
-release 1.3 the tops carry the write error change, made in metal alone on release 1.2's routed tops, and ship on
-release 1.2's partitions unchanged. Their views go into ``build/handoff/eco1/LEVEL`` (base revision) and
-``build/handoff/final-eco1/LEVEL`` (final revision), with the partitions' files copied from release 1.2's layouts.
+release 1.3 the tops carry the write error change, made in metal alone on the routed top of each revision, and ship on
+that revision's partitions unchanged. Their views go into ``build/handoff/eco1/LEVEL`` (base revision) and
+``build/handoff/final-eco1/LEVEL`` (final revision), with the partitions' files copied from the same layouts.
 Each top's folder also holds its scan chain list (``ukiah_ls_scan_chains.txt``, see "Scan chains"), and each changed
-top's folder its mask list (``ukiah_ls_masks.csv``), the layers whose shapes differ from release 1.2's GDS, with the
+top's folder its mask list (``ukiah_ls_masks.csv``), the layers whose shapes differ from the unchanged top's GDS, with the
 count and area of the differing shapes.
 
 .. list-table::
@@ -478,8 +478,9 @@ boundary is covered by the flat timing. The worst hold, flat across the levels a
 +13.6 ps on the final revision, and sign-off of the top gives +14.1 ps on both. On the final top, the delay cells that
 its ECO adds on the scheduler's input nets bring the write data's earliest arrival from -11.1 ps to +17.3 ps.
 
-The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +31.0 ps at SS
-and hold +11.5 ps at FF on the base, and setup +31.2 ps at SS and hold +13.6 ps at FF on the final revision (run 013).
+The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +25.6 ps at SS
+and hold +13.6 ps at FF on the base, and setup +22.5 ps at SS and hold +13.6 ps at FF on the final revision, with and
+without the write error change (run 016).
 
 Clocks and ``axil_phase``
 -------------------------
@@ -495,24 +496,24 @@ ignored, because ``scan_en`` opens the divider's gate along with the other clock
 
    * - figure at SS, across the levels
      - limit
-     - base (run 013)
-     - final (run 013)
+     - base (run 016)
+     - final (run 016)
    * - insertion delay, ``clk``
      - 595 ps
-     - 478.8 ps
-     - 495.7 ps
-   * - insertion delay, ``clk_axi``
+     - 456.6 ps
+     - 471.5 ps
+   * - insertion delay, ``clk_axi`` (56 sinks with the write error flag)
      - 714 ps
-     - 462.9 ps
-     - 462.9 ps
+     - 448.0 ps
+     - 448.0 ps
    * - skew of the registers
      - 100 ps
-     - 42.7 ps
-     - 59.6 ps
+     - 32.8 ps
+     - 47.7 ps
    * - skew with the SRAM clock pins
      - 100 ps
-     - 81.5 ps
-     - 98.4 ps
+     - 71.6 ps
+     - 86.5 ps
 
 The SRAM clock pins lead their bank registers by about 43 ps at SS and 25 ps at FF, inside the skew limit, and a delay
 cell at each SRAM input covers the rest of the inputs' hold at FF.
@@ -606,7 +607,7 @@ delivered with the top's views (``ukiah_ls_scan_chains.txt``).
      - 56
      - 0
 
-The shift simulation through every chain of both changed tops passes (run 015).
+The shift simulation through every chain of both changed tops passes (run 016).
 
 Spare cells
 -----------
@@ -688,13 +689,13 @@ the quadrant clocks keep running and these figures do not apply.
      - limit
      - layouts
    * - base
-     - 12.64%
+     - 12.27%
      - 15%
-     - run 013
+     - run 016
    * - final
-     - 12.85%
+     - 12.83%
      - 15%
-     - run 013, the final scheduler and the final top with the base quadrants
+     - run 016, the final scheduler and the final top with the base quadrants
 
 Sign-off
 --------
@@ -704,19 +705,19 @@ Sign-off
    :widths: 20 40 40
 
    * - level
-     - base (run 013)
-     - final (run 013)
+     - base (run 016)
+     - final (run 016)
    * - ``ls_quad``
-     - SIGNOFF PASS
+     - SIGNOFF PASS (setup +184.9 ps, hold +18.0 ps)
      - the base layout and its run
    * - ``ls_sched``
-     - SIGNOFF PASS
+     - SIGNOFF PASS (setup +70.4 ps, hold +16.1 ps)
      - SIGNOFF PASS as ``ls_sched_final`` (setup +59.4 ps, hold +13.6 ps)
-   * - ``ukiah_ls``
-     - SIGNOFF PASS
-     - SIGNOFF PASS as ``ukiah_ls_final`` (setup +26.8 ps, hold +14.1 ps)
+   * - ``ukiah_ls`` with the write error change
+     - SIGNOFF PASS as ``ukiah_ls_eco1`` (setup +28.1 ps, hold +13.6 ps)
+     - SIGNOFF PASS as ``ukiah_ls_final_eco1`` (setup +28.1 ps, hold +13.6 ps)
    * - the project's own checks
-     - pass, except the scheduler's routed utilization (50.32% against 49% +- 1)
-     - pass
+     - pass (run 016), the scheduler's routed utilization 49.64% against 49% +- 1
+     - pass (run 016)
 
-The open check of the base is listed in ``signoff/pending``, so the base is not signed off in full.
+Both revisions are signed off, with and without the write error change (run 016).

@@ -5,6 +5,60 @@ A release is the commit whose ``make signoff``, from a clean checkout with an em
 its entry, and the ``signoff run --release`` of each configuration on that checkout. Each entry is written in the commit
 after the run, because a commit cannot name its own hash. The commit's files rebuild every result of the release.
 
+Release 1.4
+-----------
+
+Commit f6c0e35, run 016 (``runs/016-release-1.4.rst``). The base scheduler routes at 49.64% of its core, within the
+plan's 49% +- 1 (50.32% in release 1.3), with the same RTL, outline, pins, spares and taps. Its clock tree aims its
+slew at the libraries' pace with smaller buffers, and its setup repair after the tree tries faster threshold voltages
+in each cell's footprint before it sizes and gives slack beyond its margin back as area. Every level of both revisions
+was rebuilt on it, and the write error change was applied again by make to the rebuilt tops, with edits that find
+their objects by query. The quadrant and the final scheduler are byte for byte release 1.3's. Both revisions are
+signed off: every configuration passes, and every own check of the four revisions passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+     - setup SS / hold FF (ps)
+   * - ``ls_quad`` (every revision)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +184.9 / +18.0
+   * - ``ls_sched``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +70.4 / +16.1
+   * - ``ls_sched_final``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +59.4 / +13.6
+   * - ``ukiah_ls`` (base top without the change)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +28.1 / +13.6
+   * - ``ukiah_ls_final`` (final top without the change)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +28.1 / +13.6
+   * - ``ukiah_ls_eco1`` (base top, shipped)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +28.1 / +13.6
+   * - ``ukiah_ls_final_eco1`` (final top, shipped)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - +28.1 / +13.6
+
+Closed: the base scheduler's utilization, the last pending item; the spare check on the changed tops, with the 12
+spares that the change used.
+
+Open, though no check fails: the final revision's skew across the hierarchy is 86.5 ps at SS against 100 ps (98.4 ps
+in release 1.3). The flag now follows ``s_axil_rdata[0]`` in chain 60, the first register from ``s_axil_rdata[7]`` on whose scan output
+lies on M1 to M4, so a later rebuild can move it along the chain.
+
 Release 1.3
 -----------
 

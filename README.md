@@ -9,18 +9,19 @@ configuration registers, the conflict counters and the clock-gate control.
 ![routed top level](doc/layout/ukiah_ls_routed.png)
 
 The picture is the routed top level of the base, with the scheduler on the west edge, the four quadrants as blocks, the
-spine between them and the top's spare-cell groups framed in magenta (`make pictures`, run 013). The final top is the
-same layout with 327 cells added (`make final-pictures`,
+spine between them and the top's spare-cell groups framed in magenta (`make pictures`, run 016). The final top is the
+same layout with 349 cells added (`make final-pictures`,
 [doc/layout/ukiah_ls_final_routed.png](doc/layout/ukiah_ls_final_routed.png)). Routed pictures of the partitions, with
 their spare groups framed, are in [doc/layout/](doc/layout/).
 
-Release 1.3 adds a specification change to the AXI4-Lite register file: a write to a read-only register is answered
+Release 1.3 added a specification change to the AXI4-Lite register file: a write to a read-only register is answered
 with SLVERR, and `STATUS` bit 2 keeps a sticky write error. It is made in the RTL as a second patch in `eco/`, and on
-release 1.2's routed top of each revision in metal alone, from 12 spare cells, with every other wire held. The changed
-tops are what release 1.3 ships, on release 1.2's partitions unchanged. The picture below is the register file's
-corner of the changed base top, with the 52 nets that the change routed in yellow and the spare cells that it took
-framed in magenta (`make doc/layout/ukiah_ls_eco1_change.png`). The changed wires and cells of the final top are the
-same shape for shape.
+the routed top of each revision in metal alone, from 12 spare cells, with every other wire held. The changed tops are
+what the release ships, on the partitions of their revision. Release 1.4 brings the base scheduler within its
+utilization with a smaller clock tree and area-aware setup repair after it, rebuilds every level of both revisions
+on it, and applies the write error change again by make to the rebuilt tops. The picture below is the register file's
+corner of the changed base top, with the 35 nets that the change routed in yellow and the spare cells that it
+took framed in magenta (`make doc/layout/ukiah_ls_eco1_change.png`, run 016).
 
 ![write error change](doc/layout/ukiah_ls_eco1_change.png)
 
@@ -28,56 +29,54 @@ same shape for shape.
 
 Each figure names the run that made it. Runs are recorded in [runs/](runs/). The RTL is frozen at commit 3588e8b, the
 final revision is the patch in `eco/` on it, and the write error change is the second patch there. The figures below
-come from run 015, `make -j2 signoff` on a clean checkout of commit 4597464, which rebuilt both revisions of release 1.2
-and the changed tops from the committed files, and from the release runs on that checkout
-([runs/015-release-1.3.rst](runs/015-release-1.3.rst)). Release 1.3, the latest in
-[doc/releases.rst](doc/releases.rst), is commit 4597464. The columns give the tops that release 1.3 ships; the
-partitions are release 1.2's. The run record compares every figure with release 1.2's, and no target that release
-1.2 met is missed.
+come from run 016, `make -j2 signoff` on a clean checkout of commit f6c0e35, which rebuilt both revisions and the
+changed tops from the committed files, and from the release runs on that checkout
+([runs/016-release-1.4.rst](runs/016-release-1.4.rst)). Release 1.4, the latest in
+[doc/releases.rst](doc/releases.rst), is commit f6c0e35. The columns give the changed tops that release 1.4 ships,
+on the partitions of their revision. The run record compares every figure with release 1.3's.
 
 | target | limit | base | final | run |
 |---|---|---|---|---|
-| setup at SS, 1.25 ns, 5% OCV, extracted | slack at least 0 | +184.9 ps quadrant, +56.3 ps scheduler, +23.1 ps top | +59.4 ps scheduler, +26.8 ps top | 015 |
-| hold at SS and FF | slack at least 0 | +18.0 ps quadrant, +20.3 ps scheduler, +14.1 ps top | +13.6 ps scheduler, +14.1 ps top | 015 |
-| flat timing across the levels, func and shift | slack at least 0 | setup +31.0 ps (SS), hold +11.5 ps (FF) | setup +31.2 ps, hold +13.6 ps | 015 |
-| paths into and out of the write error flag and into `STATUS` bit 2, both modes | slack at least 0 | setup at least +527.9 ps (SS), hold at least +31.0 ps (FF), 23 pairs | the same | 015 |
-| sustained accesses a cycle, uniform addresses | at least 2.7 | 2.958 | 2.955 | 015 |
-| unblocked read latency | at most 9 cycles | 8 | 8 | 015 |
-| insertion delay across the hierarchy, SS | 595 ps (clk), 714 ps (clk_axi) | 478.8 ps, 464.5 ps | 495.7 ps, 464.5 ps | 015 |
-| skew across the hierarchy, SS, every register and SRAM clock pin | 100 ps | 81.5 ps (clk), 4.8 ps (clk_axi, 56 sinks with the flag) | 98.4 ps, 4.8 ps | 015 |
-| idle standard-cell power ratio | at most 15% | 12.64% | 12.85% | 015 |
-| SLVT share of cells | at most 32% | 12.06% top, 0.40% scheduler, 0.20% quadrant | 11.78% top, 0.57% scheduler | 015 |
-| static drop, stated SRAM mix | 1.5% a level, 3% summed | 0.53% worst level, 1.00% summed | 0.53%, 1.00% | 015 |
-| utilization, placed | quadrant 52%, scheduler 49% base and 58% final | 52.01%, 48.72% | scheduler 55.37% | 013 |
-| utilization, routed | as above, within 1 point | 52.73%, 50.32% (scheduler **open**) | scheduler 57.07% | 015 |
-| scan chains | at most 400 flops | 64 chains, longest 392; chain 60 at 56 (55 in release 1.2), shift through every chain passes | the same | 015 |
-| spare cells of release 1.2, about 1% of each level's cells | the plan's mix and count, inputs tied, outputs open, none moved; largest distance 50, 30, 90 um | quadrant 154 (46.3 um), scheduler 182 (26.1 um), top 140 (82.9 um) | scheduler 182 (25.6 um), top 140 (82.9 um) | 015 (release 1.2's tops) |
-| metal-only change on the tops | spare cells only; base layers, pins, outline and V4 to M9 frozen | 12 spares used; 0 cells removed, resized or moved; 52 nets rerouted; masks M1 to M4 and V1 to V3 changed | the same | 015 |
-| pins against release 1.1 | none moved, changed, added or removed | 0 at every level | 0 at every level | 015 |
-| pins moved between revisions | none | | 0 of 827, 1,671 and 1,073 (quadrant, scheduler, top) | 015 |
-| top cells moved by the final ECO | none | | 0 moved or resized, 327 added | 015 |
+| setup at SS, 1.25 ns, 5% OCV, extracted | slack at least 0 | +184.9 ps quadrant, +70.4 ps scheduler, +28.1 ps top | +59.4 ps scheduler, +28.1 ps top | 016 |
+| hold at SS and FF | slack at least 0 | +18.0 ps quadrant, +16.1 ps scheduler, +13.6 ps top | +13.6 ps scheduler, +13.6 ps top | 016 |
+| flat timing across the levels, func and shift | slack at least 0 | setup +25.6 ps (SS), hold +13.6 ps (FF) | setup +22.5 ps, hold +13.6 ps | 016 |
+| paths into and out of the write error flag and into `STATUS` bit 2, both modes | slack at least 0 | setup at least +724.1 ps (SS), hold at least +33.1 ps (FF), 23 pairs | the same | 016 |
+| sustained accesses a cycle, uniform addresses | at least 2.7 | 2.958 | 2.955 | 016 |
+| unblocked read latency | at most 9 cycles | 8 | 8 | 016 |
+| insertion delay across the hierarchy, SS | 595 ps (clk), 714 ps (clk_axi) | 456.6 ps, 448.0 ps | 471.5 ps, 448.0 ps | 016 |
+| skew across the hierarchy, SS, every register and SRAM clock pin | 100 ps | 71.6 ps (clk), 3.7 ps (clk_axi, 56 sinks with the flag) | 86.5 ps, 3.7 ps | 016 |
+| idle standard-cell power ratio | at most 15% | 12.27% | 12.83% | 016 |
+| SLVT share of cells | at most 32% | 10.12% top, 2.58% scheduler, 0.20% quadrant | 9.88% top, 0.57% scheduler | 016 |
+| static drop, stated SRAM mix | 1.5% a level, 3% summed | 0.53% worst level, 1.00% summed | 0.53%, 1.00% | 016 |
+| utilization, placed | quadrant 52%, scheduler 49% base and 58% final | 52.01%, 48.72% | scheduler 55.37% | 016 |
+| utilization, routed | as above, within 1 point | 52.73%, 49.64% | scheduler 57.07% | 016 |
+| scan chains | at most 400 flops | 64 chains, longest 392; chain 60 at 56 with parity 0 (55, parity 1, without the change), shift through every chain passes | the same | 016 |
+| spare cells, about 1% of each level's cells | the plan's mix and count, inputs tied, outputs open, none moved; largest distance 50, 30, 90 um | quadrant 154 (46.3 um), scheduler 182 (25.9 um), top 140 with 12 used by the change (82.6 um) | scheduler 182 (25.6 um), top as the base | 016 |
+| metal-only change on the tops | spare cells only; base layers, pins, outline and V4 to M9 frozen | 12 spares used; 0 cells removed, resized or moved; 35 nets routed; masks M1 to M4 and V1 to V3 changed | the same | 016 |
+| pins against release 1.1 | none moved, changed, added or removed | 0 at every level | 0 at every level | 016 |
+| pins moved between revisions | none | | 0 of 827, 1,671 and 1,073 (quadrant, scheduler, top) | 016 |
+| top cells moved by the final ECO | none | | 0 moved or resized, 349 added | 016 |
 | outline | 1.3 : 1 | 447.660 x 344.790 um, 1.298 | the same | 007 |
-| plain top channels | at most 12 um | 11.98 um, both channels | the same | 013 |
-| top routing layer | partitions M6, top M7 | met at every level | met at every level | 015 |
-| DRC, LVS, router markers | none | none at any level | none at any level | 015 |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 015 |
-| mutants caught | 26 of 30, 14 of 20 control | quadrant 28 and 16 (own bench), scheduler 29 and 19, top 30 and 20 (register file and top logic) | scheduler 29 and 20, top 30 and 20 | 015 |
-| hand-off SDC read alone, worst slack against sign-off | within 2 ps | within 1.6 ps at the top, exact in the partitions | within 1.6 ps | 015 |
-| cells, synthesized and placed | 19,000, 21,500, 9,000 (estimates) | quadrant 9,630 and 12,589; scheduler 14,978 and 17,753; top 3,764 synthesized | scheduler 17,947 and 22,005 (routed) | 015 |
+| plain top channels | at most 12 um | 11.98 um, both channels | the same | 016 |
+| top routing layer | partitions M6, top M7 | met at every level | met at every level | 016 |
+| DRC, LVS, router markers | none | none at any level | none at any level | 016 |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 016 |
+| mutants caught | 26 of 30, 14 of 20 control | quadrant 28 and 16 (own bench), scheduler 29 and 19, top 30 and 20 (register file and top logic) | scheduler 29 and 20, top 30 and 20 | 016 |
+| hand-off SDC read alone, worst slack against sign-off | within 2 ps | within 0.9 ps | within 0.9 ps | 016 |
+| cells, synthesized and placed | 19,000, 21,500, 9,000 (estimates) | quadrant 9,630 and 12,589; scheduler 14,978 and 17,753; top 3,764 synthesized | scheduler 17,947 and 22,005 (routed) | 016 |
 
 | configuration | `make signoff` | `signoff run --release` |
 |---|---|---|
 | `ls_quad` (every revision) | SIGNOFF PASS | SIGNOFF PASS |
 | `ls_sched` | SIGNOFF PASS | SIGNOFF PASS |
 | `ls_sched_final` | SIGNOFF PASS | SIGNOFF PASS |
-| `ukiah_ls` (release 1.2 base top) | SIGNOFF PASS | SIGNOFF PASS |
-| `ukiah_ls_final` (release 1.2 final top) | SIGNOFF PASS | SIGNOFF PASS |
-| `ukiah_ls_eco1` (release 1.3 base top) | SIGNOFF PASS | SIGNOFF PASS |
-| `ukiah_ls_final_eco1` (release 1.3 final top) | SIGNOFF PASS | SIGNOFF PASS |
+| `ukiah_ls` (base top without the change) | SIGNOFF PASS | SIGNOFF PASS |
+| `ukiah_ls_final` (final top without the change) | SIGNOFF PASS | SIGNOFF PASS |
+| `ukiah_ls_eco1` (base top, shipped) | SIGNOFF PASS | SIGNOFF PASS |
+| `ukiah_ls_final_eco1` (final top, shipped) | SIGNOFF PASS | SIGNOFF PASS |
 
-The sign-off command passes at every level of both revisions, of release 1.2 and with the change. Every own check of
-the final revision passes, with and without the change. One own check of the base stays open (below), so the base is
-not signed off in full.
+The sign-off command passes at every level of both revisions, with and without the change, and every own check of
+the four revisions passes, the base scheduler's utilization among them. Both revisions are signed off.
 
 ## Closed and open
 
@@ -86,42 +85,39 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst
 ordering models ([doc/ordering_model.rst](doc/ordering_model.rst), `make model`); the RTL of every level at full size,
 frozen, the final revision's patch and the write error change's patch; the reference model, the top's testbench and the
 quadrant's own testbench, with every surviving mutant answered by a test or a reason; synthesis, placement with scan and
-clock gates, clock trees, routing and GDS of every level of both revisions; spare-cell groups in every level's base
-layers (`make check-spares`), reached in metal alone by a trial on each base level (`make trial`, `make
-trial-signoff`); skew across the hierarchy with the SRAM clock pins; the final scheduler in the base outline and the
-final top as an ECO on the base top; the write error change on both tops in metal alone (`make eco1-layout eco1-gds
-eco1-masks eco1-chains eco1-views`), with its chain lists, own checks (`make own-checks-eco1 own-checks-final-eco1
-check-pins-eco1`) and path table (`make new-paths`); the pin comparisons between the revisions and against release
-1.1; the hand-off views of both revisions of releases 1.2 and 1.3, with the partitions' timing views written from
-sign-off's extraction, and their manifests (`make handoff`, [runs/handoff-base.txt](runs/handoff-base.txt),
-[runs/handoff-final.txt](runs/handoff-final.txt), [runs/handoff-eco1.txt](runs/handoff-eco1.txt),
-[runs/handoff-final-eco1.txt](runs/handoff-final-eco1.txt)), whose SDC files read alone (`make check-handoff-sdc`);
-sign-off of all seven configurations, and every own check of the final revision with and without the change.
+clock gates, clock trees, routing and GDS of every level of both revisions; the base scheduler's utilization, with its
+area by class (`make area-table`); spare-cell groups in every level's base layers (`make check-spares`), reached in
+metal alone by a trial on each base level (`make trial`, `make trial-signoff`), and held to the plan on the changed
+tops with the 12 that the change used (`make check-spares-eco1`); skew across the hierarchy with the SRAM clock pins;
+the final scheduler in the base outline and the final top as an ECO on the base top; the write error change on both
+tops in metal alone, with edits that find their objects by query and the neighbours to reroute found round by round
+(`make eco1-layout eco1-gds eco1-masks eco1-chains eco1-views`), with its chain lists, own checks (`make
+own-checks-eco1 own-checks-final-eco1 check-pins-eco1`) and path table (`make new-paths`); the pin comparisons
+between the revisions and against release 1.1; the hand-off views of all four revisions, with the partitions' timing
+views written from sign-off's extraction, and their manifests (`make handoff`,
+[runs/handoff-base.txt](runs/handoff-base.txt), [runs/handoff-final.txt](runs/handoff-final.txt),
+[runs/handoff-eco1.txt](runs/handoff-eco1.txt), [runs/handoff-final-eco1.txt](runs/handoff-final-eco1.txt)), whose
+SDC files read alone (`make check-handoff-sdc`); sign-off of all seven configurations, and every own check of the four
+revisions.
 
-Open, listed in [signoff/pending](signoff/pending):
+Nothing is pending: the last row of `signoff/pending`, the base scheduler's utilization, was closed in run 016 and the file removed.
 
-- The base scheduler's routed utilization is 50.32% against 49% +- 1, with its 13 spare groups in (0.36 points). Before
-  the spares it routed at 50.17%. Its hold cells fell from 2,464 to 33; the rest is the clock tree and setup repair.
-  Area recovery on the routed scheduler was taken back by the resizer each time, a tree of smaller buffers reached
-  50.06%, and a tree that aims its clock slew at the library's limit reached 49.80% but took the final scheduler, which
-  shares the scripts, under its own floor with a setup miss (runs 011 and 012). The outline is fixed by the lock's
-  die-area goal. Release 1.3 ships the same scheduler, so its base own checks fail on this item alone.
+Open, though no check fails on them:
 
-Also open, though no check fails on them:
-
-- The final revision's skew across the hierarchy is 98.4 ps at SS against 100 ps, with and without the change. The
-  scheduler's trees are brought to one mean arrival right after the tree is built, but the routed final scheduler's
-  registers arrive 13 ps later than the base's and spread over 29 ps (run 013).
+- The base scheduler routes at 49.64%, 0.36 points under its bound. Its tree aims its slew at the libraries' pace
+  (57.3 ps at the registers at SS), where release 1.3's aimed at 0.6 of it, and setup repair after the tree gives
+  slack beyond its margin back as area. The final scheduler keeps release 1.3's tree and repair, and its layout is
+  byte for byte release 1.3's.
 - The scheduler's minimum input budgets (60 ps on requests and merge data) are not those of the measured flat arrival
-  (as early as -19.6 ps and +24.2 ps). Hold is met across every boundary in the flat check, and the final top's ECO
-  carries the delay cells that the final scheduler's write inputs need.
-- The top's spare groups leave its farthest logic cells 82.9 um from a full group, in the long channels and the spine.
-  The write error change took 12 of group 8's and 9's spares, and the spare check, which holds every spare to its tie
-  cells, is not run on the changed tops.
+  (as early as -19.6 ps and +24.2 ps, run 013). Hold is met across every boundary in the flat check, and the final
+  top's ECO carries the delay cells that the final scheduler's write inputs need.
+- The top's spare groups leave its farthest logic cells 82.6 um from a full group, in the long channels and the spine.
 - The change's `[frozen]` configuration holds V4 to M9 and not M1, because the via pads on the cells' M1 pins change
-  M1 (58 shapes). The router's check lists one wire loop on group 8's low tie, which it does not count. The frozen check
-  counts one added cell, `spare_g09_tiehi0`, which gained its first connection; no instance was added (run 015).
+  M1. The router's check lists one wire loop on group 8's low tie, which it does not count. The frozen check counts one added cell, `spare_g09_tiehi0`, which gains its first connection; no instance is added (runs 015 and 016).
 - The change leaves two gates (`_08262_`, `_08717_`) driving nets without loads, and two more with reduced fanout.
+- The flag follows the first register from `s_axil_rdata[7]` on along chain 60 whose scan output lies on M1 to M4,
+  because a net wired above the change's layers is held. On the rebuilt tops that is `s_axil_rdata[0]`; a later
+  rebuild may pick another register of the chain, which the chain list and the path table then show.
 
 ## Building
 
@@ -143,8 +139,8 @@ handoff-final-eco1`), each step a make of its own. It then runs the whole sign-o
 after its partitions, beside the own checks of the four revisions (`make own-checks`, `own-checks-final`,
 `own-checks-eco1`, `own-checks-final-eco1`), at most four jobs at once, and then reads every hand-off SDC alone against
 the recorded figures (`make check-handoff-sdc`) and every pin against release 1.1 and between the revisions (`make
-check-pins-release check-pins-eco1`). In run 015 `make -j2 signoff` took 112 minutes on 15 cores and exited 2, because
-the base's own checks fail on the open utilization item. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
+check-pins-release check-pins-eco1`). In run 016 `make -j2 signoff` took 146 minutes on 15 cores and exited
+0. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
 revisions to the pins of release 1.1 listed in [runs/pins-release-1.1.txt](runs/pins-release-1.1.txt) (written by
 `make pins-listing`). `make check-spares` holds every level's spare cells to the plan, `make trial` and
 `make trial-signoff` wire one spare group of each base level in metal alone and check the result frozen, and
