@@ -13,14 +13,14 @@ Revisions
 The base revision ships without write-to-read forwarding, and the final revision adds it. The final revision changes
 only the scheduler, which was synthesized from the final RTL and placed and routed again inside its base outline with
 no pin moved. The top keeps the base top's ports, pins, outline and every base cell in its place. Because the final
-scheduler's inputs need more hold and one more setup margin at its pins, an ECO adds 327 buffers and delay cells to the
+scheduler's inputs need more hold and one more setup margin at its pins, an ECO adds 349 buffers and delay cells to the
 top's free rows on the scheduler's input nets and routes only the nets that they touch. The quadrant's one layout serves
 both tops. The chip's floorplan, pin connections, power hookup and scan hookup are therefore the same for both revisions.
 The ports behave alike except where the Ukiah-LS interface says otherwise under "Final revision: write-to-read
 forwarding".
 
 ``make check-pins`` compares every partition pin (LEF) and every top pin (DEF) of the two revisions, and its record is
-``runs/pins-base-final.txt`` (run 013).
+``runs/pins-base-final.txt`` (run 016).
 
 .. list-table::
    :header-rows: 1
@@ -87,13 +87,13 @@ count and area of the differing shapes.
      - base
      - final
    * - ``ukiah_ls``
-     - routed top of run 013
-     - the base top's layout with the final scheduler's views and 327 cells added by the ECO (run 013)
+     - routed top of run 016
+     - the base top's layout with the final scheduler's views and 349 cells added by the ECO (run 016)
    * - ``ls_sched``
-     - routed scheduler of run 013
-     - final scheduler, placed afresh in the base floorplan and routed (run 013)
+     - routed scheduler of run 016
+     - final scheduler, placed afresh in the base floorplan and routed (run 016)
    * - ``ls_quad``
-     - routed quadrant of run 013
+     - routed quadrant of run 016
      - the same layout and views as the base
 
 The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
@@ -145,7 +145,7 @@ Port budgets count from the mean clock arrival at the level's registers, with th
 gates and the divider left out. The writing session picks, for each clock, the register whose arrival lies nearest
 that mean at all three corners and names its clock pin as the reference, so the budgets follow the tree at every corner
 without any procedure in the reader. The comment lines at the head of each file name those registers with their
-arrival and the mean at SS, TT and FF. On the layouts of run 013 the two agree within 1.6 ps on ``clk`` and 0.4 ps
+arrival and the mean at SS, TT and FF. On the layouts of run 016 the two agree within 1.6 ps on ``clk`` and 0.9 ps
 on ``clk_axi``. The references are written afresh from each layout, so a new clock tree brings new reference
 registers.
 
@@ -318,7 +318,7 @@ Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncerta
 Each minimum input budget is held against the earliest arrival at its input group, flat across all levels at FF in
 ``func`` and counted from the mean clock arrival at the partition's registers. Every input is measured at the cells
 that it drives inside the partition. ``make hold-budget`` measures the layouts at hand and prints one line for each
-group, from which the table below is refreshed. Its figures are from the layouts of run 013, the earliest of the four
+group, from which the table below is refreshed. Its figures are from the layouts of run 016, the earliest of the four
 quadrants where a group has four instances. ``scan_en`` is held constant in both modes and has no arrival.
 
 .. list-table:: earliest arrival at FF in ps, from the partition's mean clock arrival
@@ -333,150 +333,151 @@ quadrants where a group has four instances. ``scan_en`` is held constant in both
    * - ``ls_quad``
      - ``rd0_valid``
      - 30
-     - +50.5
-     - +50.5
+     - +37.7
+     - +37.7
    * - ``ls_quad``
      - ``rd0_bank``
      - 30
-     - +49.7
-     - +49.7
+     - +33.5
+     - +33.5
    * - ``ls_quad``
      - ``rd0_row``
      - 30
-     - +50.0
-     - +50.0
+     - +37.9
+     - +37.9
    * - ``ls_quad``
      - ``rd1_valid``
      - 30
-     - +54.9
-     - +54.9
+     - +36.8
+     - +36.8
    * - ``ls_quad``
      - ``rd1_bank``
      - 30
-     - +49.8
-     - +49.8
+     - +35.8
+     - +35.8
    * - ``ls_quad``
      - ``rd1_row``
      - 30
-     - +59.4
-     - +59.4
+     - +32.0
+     - +32.0
    * - ``ls_quad``
      - ``wr_valid``
      - 30
-     - +56.7
-     - +56.7
+     - +44.4
+     - +44.4
    * - ``ls_quad``
      - ``wr_bank``
      - 30
-     - +41.8
-     - +41.8
+     - +38.0
+     - +38.0
    * - ``ls_quad``
      - ``wr_row``
      - 30
-     - +50.6
-     - +50.6
+     - +34.9
+     - +34.9
    * - ``ls_quad``
      - ``wr_data``
      - 30
-     - +46.3
-     - +46.3
+     - +35.5
+     - +35.5
    * - ``ls_quad``
      - ``rst_in``
      - 30
-     - +106.7
-     - +106.7
+     - +106.0
+     - +106.0
    * - ``ls_quad``
      - ``scan_in``
      - 30
-     - +77.8
-     - +81.3
+     - +68.7
+     - +72.5
    * - ``ls_sched``
      - ``rd0_req_valid``
      - 60
-     - +15.5
-     - +13.4
+     - +29.4
+     - +25.5
    * - ``ls_sched``
      - ``rd0_req_acc``
      - 60
-     - -15.8
-     - -18.2
+     - -9.2
+     - -9.8
    * - ``ls_sched``
      - ``rd0_req_addr``
      - 60
-     - -15.2
-     - -19.6
+     - -7.4
+     - -11.7
    * - ``ls_sched``
      - ``rd0_req_tag``
      - 60
-     - +0.5
-     - -2.3
+     - -7.5
+     - -0.2
    * - ``ls_sched``
      - ``rd1_req_valid``
      - 60
-     - +2.6
-     - +5.5
+     - +2.8
+     - +4.2
    * - ``ls_sched``
      - ``rd1_req_acc``
      - 60
-     - -14.3
-     - -17.5
+     - +4.5
+     - +0.9
    * - ``ls_sched``
      - ``rd1_req_addr``
      - 60
-     - -15.1
-     - -19.3
+     - -6.8
+     - -15.3
    * - ``ls_sched``
      - ``rd1_req_tag``
      - 60
-     - +1.4
-     - -2.9
+     - +4.9
+     - -0.9
    * - ``ls_sched``
      - ``wr_req_valid``
      - 60
-     - -15.2
-     - -19.4
+     - -7.3
+     - -13.4
    * - ``ls_sched``
      - ``wr_req_acc``
      - 60
-     - -11.1
-     - -14.4
+     - +5.0
+     - +0.2
    * - ``ls_sched``
      - ``wr_req_addr``
      - 60
-     - -15.2
-     - -19.1
+     - -8.5
+     - -13.5
    * - ``ls_sched``
      - ``wr_req_data``
      - 60
-     - -11.1
+     - -7.2
      - +17.3
    * - ``ls_sched``
      - ``ret_rd0_data``
      - 60
-     - +32.6
-     - +25.2
+     - +30.4
+     - +21.4
    * - ``ls_sched``
      - ``ret_rd1_data``
      - 60
-     - +31.5
-     - +24.2
+     - +29.8
+     - +21.1
    * - ``ls_sched``
      - ``rst_in``
      - 60
-     - +66.9
-     - +59.4
+     - +82.1
+     - +73.2
    * - ``ls_sched``
      - ``scan_in``
      - 0
-     - -13.6
-     - -17.2
+     - -6.7
+     - -12.1
 
-Every quadrant input arrives at least 11.8 ps later than its 30 ps budget. The scheduler's 60 ps minimum was meant to be
-delivered by the top's own delay cells and is not derived from the arrival. Its requests and scan inputs arrive up to
-19.6 ps before its mean clock arrival, and its merge data from 24.2 ps after it. Below the budget, hold across the
-boundary is covered by the flat timing. The worst hold, flat across the levels at FF, is +11.5 ps on the base and
-+13.6 ps on the final revision, and sign-off of the top gives +14.1 ps on both. On the final top, the delay cells that
-its ECO adds on the scheduler's input nets bring the write data's earliest arrival from -11.1 ps to +17.3 ps.
+Every quadrant input arrives at least 2.0 ps later than its 30 ps budget (``rd1_row``; 11.8 ps on the layouts of run
+013). The scheduler's 60 ps minimum was meant to be delivered by the top's own delay
+cells and is not derived from the arrival. Its requests and scan inputs arrive up to 9.2 ps (base) and 15.3 ps (final)
+before its mean clock arrival, and its merge data from 29.8 ps and 21.1 ps after it. Below the budget, hold across the
+boundary is covered by the flat timing. The worst hold, flat across the levels at FF, is +13.6 ps on both revisions,
+and sign-off of the top gives +13.6 ps on both. On the final top, the delay cells that its ECO adds on the scheduler's
+input nets bring the write data's earliest arrival from -7.2 ps to +17.3 ps.
 
 The flat timing of all levels together, with extracted parasitics in ``func`` and ``shift``, gives setup +25.6 ps at SS
 and hold +13.6 ps at FF on the base, and setup +22.5 ps at SS and hold +13.6 ps at FF on the final revision, with and
@@ -567,30 +568,33 @@ adds no scan port, so the hookup is the same for both revisions and only the sch
      - 0 to 47, 12 each
      - 4,697
      - 391 to 392
-     - run 013, both revisions
+     - run 016, both revisions
    * - ``ls_sched``, base
      - 48 to 59
      - 4,230
      - 352 to 353
-     - run 013
+     - run 016
    * - ``ls_sched``, final
      - 48 to 59
      - 4,292
      - 357 to 358
-     - run 013
+     - run 016
    * - ``ukiah_ls``
      - 60 to 63
      - 1,066
-     - 55 (chain 60, the ``clk_axi`` registers; 56 in release 1.3), 337 (chains 61 to 63)
-     - run 013, both revisions
+     - 55 (chain 60, the ``clk_axi`` registers; 56 in the changed tops of releases 1.3 and 1.4), 337 (chains 61 to 63)
+     - run 016, both revisions
 
 The spare flip-flops (see "Spare cells") are on no chain and are not counted above. The lengths are traced in the
 routed netlists of those runs, and the clock-tree stage records each level's chains
 beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in both revisions, against the limit of
-400. The shift simulation through every chain passes on both revisions (run 013).
+400. The shift simulation through every chain passes on both revisions (run 016).
 
-The write error change of release 1.3 puts group 9's spare flip-flop into chain 60 of both tops, between
-``s_axil_rdata[7]`` and ``clear``. Every flip-flop of the kit drives its scan output from QN, so the flag turns the
+The write error change puts group 9's spare flip-flop into chain 60 of both tops. The change finds its place by query:
+the flag follows the first register from ``s_axil_rdata[7]`` along the chain whose scan output is wired on M1 to M4,
+since the change holds every layer from V4 up. In release 1.3 that was ``s_axil_rdata[7]`` itself, ahead of
+``clear``; in the layouts of run 016 (release 1.4) it is ``s_axil_rdata[0]``, four registers along, ahead of
+``s_axil_rdata[28]``. The place follows the routed wires, so a later rebuild may move it within the chain. Every flip-flop of the kit drives its scan output from QN, so the flag turns the
 chain's inversion parity as well as lengthening it. The changed tops' chain list gives the chain's parity, and is
 delivered with the top's views (``ukiah_ls_scan_chains.txt``).
 
@@ -604,6 +608,9 @@ delivered with the top's views (``ukiah_ls_scan_chains.txt``).
      - 55
      - 1
    * - 1.3
+     - 56
+     - 0
+   * - 1.4
      - 56
      - 0
 
@@ -652,15 +659,15 @@ and 1.5% at the top, from its M8 pins to the partition pins, because the drops o
 The project's drop check takes the SRAM power that the requirements state, 2.5 mW for each accessed SRAM and 0.2 mW for
 each idle one, in place of the SRAM's figure from its Liberty view. A quadrant is run with each set of three adjacent
 SRAMs accessed, and the top with three accessed SRAMs in each quadrant in turn, as described under "Power grid and IR
-drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of both revisions as well (run 013).
+drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each level of both revisions as well (run 016).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - base (run 013)
-     - final (run 013)
+     - base (run 016)
+     - final (run 016)
    * - worst level
      - 1.5%
      - 0.53%
@@ -670,7 +677,8 @@ drop" in the Ukiah-LS plan. The sign-off command's drop check passes at each lev
      - 1.00%
      - 1.00%
 
-In the sustained workload of run 013 the block draws about 107 mW at TT, 38.0 mW in standard cells and 68.9 mW in SRAMs.
+In the sustained workload of run 016 the block draws about 106.5 mW at TT in the base revision, 37.6 mW in standard
+cells and 68.9 mW in SRAMs, and about 107.2 mW in the final revision, 38.2 mW and 69.0 mW.
 The SRAM figure rests on its typical-only view and is an estimate.
 
 Idle power

@@ -718,13 +718,13 @@ which ``make check-spares`` measures on the routed layout.
      - 46.3 um
      - 50 um
    * - ``ls_sched``
-     - 26.1 um
+     - 25.9 um
      - 30 um
    * - ``ukiah_ls``
-     - 82.9 um
+     - 82.6 um
      - 90 um
 
-The figures are those of run 013, base revision. The top's logic lies in long channels and along the spine,
+The figures are those of run 016, base revision. The top's logic lies in long channels and along the spine,
 and at about 1% of its cells its ten groups leave the farthest cells of the channels' ends some 80 um away, a wire of
 about 40 ps on the top's layers.
 

@@ -460,3 +460,38 @@ Left open
 * The trials ran from run 015's placements in scratch folders and were not kept. Their figures are the flow's own.
 * The settings of the base and final scheduler differ after the tree. The final scheduler was not tried with the
   base's repair, since its layout met its own tolerance and did not need to change.
+
+Measured after the run
+----------------------
+
+After the sign-off runs had ended, ``make hold-budget`` (base, ``build/checks``) and the same target on the final
+revision's layouts (``CHECKS=build/checks-final CHECK_BLOCK_DIR=build/pnr-final`` with the final scheduler and top
+named) were run on the same checkout of f6c0e35 and its build folder, as was ``make check-pins``. Neither target is
+part of ``make signoff``; they refresh figures in the integration notes and the plan. Excerpt of the hold budget
+(earliest arrival at FF from the partition's mean clock arrival, ps, base / final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - base
+     - final
+   * - ``ls_quad`` earliest group, ``rd1_row`` (budget 30)
+     - +32.0
+     - +32.0
+   * - ``ls_sched`` earliest request, ``rd0_req_acc`` / ``rd1_req_addr``
+     - -9.2
+     - -15.3
+   * - ``ls_sched`` merge data, ``ret_rd1_data``
+     - +29.8
+     - +21.1
+   * - ``ls_sched`` write data, ``wr_req_data``
+     - -7.2
+     - +17.3
+   * - flat against block hold inside the partitions
+     - flat worse by 0.0
+     - flat worse by 0.0
+
+``make check-pins``: 827, 1,671 and 1,073 pins (quadrant, scheduler, top), 0 moved, changed, removed or added, PASS
+(``runs/pins-base-final.txt``). The quadrants' earliest input is 9.8 ps nearer its budget than on run 013's layouts;
+it remains above it, and the flat hold check covers the boundary.

@@ -109,8 +109,10 @@ Open, though no check fails on them:
   slack beyond its margin back as area. The final scheduler keeps release 1.3's tree and repair, and its layout is
   byte for byte release 1.3's.
 - The scheduler's minimum input budgets (60 ps on requests and merge data) are not those of the measured flat arrival
-  (as early as -19.6 ps and +24.2 ps, run 013). Hold is met across every boundary in the flat check, and the final
-  top's ECO carries the delay cells that the final scheduler's write inputs need.
+  (as early as -9.2 ps and +29.8 ps in the base, -15.3 ps and +21.1 ps in the final revision, `make hold-budget` on
+  the layouts of run 016). Hold is met across every boundary in the flat check, and the final top's ECO carries the
+  delay cells that the final scheduler's write inputs need. The quadrants' inputs arrive at least 2.0 ps after their
+  30 ps budget (11.8 ps on run 013's layouts).
 - The top's spare groups leave its farthest logic cells 82.6 um from a full group, in the long channels and the spine.
 - The change's `[frozen]` configuration holds V4 to M9 and not M1, because the via pads on the cells' M1 pins change
   M1. The router's check lists one wire loop on group 8's low tie, which it does not count. The frozen check counts one added cell, `spare_g09_tiehi0`, which gains its first connection; no instance is added (runs 015 and 016).
