@@ -4,6 +4,17 @@ SIGNOFF := signoff
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Speed grades: the core clock's period in ps, which every SDC reads from CLK_PERIOD. The
+# netlists are synthesized at 800 MHz, as in release 1.4, and each level is laid out at the
+# period of LAYOUT_PERIOD_LEVEL. The own checks read the 800 MHz grade unless told otherwise.
+PERIOD_800 := 1250
+PERIOD_900 := 1111
+SYNTH_PERIOD := $(PERIOD_800)
+LAYOUT_PERIOD_ls_quad := $(PERIOD_800)
+LAYOUT_PERIOD_ls_sched := $(PERIOD_800)
+LAYOUT_PERIOD_ukiah_ls := $(PERIOD_800)
+export CLK_PERIOD := $(PERIOD_800)
+
 include tools/tools.mk
 -include model/model.mk
 -include flow/stages.mk
@@ -34,7 +45,7 @@ FORCE:
 
 # synthesis
 define synth_level
-SYNTH_COMMAND_$(1) = $$(call synthesize,$(1),constraints/$(1)/func.sdc,$$(BOXES_$(1)),$$(SOURCES_$(1)))
+SYNTH_COMMAND_$(1) = CLK_PERIOD=$$(SYNTH_PERIOD) $$(call synthesize,$(1),constraints/$(1)/func.sdc,$$(BOXES_$(1)),$$(SOURCES_$(1)))
 
 $$(BUILD)/stamp/synth-$(1): FORCE
 	$$(call input_hash,$$(SOURCES_$(1)) constraints/$(1)/func.sdc tools/synth.tcl,$$(SYNTH_COMMAND_$(1)))
@@ -90,7 +101,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
-ci: test-model bench bench-eco1 check-final-rtl check-eco1-sources $(addprefix early-,$(LEVELS)) $(CI_FLOW) equiv-ls_quad
+ci: test-model grade-configs-check bench bench-eco1 check-final-rtl check-eco1-sources $(addprefix early-,$(LEVELS)) $(CI_FLOW) \
+	equiv-ls_quad
+
+# the 900 MHz grade's configurations follow the 800 MHz ones
+.PHONY: grade-configs grade-configs-check
+grade-configs:
+	python3 scripts/grade_configs.py
+grade-configs-check:
+	python3 scripts/grade_configs.py --check
 
 # every level of both revisions to GDS and its hand-off views, the changed tops of release 1.3,
 # the whole sign-off of each configuration, then the project's own checks on each revision, and

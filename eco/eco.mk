@@ -54,7 +54,7 @@ check-eco1-sources:
 # the top resynthesized from the changed register file, the same for both revisions
 ECO1_SYNTH := $(BUILD)/synth-eco1
 ECO1_SOURCES = $(call json_files,design_eco1.json)
-ECO1_SYNTH_COMMAND = $(call synthesize,ukiah_ls,constraints/ukiah_ls/func.sdc,$(BOXES_ukiah_ls),$(ECO1_SOURCES),$(ECO1_SYNTH)/ukiah_ls)
+ECO1_SYNTH_COMMAND = CLK_PERIOD=$(SYNTH_PERIOD) $(call synthesize,ukiah_ls,constraints/ukiah_ls/func.sdc,$(BOXES_ukiah_ls),$(ECO1_SOURCES),$(ECO1_SYNTH)/ukiah_ls)
 
 $(BUILD)/stamp/eco1-synth-ukiah_ls: FORCE
 	$(call input_hash,$(ECO1_SOURCES) constraints/ukiah_ls/func.sdc tools/synth.tcl,$(ECO1_SYNTH_COMMAND))

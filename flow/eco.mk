@@ -1,7 +1,7 @@
 # final revision of the scheduler
 FINAL_SYNTH := $(BUILD)/final-synth
 FINAL_SOURCES_ls_sched := $(call json_files,designs/ls_sched_final.json)
-FINAL_SYNTH_COMMAND_ls_sched = $(call synthesize,ls_sched,constraints/ls_sched/func.sdc,,$(FINAL_SOURCES_ls_sched),$(FINAL_SYNTH)/ls_sched)
+FINAL_SYNTH_COMMAND_ls_sched = CLK_PERIOD=$(SYNTH_PERIOD) $(call synthesize,ls_sched,constraints/ls_sched/func.sdc,,$(FINAL_SOURCES_ls_sched),$(FINAL_SYNTH)/ls_sched)
 
 # synthesis
 $(BUILD)/stamp/final-synth-ls_sched: FORCE
@@ -30,7 +30,7 @@ FINAL_DIR := $(FINAL_PNR)/ls_sched
 FINAL_NETLIST := $(FINAL_SYNTH)/ls_sched/ls_sched.v
 FINAL_BASE := $(PNR_DIR)/ls_sched
 FINAL_ENV = LEVEL=ls_sched REVISION=final PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_DIR) BLOCK_DIR=$(PNR_DIR) \
-	NETLIST=$(FINAL_NETLIST) SDC=constraints/ls_sched/layout.sdc \
+	NETLIST=$(FINAL_NETLIST) CLK_PERIOD=$(LAYOUT_PERIOD_ls_sched) SDC=constraints/ls_sched/layout.sdc \
 	BASE_DIR=$(FINAL_BASE) BASE_NETLIST=$(BUILD)/synth/ls_sched/ls_sched.v
 
 FINAL_STAGES := 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts 8_groute 9_droute 10_finish
@@ -49,7 +49,7 @@ define final_stage
 $$(FINAL_DIR)/$(1).inputs: FORCE | $(if $(2),$$(FINAL_DIR)/$(2).odb,$$(FINAL_NETLIST) $$(FINAL_BASE)/6_place.odb)
 	$$(call input_hash,$$(PNR_COMMON) flow/settings/ls_sched.tcl $$(FINAL_SCRIPT_$(1)) $$(FINAL_NETLIST) \
 		$$(wildcard constraints/ls_sched/*.sdc) \
-		$(if $(2),$$(FINAL_DIR)/$(2).def,$$(FINAL_BASE)/6_place.def $$(BUILD)/synth/ls_sched/ls_sched.v),$$(PNR_VERSION) $$(ECO_PLACEMENT))
+		$(if $(2),$$(FINAL_DIR)/$(2).def,$$(FINAL_BASE)/6_place.def $$(BUILD)/synth/ls_sched/ls_sched.v),$$(PNR_VERSION) $$(ECO_PLACEMENT) CLK_PERIOD=$$(LAYOUT_PERIOD_ls_sched))
 
 $$(FINAL_DIR)/$(1).odb: $$(FINAL_DIR)/$(1).inputs
 	$$(FINAL_ENV) $$(call pnr_run,$$(firstword $$(FINAL_SCRIPT_$(1))),$$(FINAL_DIR)/$(1).log) \
@@ -107,7 +107,7 @@ FINAL_TOP_BLOCKS := $(FINAL_DIR)/abstract/ls_sched.lef $(PNR_DIR)/ls_quad/abstra
 FINAL_TOP_LEFS := $(FINAL_DIR)/abstract/ls_sched.lef $(PNR_DIR)/ls_quad/abstract/ls_quad.lef
 FINAL_TOP_GDS := $(FINAL_DIR)/ls_sched.gds $(PNR_DIR)/ls_quad/ls_quad.gds
 FINAL_TOP_ENV = LEVEL=ukiah_ls PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(FINAL_TOP_DIR) BLOCK_DIR=$(FINAL_PNR) \
-	SDC=constraints/ukiah_ls/layout.sdc BASE_DEF=$(PNR_DIR)/ukiah_ls/10_finish.def
+	CLK_PERIOD=$(LAYOUT_PERIOD_ukiah_ls) SDC=constraints/ukiah_ls/layout.sdc BASE_DEF=$(PNR_DIR)/ukiah_ls/10_finish.def
 
 # the top's session finds both partitions in one folder
 $(FINAL_PNR)/ls_quad:
@@ -116,7 +116,7 @@ $(FINAL_PNR)/ls_quad:
 
 $(FINAL_TOP_DIR)/10_finish.inputs: FORCE | $(PNR_DIR)/ukiah_ls/10_finish.odb $(FINAL_TOP_BLOCKS) $(FINAL_PNR)/ls_quad
 	$(call input_hash,$(PNR_COMMON) flow/settings/ukiah_ls.tcl flow/eco_top.tcl $(wildcard constraints/ukiah_ls/*.sdc) \
-		$(FINAL_TOP_BLOCKS) $(PNR_DIR)/ukiah_ls/10_finish.def,$(PNR_VERSION))
+		$(FINAL_TOP_BLOCKS) $(PNR_DIR)/ukiah_ls/10_finish.def,$(PNR_VERSION) CLK_PERIOD=$(LAYOUT_PERIOD_ukiah_ls))
 
 # The ECO adds no flop and leaves the chains as stitched, so the base chain list holds.
 $(FINAL_TOP_DIR)/10_finish.odb: $(FINAL_TOP_DIR)/10_finish.inputs

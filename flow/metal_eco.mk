@@ -10,7 +10,7 @@ define trial_level
 trial-$(1):
 	@test -f $$(PNR_DIR)/$(1)/10_finish.odb || { echo "no routed layout $$(PNR_DIR)/$(1)/10_finish.odb"; exit 1; }
 	@rm -f $$(TRIAL)/$(1)/10_finish.* && mkdir -p $$(TRIAL)/$(1)
-	LEVEL=$(1) PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(TRIAL)/$(1) BLOCK_DIR=$$(PNR_DIR) SDC=constraints/$(1)/layout.sdc \
+	LEVEL=$(1) PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(TRIAL)/$(1) BLOCK_DIR=$$(PNR_DIR) CLK_PERIOD=$$(LAYOUT_PERIOD_$(1)) SDC=constraints/$(1)/layout.sdc \
 		START=$$(PNR_DIR)/$(1)/10_finish.odb EDITS=eco/trial/$(1).edits \
 		$$(call pnr_run,flow/metal_eco.tcl,$$(TRIAL)/$(1)/metal_eco.log) \
 		|| { tail -20 $$(TRIAL)/$(1)/metal_eco.log; rm -f $$(TRIAL)/$(1)/10_finish.*; exit 1; }
@@ -51,7 +51,7 @@ eco1-layout-$(1):
 	round=1; while :; do \
 		echo "eco1 round $$$$round, neighbours rerouted: $$$$(wc -w < $$(ECO1_OUT_$(1))/reroute.txt)"; \
 		LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
-			SDC=constraints/ukiah_ls/layout.sdc START=$$(ECO1_START_$(1))/ukiah_ls/10_finish.odb \
+			CLK_PERIOD=$$(LAYOUT_PERIOD_ukiah_ls) SDC=constraints/ukiah_ls/layout.sdc START=$$(ECO1_START_$(1))/ukiah_ls/10_finish.odb \
 			EDITS=eco/eco1/ukiah_ls.edits REROUTE=$$(ECO1_OUT_$(1))/reroute.txt HOLD_WIRES=1 ROUTE_LAYERS="$$(ECO1_LAYERS)" \
 			$$(call pnr_run,flow/metal_eco.tcl,$$(ECO1_OUT_$(1))/edit.log) || { tail -20 $$(ECO1_OUT_$(1))/edit.log; exit 1; }; \
 		if LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
@@ -62,7 +62,7 @@ eco1-layout-$(1):
 			python3 flow/splice_def.py $$(ECO1_OUT_$(1))/eco_edited.def $$(ECO1_OUT_$(1))/eco_route.def \
 				$$(ECO1_OUT_$(1))/eco_nets.txt $$(ECO1_OUT_$(1))/eco_spliced.def || exit 1; \
 			if LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
-				SDC=constraints/ukiah_ls/layout.sdc DEF=$$(ECO1_OUT_$(1))/eco_spliced.def \
+				CLK_PERIOD=$$(LAYOUT_PERIOD_ukiah_ls) SDC=constraints/ukiah_ls/layout.sdc DEF=$$(ECO1_OUT_$(1))/eco_spliced.def \
 				$$(call pnr_run,flow/metal_eco_finish.tcl,$$(ECO1_OUT_$(1))/finish.log); then break; fi; \
 			grep -E '^(route_violations|wiring_faults|Loop|Overlap)' $$(ECO1_OUT_$(1))/finish.log; \
 			rm -f $$(ECO1_OUT_$(1))/10_finish.*; \
@@ -145,7 +145,7 @@ $$(ECO1_OUT_$(1))/10_finish.spef: $$(ECO1_OUT_$(1))/10_finish.odb $$(ECO1_OUT_$(
 $$(ECO1_OUT_$(1))/abstract/ukiah_ls_%.lib: $$(ECO1_OUT_$(1))/10_finish.odb $$(ECO1_OUT_$(1))/10_finish.spef flow/abstract.tcl
 	@mkdir -p $$(@D)
 	LEVEL=ukiah_ls PLATFORM_DIR=$$(PNR_PLATFORM) OUT_DIR=$$(ECO1_OUT_$(1)) BLOCK_DIR=$$(ECO1_START_$(1)) \
-		SDC=constraints/ukiah_ls/layout.sdc CORNER=$$* SPEF=$$(ECO1_OUT_$(1))/10_finish.spef \
+		CLK_PERIOD=$$(LAYOUT_PERIOD_ukiah_ls) SDC=constraints/ukiah_ls/layout.sdc CORNER=$$* SPEF=$$(ECO1_OUT_$(1))/10_finish.spef \
 		$$(call pnr_run,flow/abstract.tcl,$$(ECO1_OUT_$(1))/abstract_$$*.log) \
 		|| { tail -20 $$(ECO1_OUT_$(1))/abstract_$$*.log; rm -f $$@; exit 1; }
 

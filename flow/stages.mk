@@ -41,7 +41,7 @@ PNR_BLOCK_LEFS_ukiah_ls := $(foreach block,$(PNR_PARTITIONS),$(PNR_DIR)/$(block)
 PNR_GDS_ukiah_ls := $(foreach block,$(PNR_PARTITIONS),$(PNR_DIR)/$(block)/$(block).gds)
 
 pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PNR_PLATFORM) OUT_DIR=$(PNR_DIR)/$(1) BLOCK_DIR=$(PNR_DIR) \
-	NETLIST=$(BUILD)/synth/$(1)/$(1).v SDC=constraints/$(1)/layout.sdc
+	NETLIST=$(BUILD)/synth/$(1)/$(1).v CLK_PERIOD=$(LAYOUT_PERIOD_$(1)) SDC=constraints/$(1)/layout.sdc
 
 # A stage reruns when its scripts, settings, netlist, constraints or the layout of the stage
 # before it change in content. $(call pnr_stage,LEVEL,STAGE,PREVIOUS)
@@ -49,7 +49,7 @@ define pnr_stage
 $$(PNR_DIR)/$(1)/$(2).inputs: FORCE | $(if $(3),$$(PNR_DIR)/$(1)/$(3).odb,$$(BUILD)/synth/$(1)/$(1).v $$(PNR_BLOCKS_$(1)))
 	$$(call input_hash,$$(PNR_COMMON) flow/settings/$(1).tcl $$(PNR_SETTINGS_$(1)) $$(PNR_SCRIPT_$(2)) $(if $(filter 1_floorplan,$(2)),flow/floorplan_$(1).tcl) \
 		$$(BUILD)/synth/$(1)/$(1).v $$(wildcard constraints/$(1)/*.sdc) $$(PNR_BLOCKS_$(1)) \
-		$(if $(3),$$(PNR_DIR)/$(1)/$(3).def),$$(PNR_VERSION))
+		$(if $(3),$$(PNR_DIR)/$(1)/$(3).def),$$(PNR_VERSION) CLK_PERIOD=$$(LAYOUT_PERIOD_$(1)))
 
 $$(PNR_DIR)/$(1)/$(2).odb: $$(PNR_DIR)/$(1)/$(2).inputs
 	$$(call pnr_env,$(1)) $$(call pnr_run,$$(firstword $$(PNR_SCRIPT_$(2))),$$(PNR_DIR)/$(1)/$(2).log) \

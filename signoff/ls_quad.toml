@@ -9,6 +9,8 @@ gds = "build/pnr/ls_quad/ls_quad.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ls_quad/func.sdc"]
+# the 800 MHz grade's core clock period in ps
+vars = { CLK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"

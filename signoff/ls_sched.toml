@@ -9,6 +9,8 @@ gds = "build/pnr/ls_sched/ls_sched.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ls_sched/func.sdc"]
+# the 800 MHz grade's core clock period in ps
+vars = { CLK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"

@@ -15,6 +15,8 @@ reason = "the final revision is delivered in the base outline with every pin in 
 [[mode]]
 name = "func"
 sdc = ["constraints/ls_sched/func.sdc"]
+# the 800 MHz grade's core clock period in ps
+vars = { CLK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"

@@ -9,6 +9,8 @@ gds = "build/pnr/ukiah_ls/ukiah_ls.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ukiah_ls/func.sdc"]
+# the 800 MHz grade's core clock period in ps
+vars = { CLK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"

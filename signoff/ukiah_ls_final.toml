@@ -15,6 +15,8 @@ reason = "the final revision changes only the scheduler, inside its base outline
 [[mode]]
 name = "func"
 sdc = ["constraints/ukiah_ls/func.sdc"]
+# the 800 MHz grade's core clock period in ps
+vars = { CLK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"

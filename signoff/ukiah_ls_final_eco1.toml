@@ -16,6 +16,8 @@ reason = "the write error change is wired from spare cells on M2 to M4 and vias 
 [[mode]]
 name = "func"
 sdc = ["constraints/ukiah_ls/func.sdc"]
+# the 800 MHz grade's core clock period in ps
+vars = { CLK_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"

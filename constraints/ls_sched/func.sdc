@@ -1,6 +1,13 @@
 # clock
-create_clock -name clk -period 1250 [get_ports clk]
-set_clock_uncertainty -setup 37.5 [get_clocks clk]
+# The speed grade sets the core clock's period in ps through CLK_PERIOD: 1250 at 800 MHz
+# and 1111 at 900 MHz, from the sign-off mode's variables or the flow's environment.
+# Setup uncertainty is 3% of each clock's period, rounded up to 0.1 ps.
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "CLK_PERIOD is not set: give the speed grade's core clock period in ps"
+}
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [expr {ceil($clk_period * 3 / 10.0) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # on-chip variation

@@ -1,15 +1,22 @@
 # core clock
-create_clock -name clk -period 1250 [get_ports clk]
-set_clock_uncertainty -setup 37.5 [get_clocks clk]
+# The speed grade sets the core clock's period in ps through CLK_PERIOD: 1250 at 800 MHz
+# and 1111 at 900 MHz, from the sign-off mode's variables or the flow's environment.
+# Setup uncertainty is 3% of each clock's period, rounded up to 0.1 ps.
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "CLK_PERIOD is not set: give the speed grade's core clock period in ps"
+}
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [expr {ceil($clk_period * 3 / 10.0) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # configuration clock
 set divider_gate [get_cells -hierarchical *u_axil_clock*u_icg]
 # clk_axi is clk passed by the divider's clock gate in alternate cycles. Its edges
-# 1, 2 and 5 of clk give the 2.5 ns period that the AXI4-Lite logic is built for.
+# 1, 2 and 5 of clk give it twice the core period (2.5 ns at 800 MHz, 2.222 ns at 900 MHz).
 create_generated_clock -name clk_axi -source [get_ports clk] -master_clock clk -edges {1 2 5} \
     [get_pins -of_objects $divider_gate -filter "direction == output"]
-set_clock_uncertainty -setup 75 [get_clocks clk_axi]
+set_clock_uncertainty -setup [expr {ceil(2 * $clk_period * 3 / 10.0) / 10.0}] [get_clocks clk_axi]
 set_clock_uncertainty -hold 8 [get_clocks clk_axi]
 
 # on-chip variation
@@ -58,10 +65,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # Both resets are asynchronous at the pins. A bound of one period of its own clock
 # keeps each reset's edge count through its synchronizer, and brings the AXI4-Lite
 # reset to the ready and valid outputs that it forces low within the ports' budget.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous core reset
 set_false_path -hold -from [get_ports rst_n]
 # one clk_axi period for the asynchronous AXI4-Lite reset
-set_max_delay 2500 -ignore_clock_latency -from [get_ports s_axil_aresetn]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports s_axil_aresetn]
 # no hold check on the asynchronous AXI4-Lite reset
 set_false_path -hold -from [get_ports s_axil_aresetn]
