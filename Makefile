@@ -10,9 +10,9 @@ export FLOW_HOME
 PERIOD_800 := 1250
 PERIOD_900 := 1111
 SYNTH_PERIOD := $(PERIOD_800)
-LAYOUT_PERIOD_ls_quad := $(PERIOD_800)
-LAYOUT_PERIOD_ls_sched := $(PERIOD_800)
-LAYOUT_PERIOD_ukiah_ls := $(PERIOD_800)
+LAYOUT_PERIOD_ls_quad := $(PERIOD_900)
+LAYOUT_PERIOD_ls_sched := $(PERIOD_900)
+LAYOUT_PERIOD_ukiah_ls := $(PERIOD_900)
 export CLK_PERIOD := $(PERIOD_800)
 
 include tools/tools.mk
@@ -116,7 +116,9 @@ grade-configs-check:
 # the hand-off constraints read alone against the figures that the sign-off runs recorded
 # A top's run needs its partitions' runs, so the runs follow that order, at most four at once,
 # and the own checks of each revision share the same jobs on the same layouts.
-SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1
+# The 900 MHz grade's configurations sign off the same layouts, after their 800 MHz twins.
+SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
+SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1
 
@@ -134,6 +136,8 @@ SIGNOFF_NEEDS_ukiah_ls := ls_quad ls_sched
 SIGNOFF_NEEDS_ukiah_ls_eco1 := ls_quad ls_sched
 SIGNOFF_NEEDS_ukiah_ls_final := ls_quad ls_sched_final
 SIGNOFF_NEEDS_ukiah_ls_final_eco1 := ls_quad ls_sched_final
+SIGNOFF_NEEDS_ukiah_ls_eco1_900 := ls_quad ls_sched ls_quad_900 ls_sched_900
+SIGNOFF_NEEDS_ukiah_ls_final_eco1_900 := ls_quad ls_sched_final ls_quad_900 ls_sched_final_900
 define signoff_run
 .PHONY: signoff-run-$(1)
 signoff-run-$(1): $$(addprefix signoff-run-,$$(SIGNOFF_NEEDS_$(1)))

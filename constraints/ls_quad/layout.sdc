@@ -7,3 +7,8 @@ source [file join [file dirname [info script]] func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {$clk_period - 800}] [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+# The top brings the scan inputs from its west and south edges to the far quadrants'
+# pins over up to 440 um, 240 ps after its 500 ps port budget, so layout repairs the scan
+# input paths against 800 ps.
+set_input_delay {*}[at_mean_arrival clk] -max 800 [get_ports scan_in*]

@@ -49,6 +49,13 @@ if {$revision == "base"} {
   set setup_vt_first 1
   set setup_spend_slack 1
 }
+# At 900 MHz the final revision's repair swaps threshold voltages where release 1.4 sized
+# and padded, and it routed at 56.76%, under its 57% floor, with hold at +12.3 ps in the
+# block. Its hold repair keeps 20 ps in hand, for the 4 to 6 ps that flat timing loses
+# against the block's own.
+if {$revision == "final"} {
+  set hold_margin 20
+}
 
 # spare cells
 set spare_groups 13
