@@ -1,30 +1,5 @@
 #!/usr/bin/env python3
-"""Cell area of a placed and routed level by class, in um2 and points of its core.
-
-Reads the level's DEF after the scan swap (the synthesized netlist with its scan flops,
-before any repair), after placement and after routing, and the library LEFs for the cells'
-sizes. Each placed and routed instance falls in one class:
-
-  registers            flops, latches and clock gates of the netlist, at their size after
-                       the scan swap
-  synthesized logic    every other cell of the netlist, at its size after the scan swap
-  resizing             each netlist cell's area against its size after the scan swap
-                       (setup repair, area recovery and hold repair's sizing)
-  setup repair         buffers and logic that setup repair put in (rebuffer*, remap*,
-                       clone*)
-  port buffers         buffers on the ports (input*, output*)
-  slew and load repair buffers that design repair put in (load_slew*, wire*, split*)
-  scan-enable tree     the scan enable's buffers (scan_en_buffer*, scan_*)
-  clock tree           clkbuf*, clkinv*, clock_latency*, sram_clock*
-  hold cells           hold*, sram_delay*, and delay cells that setup repair named
-  spares               spare_*
-  taps                 tap cells
-
-Fill and decap cells are counted apart and are not part of the utilization. An instance
-that fits no class, or a line of the DEF that cannot be read, stops the script with an
-error. The last line gives the total against the core, which must match the level's own
-utilization check.
-"""
+"""Cell area of a placed and routed level by class, in um2 and points of its core."""
 import argparse
 import gzip
 import os
