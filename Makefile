@@ -100,9 +100,15 @@ early-$(1): $$(EARLY_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
+# the partitions' early sign-off at the 900 MHz grade, on the same placed layouts
+EARLY_900 := ls_quad ls_sched
+.PHONY: $(addprefix early-900-,$(EARLY_900))
+$(foreach level,$(EARLY_900),$(eval early-900-$(level): $$(EARLY_$(level)); \
+	$$(SIGNOFF) run signoff/$(level)_900.toml --early $$(EARLY_$(level))))
+
 CI_FLOW ?= $(addprefix check-place-,$(LEVELS))
-ci: test-model grade-configs-check bench bench-eco1 check-final-rtl check-eco1-sources $(addprefix early-,$(LEVELS)) $(CI_FLOW) \
-	equiv-ls_quad
+ci: test-model grade-configs-check bench bench-eco1 check-final-rtl check-eco1-sources $(addprefix early-,$(LEVELS)) \
+	$(addprefix early-900-,$(EARLY_900)) $(CI_FLOW) equiv-ls_quad
 
 # the 900 MHz grade's configurations follow the 800 MHz ones
 .PHONY: grade-configs grade-configs-check
