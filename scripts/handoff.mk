@@ -5,7 +5,17 @@ HANDOFF_REVISIONS ?= base final eco1 final-eco1
 HANDOFF_LEVELS := ls_quad ls_sched ukiah_ls
 HANDOFF_BLOCKS_ukiah_ls := ls_quad ls_sched
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
+
+# SDCs by mode and speed grade
+# Every grade has its own mission mode SDC, written from the same func.sdc with the grade's core
+# clock period in ps. The 800 MHz file keeps the plain mode name, and shift serves every grade.
+HANDOFF_SDCS := func func_900 shift
+HANDOFF_SDC_MODE_func_900 := func
+HANDOFF_SDC_PERIOD_func := $(PERIOD_800)
+HANDOFF_SDC_PERIOD_func_900 := $(PERIOD_900)
+HANDOFF_SDC_PERIOD_shift := $(PERIOD_800)
+HANDOFF_SDC_GRADE_func_900 := 900 MHz
+
 HANDOFF_PYTHON ?= python3
 HANDOFF_OPENROAD ?= openroad
 HANDOFF_STA ?= sta
@@ -102,21 +112,27 @@ $(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_PLATFORM)/lib/NLDM/%.lib scripts/clock_gate_
 # constraints with resolved port references
 # Each SDC is written from a timing session on the copied views, so that it reads without
 # the sign-off installation's SDC procedures. The top's session takes its partitions' copied views.
-# $(call handoff_sdc_rule,REVISION,LEVEL,MODE)
+# The period is set here for every file, so that a make run with another CLK_PERIOD writes the
+# same package.
+# $(call handoff_sdc_rule,REVISION,LEVEL,SDC)
 define handoff_sdc_rule
-$$(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $$(HANDOFF_CONSTRAINTS)/$(2)/$(3).sdc scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl \
-		$$(HANDOFF_SEQ)
+$$(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $$(HANDOFF_CONSTRAINTS)/$(2)/$$(or $$(HANDOFF_SDC_MODE_$(3)),$(3)).sdc scripts/handoff_sdc.tcl \
+		scripts/handoff_libraries.tcl $$(HANDOFF_SEQ)
+	@test -n "$$(HANDOFF_SDC_PERIOD_$(3))" || { echo "$$@: no core clock period for $(3)"; exit 1; }
 	@mkdir -p $$(HANDOFF_WORK)/$(1)
-	LEVEL=$(2) MODE=$(3) FOLDER=$$(HANDOFF)/$(1) BLOCKS="$$(HANDOFF_BLOCKS_$(2))" PLATFORM_DIR=$$(HANDOFF_PLATFORM) \
-		SEQ_DIR=$$(HANDOFF_LIBERTY) \
+	LEVEL=$(2) MODE=$$(or $$(HANDOFF_SDC_MODE_$(3)),$(3)) CLK_PERIOD=$$(HANDOFF_SDC_PERIOD_$(3)) GRADE="$$(HANDOFF_SDC_GRADE_$(3))" \
+		FOLDER=$$(HANDOFF)/$(1) BLOCKS="$$(HANDOFF_BLOCKS_$(2))" PLATFORM_DIR=$$(HANDOFF_PLATFORM) SEQ_DIR=$$(HANDOFF_LIBERTY) \
 		RESULT=$$@ WRITTEN=$$(HANDOFF_WORK)/$(1)/$(2)_$(3).written.sdc \
 		$$(HANDOFF_OPENROAD) -threads 1 -no_init -no_splash -exit scripts/handoff_sdc.tcl \
 		> $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log 2>&1 || { tail -5 $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "$$@: not written, see $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log"; exit 1; }
 endef
-$(foreach revision,base final eco1 final-eco1,$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-	$(eval $(call handoff_sdc_rule,$(revision),$(level),$(mode))))))
-handoff_sdc_files = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(level)/$(level)_$(mode).sdc))
+$(foreach revision,base final eco1 final-eco1,$(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS), \
+	$(eval $(call handoff_sdc_rule,$(revision),$(level),$(sdc))))))
+handoff_sdc_files = $(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/$(1)/$(level)/$(level)_$(sdc).sdc))
+
+# The manifest writer holds each mission mode SDC to its grade's period.
+handoff_manifest = $(HANDOFF_PYTHON) scripts/handoff.py --clock-period func=$(PERIOD_800) func_900=$(PERIOD_900) --revision
 
 # The constraints are written in a make of their own after every view is copied, which shares
 # the jobs of make -j.
@@ -129,7 +145,7 @@ handoff-$(1): $$(HANDOFF_LAYOUT_$(1)) $$(HANDOFF_SEQ)
 	$$(foreach level,$$(HANDOFF_LEVELS),$$(call handoff_copy,$$(HANDOFF_FROM_$(1)_$$(level)),$$(level),$$(HANDOFF)/$(1)/$$(level),$(1))) \
 	$$(call handoff_lists,$$(HANDOFF_FROM_$(1)_ukiah_ls),$$(HANDOFF)/$(1)/ukiah_ls,$(1)) \
 	$$(MAKE) --no-print-directory -k $$(call handoff_sdc_files,$(1)) || status=1; \
-	$$(HANDOFF_PYTHON) scripts/handoff.py --revision $(1) $$(HANDOFF)/$(1) && [ $$$$status -eq 0 ] \
+	$$(handoff_manifest) $(1) $$(HANDOFF)/$(1) && [ $$$$status -eq 0 ] \
 		|| { rm -f $$(HANDOFF)/$(1)/manifest.txt; exit 1; }
 endef
 $(foreach revision,base final eco1 final-eco1,$(eval $(call handoff_revision,$(revision))))
@@ -144,7 +160,7 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 define handoff_break
 	rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD) && cp -al $(HANDOFF)/$(or $(4),base) $(HANDOFF_BAD)/$(1)
 	cd $(HANDOFF_BAD)/$(1) && rm -f manifest.txt && $(2)
-	! $(HANDOFF_PYTHON) scripts/handoff.py --revision $(or $(4),base) $(HANDOFF_BAD)/$(1) > $(HANDOFF_BAD)/$(1).log 2>&1
+	! $(handoff_manifest) $(or $(4),base) $(HANDOFF_BAD)/$(1) > $(HANDOFF_BAD)/$(1).log 2>&1
 	grep -F -- '$(3)' $(HANDOFF_BAD)/$(1).log
 	rm -rf $(HANDOFF_BAD)/$(1)
 endef
@@ -165,6 +181,7 @@ handoff-bad: handoff-base handoff-eco1
 	$(call handoff_break,netlist-module,cp --remove-destination ls_sched/ls_sched.v ls_quad/ls_quad.v,ls_quad/ls_quad.v: has no module ls_quad)
 	$(call handoff_break,netlist-cut,head -n 100 ukiah_ls/ukiah_ls.v > broken && mv broken ukiah_ls/ukiah_ls.v,ukiah_ls/ukiah_ls.v: does not end with endmodule)
 	$(call handoff_break,sdc-clock,grep -v create_clock ls_quad/ls_quad_shift.sdc > broken && mv broken ls_quad/ls_quad_shift.sdc,ls_quad/ls_quad_shift.sdc: has no create_clock)
+	$(call handoff_break,sdc-grade,cp --remove-destination ls_sched/ls_sched_func.sdc ls_sched/ls_sched_func_900.sdc,ls_sched/ls_sched_func_900.sdc: clk has the period 1250 ps$(handoff_comma) not 1111 ps)
 	$(call handoff_break,sdc-source,{ cat ls_sched/ls_sched_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > broken && mv broken ls_sched/ls_sched_func.sdc,ls_sched/ls_sched_func.sdc: calls source)
 	$(call handoff_break,sdc-reference,sed '0$(handoff_comma)/-reference_pin/s/-reference_pin \[get_pins {[^}]*}\]//' ukiah_ls/ukiah_ls_shift.sdc > broken && mv broken ukiah_ls/ukiah_ls_shift.sdc,ukiah_ls/ukiah_ls_shift.sdc: has a port delay without a reference pin)
 	$(call handoff_break,chains-line,sed '1s/ [^ ]*$$//' ukiah_ls/ukiah_ls_scan_chains.txt > broken && mv broken ukiah_ls/ukiah_ls_scan_chains.txt,ukiah_ls/ukiah_ls_scan_chains.txt: line 1 has 4 fields)
@@ -185,6 +202,12 @@ HANDOFF_SIGNOFF := base/ls_quad=ls_quad base/ls_sched=ls_sched base/ukiah_ls=uki
 	final/ls_quad=ls_quad final/ls_sched=ls_sched_final final/ukiah_ls=ukiah_ls_final \
 	eco1/ls_quad=ls_quad eco1/ls_sched=ls_sched eco1/ukiah_ls=ukiah_ls_eco1 \
 	final-eco1/ls_quad=ls_quad final-eco1/ls_sched=ls_sched_final final-eco1/ukiah_ls=ukiah_ls_final_eco1
+# The 900 MHz grade is signed off on the changed tops only, so the unchanged tops' files of
+# that grade are timed without a run to compare with (-).
+HANDOFF_SIGNOFF_900 := base/ls_quad=ls_quad_900 base/ls_sched=ls_sched_900 base/ukiah_ls=- \
+	final/ls_quad=ls_quad_900 final/ls_sched=ls_sched_final_900 final/ukiah_ls=- \
+	eco1/ls_quad=ls_quad_900 eco1/ls_sched=ls_sched_900 eco1/ukiah_ls=ukiah_ls_eco1_900 \
+	final-eco1/ls_quad=ls_quad_900 final-eco1/ls_sched=ls_sched_final_900 final-eco1/ukiah_ls=ukiah_ls_final_eco1_900
 
 # $(call handoff_timing,FOLDER,REVISION,LEVEL,MODE,CORNER,RESULT)
 handoff_timing = REVISION=$(2) LEVEL=$(3) MODE=$(4) CORNER=$(5) FOLDER=$(1) BLOCKS="$(HANDOFF_BLOCKS_$(3))" \
@@ -198,28 +221,30 @@ $$(HANDOFF_CHECK)/$(1)_$(2)_$(3)_$(4).txt: $$(HANDOFF)/$(1)/manifest.txt scripts
 	rm -f $$@
 	$$(call handoff_timing,$$(HANDOFF)/$(1),$(1),$(2),$(3),$(4),$$@) || { tail -5 $$(@:.txt=.log); exit 1; }
 endef
-$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_timing_rule,$(revision),$(level),$(mode),$(corner)))))))
-HANDOFF_TIMING := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/$(revision)_$(level)_$(mode)_$(corner).txt))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS), \
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_timing_rule,$(revision),$(level),$(sdc),$(corner)))))))
+HANDOFF_TIMING := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS), \
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/$(revision)_$(level)_$(sdc)_$(corner).txt))))
 
+# Each grade is held to its own runs, on its mission mode SDC and the shift SDC.
 # $(call handoff_timing_compare,FIGURES)
-handoff_timing_compare = $(HANDOFF_PYTHON) scripts/handoff_timing.py --figures $(1) \
-	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS)
+handoff_timing_compare = $(HANDOFF_PYTHON) scripts/handoff_timing.py --figures $(1) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	--grade 800 func,shift $(HANDOFF_SIGNOFF) --grade 900 func_900,shift $(HANDOFF_SIGNOFF_900)
 
 .PHONY: check-handoff-sdc
 check-handoff-sdc: $(HANDOFF_TIMING) scripts/handoff_timing.py
 	$(call handoff_timing_compare,$(HANDOFF_SIGNOFF_FIGURES)) --results $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/handoff_timing.md; \
 		status=$$?; cat $(HANDOFF_CHECK)/handoff_timing.md; exit $$status
 
-# broken copies of the base scheduler's mission mode SDC
-# Each case reads a copy in the same session as the check and must fail with its message.
+# broken copies of the base scheduler's mission mode SDCs
+# Each case reads a copy in the same session as the check and must fail with its message. The
+# 900 MHz file with the 800 MHz period is found only against the grade's recorded figures.
 HANDOFF_CHECK_BAD ?= $(HANDOFF_WORK)/check-bad
-# $(call handoff_timing_break,CASE,COMMAND,MESSAGE,FIGURES)
+# $(call handoff_timing_break,CASE,COMMAND,MESSAGE,FIGURES[,SDC])
 define handoff_timing_break
 	rm -rf $(HANDOFF_CHECK_BAD)/$(1) && mkdir -p $(HANDOFF_CHECK_BAD) && cp -al $(HANDOFF)/base $(HANDOFF_CHECK_BAD)/$(1)
 	cd $(HANDOFF_CHECK_BAD)/$(1)/ls_sched && $(2)
-	-$(call handoff_timing,$(HANDOFF_CHECK_BAD)/$(1),base,ls_sched,func,SS,$(HANDOFF_CHECK_BAD)/$(1).txt)
+	-$(call handoff_timing,$(HANDOFF_CHECK_BAD)/$(1),base,ls_sched,$(or $(5),func),SS,$(HANDOFF_CHECK_BAD)/$(1).txt)
 	! $(call handoff_timing_compare,$(4)) --results $(HANDOFF_CHECK_BAD)/$(1).txt > $(HANDOFF_CHECK_BAD)/$(1).md
 	grep -F -- '$(3)' $(HANDOFF_CHECK_BAD)/$(1).md
 	rm -rf $(HANDOFF_CHECK_BAD)/$(1)
@@ -233,6 +258,7 @@ check-handoff-sdc-bad: $(HANDOFF)/base/manifest.txt $(HANDOFF_SEQ) scripts/hando
 	$(call handoff_timing_break,unconstrained,grep -v 'set_output_delay.*iss_rd0_valid' ls_sched_func.sdc > broken && mv broken ls_sched_func.sdc,unconstrained endpoint iss_rd0_valid,$(HANDOFF_SIGNOFF_FIGURES))
 	sed 's/^ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma).*/ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma)1.0/' $(HANDOFF_SIGNOFF_FIGURES) > $(HANDOFF_CHECK_BAD)/figures.csv
 	$(call handoff_timing_break,tolerance,true,+1000.0 ps,$(HANDOFF_CHECK_BAD)/figures.csv)
+	$(call handoff_timing_break,grade-period,cp --remove-destination ls_sched_func.sdc ls_sched_func_900.sdc,base/ls_sched at 900 MHz: setup,$(HANDOFF_SIGNOFF_FIGURES),func_900)
 	@echo "check-handoff-sdc-bad: every broken copy failed with its message"
 
 # worst setup paths of one level

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import hashlib
 import mmap
 import os
@@ -23,6 +24,13 @@ MODES = {
     "func": "functional mode",
     "shift": "scan shift mode",
 }
+# SDC files by mode and speed grade. The 800 MHz mission mode file keeps the plain mode name.
+SDCS = {
+    "func": ("func", None),
+    "func_900": ("func", "900 MHz"),
+    "shift": ("shift", None),
+}
+CORE_CLOCK = "clk"
 REVISIONS = {
     "base": "Base revision, without write-to-read forwarding.",
     "final": "Final revision, with write-to-read forwarding in the scheduler. The quadrant's files are "
@@ -173,7 +181,8 @@ def check_netlist(path, level, _):
 GENERATOR = "scripts/handoff_sdc.tcl"
 
 
-def check_sdc(path, level, mode):
+def check_sdc(path, level, sdc, periods):
+    mode, grade = SDCS[sdc]
     text = read_text(path)
     source = f"constraints/{level}/{mode}.sdc"
     first = text.split("\n", 1)[0].strip()
@@ -189,6 +198,17 @@ def check_sdc(path, level, mode):
             raise ViewError(f"calls {word}, so it does not read alone")
     if not any(command.startswith("create_clock ") for command in commands):
         raise ViewError("has no create_clock")
+
+    # the core clock's period against the file's grade
+    if sdc in periods:
+        core = []
+        for command in commands:
+            if re.match(rf"create_clock\s.*-name\s+{CORE_CLOCK}(\s|$)", command):
+                core += [float(value) for value in re.findall(r"-period\s+([0-9.]+)", command)]
+        if len(core) != 1:
+            raise ViewError(f"gives {len(core)} periods for {CORE_CLOCK}, not 1")
+        if abs(core[0] - periods[sdc]) > 1e-6:
+            raise ViewError(f"{CORE_CLOCK} has the period {core[0]:g} ps, not {periods[sdc]:g} ps")
 
     clocks = []
     for command in commands:
@@ -220,8 +240,11 @@ def check_sdc(path, level, mode):
     ]
 
     clock_word = "clock" if len(clocks) == 1 else "clocks"
+    written = f"{MODES[mode]}, written from {source}"
+    if grade:
+        written = f"{MODES[mode]} at the {grade} grade, written from {source} with CLK_PERIOD={periods[sdc]:g}"
     description = (
-        f"Constraints of the {LEVELS[level]} in {MODES[mode]}, written from {source} on this layout: "
+        f"Constraints of the {LEVELS[level]} in {written} on this layout: "
         f"{clock_word} {' and '.join(clocks)}, {len(delays)} port delays from the clock arrival at "
         f"{' and '.join(sorted(references))}"
     )
@@ -332,8 +355,8 @@ def expected_views(revision):
         for corner in CORNERS:
             yield f"{level}/{level}_{corner}.spef", "SPEF", corner, level
         yield f"{level}/{level}.v", "netlist", "-", level
-        for mode in MODES:
-            yield f"{level}/{level}_{mode}.sdc", "SDC", mode, level
+        for sdc in SDCS:
+            yield f"{level}/{level}_{sdc}.sdc", "SDC", sdc, level
     for view in LISTS[revision]:
         yield f"{LIST_LEVEL}/{LIST_LEVEL}_{LIST_FILES[view]}", view, "-", LIST_LEVEL
 
@@ -349,10 +372,24 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=f"Checks the hand-off views of {DESIGN} and writes their manifest.")
     parser.add_argument("--revision", required=True, choices=sorted(REVISIONS))
+    parser.add_argument(
+        "--clock-period", nargs="+", required=True, metavar="SDC=PS", help="the core clock period of each mission mode SDC"
+    )
     parser.add_argument("folder", help="the revision's folder, with one subfolder a level")
     arguments = parser.parse_args()
 
+    periods = {}
+    for entry in arguments.clock_period:
+        sdc, _, period = entry.partition("=")
+        if sdc not in SDCS or not re.fullmatch(r"[0-9]+(\.[0-9]+)?", period):
+            parser.error(f"--clock-period {entry}: not SDC=PS with one of {', '.join(SDCS)}")
+        periods[sdc] = float(period)
+    unset = [sdc for sdc, (mode, _) in SDCS.items() if mode == "func" and sdc not in periods]
+    if unset:
+        parser.error(f"no --clock-period for {', '.join(unset)}")
+
     checks = dict(VIEWS)
+    checks["SDC"] = functools.partial(check_sdc, periods=periods)
     expected = list(expected_views(arguments.revision))
     rows = []
     errors = []

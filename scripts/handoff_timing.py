@@ -93,9 +93,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", nargs="+", required=True, help="one file a session, its log beside it (.log)")
     parser.add_argument("--figures", required=True, help="the sign-off command's recorded figures (CSV)")
-    parser.add_argument("--signoff", nargs="+", required=True, help="REVISION/LEVEL=CONFIGURATION")
+    parser.add_argument(
+        "--grade",
+        nargs="+",
+        action="append",
+        required=True,
+        metavar="ARG",
+        help="MHZ MODE,MODE REVISION/LEVEL=CONFIGURATION ..., where the configuration - names no run of the grade",
+    )
     parser.add_argument("--tolerance-ps", type=float, required=True)
     args = parser.parse_args()
+
+    # speed grades: modes and sign-off runs
+    grades = {}
+    for entry in args.grade:
+        if len(entry) < 3 or not re.fullmatch(r"\d+", entry[0]):
+            parser.error(f"--grade {' '.join(entry)}: not MHZ MODE,MODE REVISION/LEVEL=CONFIGURATION ...")
+        configurations = {}
+        for pair in entry[2:]:
+            key, _, configuration = pair.partition("=")
+            if not configuration:
+                parser.error(f"--grade {entry[0]}: {pair} is not REVISION/LEVEL=CONFIGURATION")
+            configurations[key] = configuration
+        grades[entry[0]] = (entry[1].split(","), configurations)
 
     faults = []
     sessions = []
@@ -126,60 +146,76 @@ def main():
             if values[key]:
                 faults.append(f"{name}: {values[key]} {text}")
 
-    configurations = {}
-    for entry in args.signoff:
-        key, _, configuration = entry.partition("=")
-        configurations[key] = configuration
     figures = read_figures(args.figures)
 
     print("Hand-off SDCs read alone with the hand-off views, worst slack in ps")
     print()
-    print("| revision | level | mode | setup SS | hold SS | setup FF | hold FF |")
-    print("|---|---|---|---|---|---|---|")
+    print("| revision | level | mode | grade | setup SS | hold SS | setup FF | hold FF |")
+    print("|---|---|---|---|---|---|---|---|")
     table = {}
     for values in sessions:
         table.setdefault((values["revision"], values["level"], values["mode"]), {})[values["corner"]] = values
     for (revision, level, mode), corners in sorted(table.items()):
+        served = [f"{grade} MHz" for grade, (modes, _) in grades.items() if mode in modes]
+        if not served:
+            faults.append(f"{revision}/{level}: mode {mode} belongs to no grade")
         cells = []
         for corner in ("SS", "FF"):
             for check in ("setup", "hold"):
                 cells.append(f"{corners[corner][check + '_ps']:+.1f}" if corner in corners else "not run")
-        print(f"| {revision} | {level} | {mode} | {cells[0]} | {cells[1]} | {cells[2]} | {cells[3]} |")
+        print(f"| {revision} | {level} | {mode} | {', '.join(served) or 'none'} | {' | '.join(cells)} |")
     print()
 
-    print(f"Worst of the modes and corners against the sign-off run of each level ({args.figures}), "
+    print(f"Worst of the modes and corners against the sign-off run of each level and grade ({args.figures}), "
           f"within {args.tolerance_ps:g} ps")
     print()
-    print("| revision | level | sign-off run | setup | sign-off | hold | sign-off | result |")
-    print("|---|---|---|---|---|---|---|---|")
-    levels = sorted({(values["revision"], values["level"]) for values in sessions})
-    for revision, level in levels:
+    print("| revision | level | grade | sign-off run | setup | sign-off | hold | sign-off | result |")
+    print("|---|---|---|---|---|---|---|---|---|")
+    # A level has a row of a grade where that grade's mission mode, its first, was timed.
+    uncompared = []
+    rows = set()
+    for values in sessions:
+        for grade, (modes, _) in grades.items():
+            if values["mode"] == modes[0]:
+                rows.add((values["revision"], values["level"], grade))
+    rows = sorted(rows, key=lambda row: (row[0], row[1], int(row[2])))
+    for revision, level, grade in rows:
+        modes, configurations = grades[grade]
+        name = f"{revision}/{level} at {grade} MHz"
         configuration = configurations.get(f"{revision}/{level}")
         if configuration is None:
-            faults.append(f"{revision}/{level}: no sign-off run named")
+            faults.append(f"{name}: no sign-off run named")
             continue
-        row = [revision, level, configuration]
-        result = "pass"
+        grade_sessions = [
+            values for values in sessions if (values["revision"], values["level"]) == (revision, level) and values["mode"] in modes
+        ]
+        row = [revision, level, f"{grade} MHz", configuration if configuration != "-" else "none of the grade"]
+        result = "pass" if configuration != "-" else "not compared"
         for check in ("setup", "hold"):
-            ours = min(
-                values[check + "_ps"] for values in sessions if (values["revision"], values["level"]) == (revision, level)
-            )
-            theirs = figures.get((configuration, f"{check}_slack_ns"))
+            ours = min(values[check + "_ps"] for values in grade_sessions)
             row.append(f"{ours:+.1f}")
+            if configuration == "-":
+                row.append("-")
+                continue
+            theirs = figures.get((configuration, f"{check}_slack_ns"))
             if theirs is None:
                 row.append("none")
-                faults.append(f"{revision}/{level}: {args.figures} has no {check}_slack_ns for {configuration}")
+                faults.append(f"{name}: {args.figures} has no {check}_slack_ns for {configuration}")
                 result = "fail"
                 continue
             row.append(f"{theirs:+.1f}")
             if abs(ours - theirs) > args.tolerance_ps:
                 faults.append(
-                    f"{revision}/{level}: {check} {ours:+.1f} ps, "
-                    f"{ours - theirs:+.1f} ps from sign-off's {theirs:+.1f} ps"
+                    f"{name}: {check} {ours:+.1f} ps, {ours - theirs:+.1f} ps from sign-off's {theirs:+.1f} ps"
                 )
                 result = "fail"
+        if configuration == "-":
+            uncompared.append(name)
         print("| " + " | ".join(row + [result]) + " |")
     print()
+
+    for name in uncompared:
+        print(f"- not compared: {name}, which no sign-off configuration of the grade times")
 
     for fault in faults:
         print(f"- FAIL: {fault}")
