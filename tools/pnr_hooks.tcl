@@ -12,3 +12,20 @@ proc tool_clock_tree_options {slew_ratio} {
 proc tool_spend_slack {on} {
   set_opt_config -spend_slack $on
 }
+
+# nets held to a range of routing layers (M2-M4) by the global and detailed routers and the
+# repairs; the range is kept in the database
+proc tool_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# nets of tool_net_layers whose wires leave their range
+proc tool_net_layer_misses {} {
+  sta::redirect_string_begin
+  report_net_routing -violators
+  set text [sta::redirect_string_end]
+  if {![regexp {(\d+) of (\d+) nets miss} $text -> misses]} {
+    error "no net layer report: $text"
+  }
+  return $misses
+}
