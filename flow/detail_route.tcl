@@ -47,6 +47,13 @@ global_connect
 detailed_route -output_drc $out_dir/9_droute_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 puts "route_violations [violation_count $out_dir/9_droute_drc.rpt]"
+if {[info exists change_nets]} {
+  set misses [tool_net_layer_misses]
+  puts "change_nets_off_layers $misses"
+  if {$misses > 0} {
+    error "$misses of the write error change's nets are wired outside $change_layers"
+  }
+}
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -6,6 +6,13 @@ load_stage 7_cts $repair_corners
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+if {[info exists change_nets]} {
+  set nets [get_nets $change_nets]
+  if {[llength $nets] != [llength $change_nets]} {
+    error "not every net of $change_nets is in the design"
+  }
+  tool_net_layers $nets $change_layers
+}
 global_route -congestion_report_file $out_dir/8_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
