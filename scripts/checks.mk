@@ -110,8 +110,11 @@ POWER_SUPPLY_V := 0.7
 POWER := $(CHECKS)/power
 
 # The final revision's runs take +final, which sets the testbench's expectations for it.
+# The bench runs at the grade's core clock period, CLK_PERIOD in ps, as the SDC that the
+# power sessions read.
 CHECK_BENCH_PLUSARGS ?=
-POWER_PLUSARGS = $(strip +test=workload $(CHECK_BENCH_PLUSARGS))
+CHECK_BENCH_PERIOD_NS = $(shell awk -v ps='$(CLK_PERIOD)' 'BEGIN { if (ps + 0 > 0) print ps / 1000 }')
+POWER_PLUSARGS = $(strip +test=workload +period_ns=$(CHECK_BENCH_PERIOD_NS) $(CHECK_BENCH_PLUSARGS))
 POWER_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(POWER)/inputs/$(level).v)
 CHECK_BENCH ?= tb/ukiah_ls_tb.sv
 POWER_BENCH = rtl/ls_pkg.sv tb/ls_tb_pkg.sv $(CHECK_BENCH) $(CHECK_MODELS) $(POWER)/physical.v $(POWER_NETLISTS)
@@ -151,6 +154,7 @@ $(foreach window,workload idle,$(eval $(call power_window,$(window))))
 
 # The whole workload runs on the netlists first: it must pass, and it gives the windows.
 $(POWER)/windows.txt: $(POWER)/inputs.txt $(CHECK_CELLS)
+	@test -n "$(CHECK_BENCH_PERIOD_NS)" || { echo "no core clock period: CLK_PERIOD is '$(CLK_PERIOD)'"; exit 1; }
 	python3 scripts/sim_cells.py --netlist $(POWER_NETLISTS) --models $(CHECK_MODELS) -o $(POWER)/physical.v
 	$(call simulate_bench,$(POWER_BENCH),$(POWER_PLUSARGS),$(POWER)/bench.log) || { tail -20 $(POWER)/bench.log; exit 1; }
 	python3 scripts/idle_power.py windows --log $(POWER)/bench.log > $@.new

@@ -250,6 +250,12 @@ LAYOUT_CHECK_ACTIVITY ?= $(POWER)/workload.saif
 LAYOUT_CHECK_SCOPE_ukiah_ls ?= ukiah_ls_tb/dut
 LAYOUT_CHECK_SCOPE_ls_sched ?= ukiah_ls_tb/dut/u_sched
 LAYOUT_CHECK_SCOPE_ls_quad ?= ukiah_ls_tb/dut/u_quad0
+# The stated SRAM power scales with the clock. Each grade's pair, accessed and idle in mW, is
+# keyed by its core clock period in ps.
+LAYOUT_CHECK_SRAM_MW_$(PERIOD_800) := 2.5 0.2
+LAYOUT_CHECK_SRAM_MW_$(PERIOD_900) := 2.81 0.225
+LAYOUT_CHECK_ACCESSED_MW = $(word 1,$(LAYOUT_CHECK_SRAM_MW_$(CLK_PERIOD)))
+LAYOUT_CHECK_IDLE_MW = $(word 2,$(LAYOUT_CHECK_SRAM_MW_$(CLK_PERIOD)))
 LAYOUT_CHECK_IR_DIR := $(LAYOUT_CHECK_DIR)/ir
 LAYOUT_CHECK_IR_INPUTS := $(LAYOUT_CHECK_IR_DIR)/inputs
 layout_check_ir_activity = $(if $(LAYOUT_CHECK_ACTIVITY),$(LAYOUT_CHECK_IR_INPUTS)/activity$(suffix $(LAYOUT_CHECK_ACTIVITY)))
@@ -261,6 +267,7 @@ layout_check_view = $(CHECK_BLOCK_DIR)/$(1)/abstract/$(1)$(2)
 # earlier one, and the top would take a partition's power from it. A view older than its
 # layout fails, because the top would read the pins of another build.
 $(LAYOUT_CHECK_IR_DIR)/inputs.txt: FORCE
+	@test -n "$(LAYOUT_CHECK_IDLE_MW)" || { echo "no stated SRAM power at a core clock period of '$(CLK_PERIOD)' ps"; exit 1; }
 	@rm -rf $(LAYOUT_CHECK_IR_DIR) $(LAYOUT_CHECK_DIR)/ir_drop.md && mkdir -p $(LAYOUT_CHECK_IR_INPUTS)
 	$(foreach level,$(LAYOUT_CHECK_PARTITIONS),test ! $(call layout_check_view,$(level),.lef) -ot $(LAYOUT_CHECK_DEF_$(level)) \
 		|| { echo "the view $(call layout_check_view,$(level),.lef) is missing or older than $(LAYOUT_CHECK_DEF_$(level))"; exit 1; }; \
@@ -277,7 +284,8 @@ $$(LAYOUT_CHECK_IR_DIR)/$(1)_$(2).txt: $$(LAYOUT_CHECK_IR_DIR)/inputs.txt constr
 		$$(LAYOUT_CHECK_FLOW) flow/settings/$(1).tcl $(3)
 	LEVEL=$(1) PLATFORM_DIR=$$(LAYOUT_CHECK_PLATFORM) BLOCK_DIR=$$(LAYOUT_CHECK_IR_INPUTS) OUT_DIR=$$(LAYOUT_CHECK_IR_DIR) \
 		DEF=$$(LAYOUT_CHECK_IR_INPUTS)/$(1).def SDC=constraints/$(1)/func.sdc CORNER=$$(LAYOUT_CHECK_IR_CORNER) NET=$(2) \
-		ACCESSED_MW=2.5 IDLE_MW=0.2 ACTIVITY=$$(layout_check_ir_activity) ACTIVITY_SCOPE=$$(LAYOUT_CHECK_SCOPE_$(1)) \
+		ACCESSED_MW=$$(LAYOUT_CHECK_ACCESSED_MW) IDLE_MW=$$(LAYOUT_CHECK_IDLE_MW) ACTIVITY=$$(layout_check_ir_activity) \
+		ACTIVITY_SCOPE=$$(LAYOUT_CHECK_SCOPE_$(1)) \
 		PARTITION_RESULTS="$(foreach level,$(LAYOUT_CHECK_PARTITIONS),$(level) $(LAYOUT_CHECK_IR_DIR)/$(level)_VDD.txt)" \
 		RESULT=$$@ $$(call layout_check_run,$$(LAYOUT_CHECK_OPENROAD),scripts/ir_drop.tcl,$$(@:.txt=.log))
 	@test -f $$@
@@ -294,6 +302,26 @@ check-ir: $(LAYOUT_CHECK_IR)
 		--level-pct 1.5 --total-pct 3 --annotated-pct 95 --results $(LAYOUT_CHECK_IR) > $(LAYOUT_CHECK_DIR)/ir_drop.md; \
 		status=$$?; { echo; echo "Inputs (sha256):"; echo; sed 's/^/    /' $(LAYOUT_CHECK_IR_DIR)/inputs.txt; } \
 		>> $(LAYOUT_CHECK_DIR)/ir_drop.md; cat $(LAYOUT_CHECK_DIR)/ir_drop.md; exit $$status
+
+# The quadrant's supply is run again on the same inputs with each accessed SRAM at 60 mW, and
+# the check must fail on that level's drop.
+IR_BAD := $(LAYOUT_CHECK_DIR)/ir_bad
+IR_BAD_ACCESSED_MW := 60
+.PHONY: check-ir-bad
+check-ir-bad:
+	@test -f $(LAYOUT_CHECK_IR_DIR)/inputs.txt || { echo "no inputs of an earlier drop run in $(LAYOUT_CHECK_IR_DIR)"; exit 1; }
+	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)
+	LEVEL=ls_quad PLATFORM_DIR=$(LAYOUT_CHECK_PLATFORM) BLOCK_DIR=$(LAYOUT_CHECK_IR_INPUTS) OUT_DIR=$(IR_BAD) \
+		DEF=$(LAYOUT_CHECK_IR_INPUTS)/ls_quad.def SDC=constraints/ls_quad/func.sdc CORNER=$(LAYOUT_CHECK_IR_CORNER) NET=VDD \
+		ACCESSED_MW=$(IR_BAD_ACCESSED_MW) IDLE_MW=$(LAYOUT_CHECK_IDLE_MW) ACTIVITY=$(layout_check_ir_activity) \
+		ACTIVITY_SCOPE=$(LAYOUT_CHECK_SCOPE_ls_quad) RESULT=$(IR_BAD)/ls_quad_VDD.txt \
+		$(call layout_check_run,$(LAYOUT_CHECK_OPENROAD),scripts/ir_drop.tcl,$(IR_BAD)/ls_quad_VDD.log)
+	! $(LAYOUT_CHECK_PYTHON) scripts/check_results.py --final ir --top $(LAYOUT_CHECK_TOP) \
+		--partitions $(LAYOUT_CHECK_PARTITIONS) --nets $(LAYOUT_CHECK_NETS) --level-pct 1.5 --total-pct 3 --annotated-pct 95 \
+		--results $(filter-out %/ls_quad_VDD.txt,$(LAYOUT_CHECK_IR)) $(IR_BAD)/ls_quad_VDD.txt > $(IR_BAD)/ir_drop.md
+	grep -E '^\| ls_quad \| VDD \|' $(IR_BAD)/ir_drop.md
+	grep -qE '^- FAIL: ls_quad VDD drops [0-9.]+% at .*, limit 1\.5%$$' $(IR_BAD)/ir_drop.md && tail -1 $(IR_BAD)/ir_drop.md
+	@echo "the quadrant's drop with $(IR_BAD_ACCESSED_MW) mW SRAMs was found"
 
 .PHONY: layout-checks
 layout-checks: check-timing check-clock-tree check-vt check-utilization check-ir
@@ -336,21 +364,44 @@ own-checks-final:
 # The spare check counts the spares that the change connects as used, against the base
 # top's record.
 OWN_CHECKS_ECO1 = $(OWN_CHECKS) new-paths
+OWN_CHECKS_ECO1_DIR ?= $(BUILD)/checks-eco1
+OWN_CHECKS_FINAL_ECO1_DIR ?= $(BUILD)/checks-final-eco1
 OWN_CHECKS_ECO1_RTL := eco1/rtl/ls_axil_regs.sv
 own_checks_eco1 = OWN_CHECKS="$(OWN_CHECKS_ECO1)" XCHECK_BENCH=eco1/tb/xcheck_tb.sv CHECK_BENCH=eco1/tb/ukiah_ls_tb.sv \
 	SIM_INCLUDE="eco1/tb tb" SPARES_EDITS_ukiah_ls=$(SPARES_ECO1_EDITS) SPARES_RECORD_ukiah_ls=$(SPARES_ECO1_RECORD)
 
 .PHONY: own-checks-eco1 own-checks-final-eco1 check-pins-eco1
 own-checks-eco1:
-	$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-eco1 CHECK_LAYOUT_ukiah_ls=$(ECO1_OUT_base) \
+	$(MAKE) --no-print-directory own-checks CHECKS=$(OWN_CHECKS_ECO1_DIR) CHECK_LAYOUT_ukiah_ls=$(ECO1_OUT_base) \
 		XCHECK_OVERRIDE="$(OWN_CHECKS_ECO1_RTL)" CHECK_BENCH_PLUSARGS=+release=1.3 $(own_checks_eco1)
 
 own-checks-final-eco1:
 	@test -n "$(OWN_CHECKS_FINAL_RTL)" || { echo "no final RTL files named"; exit 1; }
-	$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-final-eco1 CHECK_BLOCK_DIR=$(OWN_CHECKS_FINAL_PNR) \
+	$(MAKE) --no-print-directory own-checks CHECKS=$(OWN_CHECKS_FINAL_ECO1_DIR) CHECK_BLOCK_DIR=$(OWN_CHECKS_FINAL_PNR) \
 		CHECK_LAYOUT_ls_sched=$(OWN_CHECKS_FINAL_PNR)/ls_sched CHECK_LAYOUT_ukiah_ls=$(ECO1_OUT_final) \
 		XCHECK_OVERRIDE="$(OWN_CHECKS_FINAL_RTL) $(OWN_CHECKS_ECO1_RTL)" CHECK_BENCH_PLUSARGS="+final +release=1.3" \
 		LAYOUT_CHECK_SCHED_UTILIZATION=58 $(own_checks_eco1)
+
+# the own checks at the 900 MHz grade, on the same layouts
+# Only the checks whose figures follow the clock period run again, each revision into its own
+# folder. Scan, four-state, VT share, utilization and spares read no period, so their 800 MHz
+# results stand for both grades.
+OWN_CHECKS_GRADE := check-idle-power check-timing check-clock-tree check-ir
+own_checks_900 = CLK_PERIOD=$(PERIOD_900) OWN_CHECKS="$(OWN_CHECKS_GRADE)"
+
+.PHONY: own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900
+own-checks-900:
+	$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-900 $(own_checks_900)
+
+own-checks-final-900:
+	$(MAKE) --no-print-directory own-checks-final OWN_CHECKS_FINAL_DIR=$(BUILD)/checks-final-900 $(own_checks_900)
+
+own-checks-eco1-900:
+	$(MAKE) --no-print-directory own-checks-eco1 OWN_CHECKS_ECO1_DIR=$(BUILD)/checks-eco1-900 $(own_checks_900)
+
+own-checks-final-eco1-900:
+	$(MAKE) --no-print-directory own-checks-final-eco1 OWN_CHECKS_FINAL_ECO1_DIR=$(BUILD)/checks-final-eco1-900 \
+		$(own_checks_900)
 
 # pins of the changed tops between the revisions and against release 1.1
 check-pins-eco1:
