@@ -126,7 +126,8 @@ grade-configs-check:
 SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
 SIGNOFF_JOBS ?= 4
-SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1
+SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1 \
+	own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900
 
 # The layouts are built in steps, each a make of its own that shares the jobs of make -j, because
 # the change's stages read routed files without naming them as prerequisites.
