@@ -77,7 +77,9 @@ count and area of the differing shapes.
    * - SDC
      - constraints of the modes ``func`` and ``shift``, written for each level from ``constraints/LEVEL/func.sdc`` and
        ``shift.sdc`` on its own layout, with every port budget resolved to a reference register (see "Hand-off
-       constraints")
+       constraints"). ``func`` comes once for each speed grade: ``LEVEL_func.sdc`` at 800 MHz and
+       ``LEVEL_func_900.sdc`` at 900 MHz. ``shift`` serves both grades. Release 1.4's layouts do not meet the
+       900 MHz grade; its layouts (``make LAYOUT_GRADE=900``) are not released yet (run record 017).
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +125,12 @@ was written from, and the comments of that file give the reasons for the excepti
    * - units
      - ``set_units -time ps -capacitance fF``, so that a reader whose libraries use other units stops at the mismatch
    * - clocks
-     - ``clk`` of 1,250 ps in ``func`` and 10,000 ps in ``shift``, propagated. At the top in ``func``, ``clk_axi`` is
-       generated at the output of the divider's clock gate from edges 1, 2 and 5 of ``clk``.
+     - ``clk`` of 1,250 ps in ``func`` (1,111 ps in ``func_900``) and 10,000 ps in ``shift``, propagated. At the top
+       in ``func``, ``clk_axi`` is generated at the output of the divider's clock gate from edges 1, 2 and 5 of
+       ``clk``, which makes it 2,500 ps (2,222 ps).
    * - uncertainty
-     - setup 37.5 ps on ``clk`` and 75 ps on ``clk_axi`` in ``func`` and 300 ps in ``shift``, hold 8 ps
+     - setup 37.5 ps on ``clk`` and 75 ps on ``clk_axi`` in ``func`` (33.4 ps and 66.7 ps in ``func_900``, 3% of
+       each period rounded up to 0.1 ps) and 300 ps in ``shift``, hold 8 ps
    * - derates
      - 0.95 early and 1.05 late on cell and net delays. In the quadrant the SRAM cell also takes 0.90 and 1.10 on its
        delays and 1.10 on its checks.
@@ -138,8 +142,9 @@ was written from, and the comments of that file give the reasons for the excepti
      - the budgets of the same tables, one command for each port and edge, each with ``-reference_pin`` on the clock
        pin of one register
    * - exceptions
-     - at the top, ``set_max_delay -ignore_clock_latency`` of 1,250 ps from ``rst_n`` and 2,500 ps from
-       ``s_axil_aresetn``, and no hold check from either
+     - at the top, ``set_max_delay -ignore_clock_latency`` of one ``clk`` period from ``rst_n`` and one ``clk_axi``
+       period from ``s_axil_aresetn`` (1,250 and 2,500 ps; 1,111 and 2,222 ps in ``func_900``), and no hold check
+       from either
 
 Port budgets count from the mean clock arrival at the level's registers, with the SRAMs, the partitions, the clock
 gates and the divider left out. The writing session picks, for each clock, the register whose arrival lies nearest
@@ -161,10 +166,14 @@ level's hand-off netlist and SPEF, the kit's Liberty, and either the SRAM's Libe
 hand-off Liberty views (top). It runs one session for each mode at SS and at FF. The check fails on an error, on any
 warning while the SDC is read, on an object that is not found, on an unconstrained endpoint or any other finding of
 ``check_setup``, and when the worst setup or hold of a level lies more than 2 ps from the figure that the sign-off
-command recorded for that level in ``runs/signoff.csv``. An endpoint that only a ``set_max_delay`` reaches, such as the
+command recorded for that level in ``runs/signoff.csv``: ``func`` and ``shift`` against the 800 MHz configurations,
+``func_900`` and ``shift`` against the grade's (``ls_quad_900``, ``ls_sched_900``, ``ls_sched_final_900``,
+``ukiah_ls_eco1_900``, ``ukiah_ls_final_eco1_900``), the latter only for layouts built with ``LAYOUT_GRADE=900``.
+The grade is signed off on the changed tops, which the release ships, so the unchanged tops' ``func_900`` files are
+read and checked but have no recorded figure to meet. An endpoint that only a ``set_max_delay`` reaches, such as the
 first stage of a reset synchronizer, counts as constrained. ``make check-handoff-sdc-bad`` shows the check failing on
 copies that source a missing file, name a missing port or leave an output without a delay, and on a recorded figure
-moved beyond the tolerance.
+moved beyond the tolerance, and, with ``LAYOUT_GRADE=900``, on a ``func_900`` file that carries the 800 MHz period.
 
 The hand-off SPEF files are extracted again from each routed level by OpenROAD's extractor with the platform's rules
 and its layer and via resistances, which is how the sign-off command extracts a layout: on the quadrant the two files
@@ -182,8 +191,9 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's port registers. The chip's clock tree must therefore clock
 the operand engine's and the configuration agent's registers at that arrival, within the skew that the chip's budget
-allows. Setup uncertainty is 37.5 ps on ``clk`` and 75 ps on ``clk_axi`` in ``func``, and 300 ps in ``shift``. Hold is
-checked with 8 ps at SS and FF. The budgets below hold for both revisions.
+allows. Setup uncertainty is 37.5 ps on ``clk`` and 75 ps on ``clk_axi`` in ``func`` at 800 MHz, 33.4 ps and 66.7 ps
+at 900 MHz, and 300 ps in ``shift``. Hold is checked with 8 ps at SS and FF. The budgets below hold for both
+revisions and both speed grades, since they are given in ps.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +496,8 @@ without the write error change (run 016).
 Clocks and ``axil_phase``
 -------------------------
 
-``clk`` is the core clock, 800 MHz in mission mode and 100 MHz for scan shift. The block makes ``clk_axi`` from ``clk``
+``clk`` is the core clock, 800 MHz in mission mode (900 MHz in the faster grade, on the same layouts) and 100 MHz
+for scan shift. The block makes ``clk_axi`` from ``clk``
 and ``axil_phase``. The chip drives ``axil_phase`` from a register on ``clk`` and clocks the configuration agent with
 ``clk`` gated by the same phase. The agent's clock then shares the edges of ``clk_axi``, as the Ukiah-LS interface
 describes under "AXI4-Lite clock", together with what a stopped or held phase does. In shift mode ``axil_phase`` is

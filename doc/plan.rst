@@ -353,6 +353,27 @@ scheduler's view asked 321 ps of setup at ``rd0_req_valid``. The scheduler's lay
 request paths against 650 ps of input delay, 100 ps more than the sign-off budget, in both revisions. The sign-off
 constraints keep the 550 ps.
 
+The 900 MHz grade
+~~~~~~~~~~~~~~~~~
+
+A faster grade signs off the same layouts with ``clk`` at 1,111 ps and ``clk_axi`` at 2,222 ps, setup uncertainty
+33.4 and 66.7 ps (3%), and hold, shift and every port budget as above, since those are given in ps. Each ``func.sdc``
+reads the period from ``CLK_PERIOD``, a variable of the mode in each sign-off configuration, so one file serves both
+grades. Register to register, the grade leaves (1,111 - 33.4 - 59.5 - 30) / 1.05, about 941 ps, and a core input
+to its first register 1,111 - 500 - 33.4, about 578 ps. The partitions' outside shares stay in ps as well, so the grade
+takes its 139 ps from the inside shares and the top's wire.
+
+The grade's layouts (``make LAYOUT_GRADE=900``) lay every level out at 1,111 ps, and synthesis keeps its 800 MHz
+target, so the netlists do not change. The fixes
+that the gap on release 1.4's layouts called for add little area: threshold voltages swapped in each cell's own
+footprint before any sizing (quadrant and base scheduler), slack above the margin given back as area, and long top
+wires rebuffered against the grade's period. Two layout-only budgets follow from measured arrivals: the quadrant's
+layout repairs its scan inputs against 800 ps, since the top brings them from its edges over up to 440 um, and the
+scheduler's layout keeps its 650 ps on the requests. ``scan_en`` keeps in layout the window it had at 800 MHz, because
+sign-off times it only in shift mode. The top holds the two nets that the write error change cuts on M2 to M4, so
+that the change stays in metal alone. On those layouts the quadrant's farthest repair buffer lies 52.7 um from a spare
+group, over the 50 um above, so the grade is not released yet; the figures are in run record 017.
+
 Floorplan
 ---------
 

@@ -242,3 +242,64 @@ Every configuration's timing group passes at both grades on these layouts. The q
 and the final scheduler's utilizations lie 0.11 and 0.02 points inside their limits; the
 flow is deterministic (the quadrant rebuilt byte for byte above), so a clean rebuild gives
 the same figures, but any change to those levels must check them again.
+
+The change's nets on the rebuilt top
+------------------------------------
+
+The first start of run 017 (``make -j2 signoff`` on a clean checkout of afc8a1c) stopped at ``eco1-layout``: the
+top laid out at the grade routed ``_05595_``, the net from which the write error change takes the read data
+register's input, through a 19.6 um M5 segment, and the change may rewire M1 to M4 only (``metal_eco.tcl``: "net
+_05595_ loses a pin and is wired above the change's layers"). The top's global route now holds ``_05595_`` and
+``_06050_`` (whose loads the change moves) on M2 to M4, and detailed routing fails if either leaves them. On that top
+the change needed four rounds of rerouted neighbours, and the last left a wire loop on ``net7529``, a scan enable
+net that it had rerouted, with no routing violation; such a loop on a net that the change routed is now listed
+(``wiring_route_loop``) and does not stop the stage, as the spare tie's loop already did. The trial top with the held
+nets read setup +35.3 ps and hold +12.2 ps at 900 MHz (final top +36.2 / +12.2 ps).
+
+Run 017: the grade's layouts through sign-off
+---------------------------------------------
+
+Run 017 is ``make -j2 signoff`` with ``SIGNOFF_JOBS=4`` on a clean checkout of a299ffc with an empty build folder,
+started again after the stop above (the layouts of afc8a1c, which the first start had built, were removed). a299ffc
+lays every level out at 900 MHz; its make signoff runs the twelve configurations and the 800 MHz own checks. Its
+routed levels equal the trial layouts byte for byte. What happened on the way, in order (times in the run's notes):
+
+- The machine ran out of memory with four sign-off runs, four own-check sets and two ``make hold-budget`` sessions of
+  our own at once, and the kernel ended the ``ls_sched_final`` record run (exit 137). The hold-budget sessions were
+  stopped, and the record run was started again by hand with make's command: SIGNOFF PASS. The hold budget was not
+  measured on these layouts.
+- ``ls_quad_900`` failed power and ir: the workload ran the bench's clock at 1.25 ns, and sign-off holds it to the
+  mode's 1.111 ns. 12876b3 gives each grade configuration its design's workload run with ``+period_ns=1.111``; it was
+  pulled into the run's checkout, the grade's partition runs that were under way (``ls_sched_900``,
+  ``ls_sched_final_900``) were ended, and the three were run again by hand on 12876b3. The grade's tops started later
+  from make, on the same files.
+- Four copies of the watcher that starts the ``--release`` runs were running at once and started ``ls_quad``'s three
+  times into one folder; all were ended and the release runs started again, one watcher, at most three at once.
+- The own checks at 900 MHz are not in a299ffc's make signoff; they were run by hand on 12876b3 in the same build
+  (``make own-checks-900``, then ``-eco1-900``, ``-final-900``, ``-final-eco1-900``).
+
+Verdicts on the grade's layouts (record run / ``--release``; setup SS / hold FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - record
+     - release
+     - 800 MHz
+     - 900 MHz
+   * - ``ls_quad`` / ``ls_quad_900``
+     - PASS / PASS
+     - PASS / PASS
+     - +156.3 / +14.2
+     - +21.4 / +14.2
+   * - ``ls_sched`` / ``ls_sched_900``
+     - PASS / PASS
+     - PASS / PASS
+     - +184.0 / +12.9
+     - +49.1 / +12.9
+   * - ``ls_sched_final`` / ``ls_sched_final_900``
+     - PASS / PASS
+     - PASS / PASS
+     - +183.0 / +21.6
+     - +48.1 / +21.6

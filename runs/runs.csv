@@ -63,3 +63,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 015,2026-12-24,ukiah_ls_final,release 1.3,26.8,0,14.1,0,0,,4597464,"ukiah_ls_final_eco1 SIGNOFF PASS on the same run; skew 98.4 ps SS as in release 1.2; the five release 1.2 configurations PASS again"
 016,2026-12-24,ls_sched,release 1.4,70.4,0,16.1,0,0,2873.4,f6c0e35,"make -j2 signoff on a clean checkout, then --release on all seven configurations; base scheduler routed 49.64% (placed 48.72%): tree slew aim at the libraries' pace (47.7 um2, was 61.4), threshold voltage first and area recovery in setup repair after the tree; final scheduler byte for byte release 1.3's"
 016,2026-12-24,ukiah_ls,release 1.4,28.1,0,13.6,0,0,1416.7,f6c0e35,"tops rebuilt on the new scheduler views; write error change applied again by make with edits by query, clean in the fourth round; frozen 1 cell counted, 35 nets routed; skew 71.6 ps base, 86.5 ps final; every own check of the four revisions passes"
+017,2026-12-25,ls_quad,gap at 900 MHz,50.0,0,18.0,,,,059e4a9,"sign-off timing group with ls_quad_900 on run 016's layout: no failing endpoint"
+017,2026-12-25,ls_sched,gap at 900 MHz,-64.5,-8470,16.1,,,,059e4a9,"run 016's layout: 353 endpoints fail, loop 164 (-64.2), issue outputs 144 (-64.5), compares 38, scan outputs 7"
+017,2026-12-25,ls_sched_final,gap at 900 MHz,-75.5,-12096,13.6,,,,059e4a9,"run 016's layout: 396 endpoints fail, compares 103 (-75.5), loop 179 (-72.9), issue outputs 104, scan outputs 10"
+017,2026-12-25,ukiah_ls,gap at 900 MHz,-106.8,-1268,13.6,,,,059e4a9,"changed top on run 016's layouts: scan inputs in mission mode 25 (-106.8), port paths 1 (-88.9), spine 2 (-30.2)"
+017,2026-12-25,ls_sched,trial at 900 MHz,49.1,0,12.9,0,,,afc8a1c,"laid out at 1.111 ns with scan_en's 800 MHz window in layout: routed 49.75% (50.08% with scan_en at 450 ps); SLVT 10.7%"
+017,2026-12-25,ls_sched_final,trial at 900 MHz,51.0,0,12.3,0,,,afc8a1c,"laid out at 1.111 ns: 56.76% routed under the 57% floor with 86 hold cells; hold margin 20 ps: 57.02%"
+017,2026-12-25,ls_quad,trial at 900 MHz,21.4,0,14.2,0,,,afc8a1c,"laid out at 1.111 ns, scan inputs repaired against 800 ps, threshold voltage first and area recovery: routed 52.89%"
+017,2026-12-25,ukiah_ls,trial at 900 MHz,29.0,0,12.8,0,,,afc8a1c,"both tops +29.0 ps at 900 MHz and +163.9 ps at 800 MHz; first layout -48.5 ps on 4 scan inputs into u_quad3 (quadrant's scan input arc 96.7 ps)"

@@ -78,6 +78,40 @@ on the partitions of their revision. The run record compares every figure with r
 The sign-off command passes at every level of both revisions, with and without the change, and every own check of
 the four revisions passes, the base scheduler's utilization among them. Both revisions are signed off.
 
+## The 900 MHz grade
+
+A faster grade of the same block is under way: `clk` at 1.111 ns and `clk_axi` at 2.222 ns, setup uncertainty 33.4
+and 66.7 ps, hold, shift and the port budgets unchanged, on the same RTL, outlines and pins. Its configurations
+(`ls_quad_900`, `ls_sched_900`, `ls_sched_final_900`, `ukiah_ls_eco1_900`, `ukiah_ls_final_eco1_900`) sign off the
+same build files as their 800 MHz twins. It is not closed, and there is no release of it: main builds release 1.4's
+layouts, and `LAYOUT_GRADE=900` builds the grade's ([runs/017-900-grade.rst](runs/017-900-grade.rst)).
+
+On release 1.4's layouts the grade misses by 64.5 ps in the base scheduler (loop and issue outputs), 75.5 ps in the
+final scheduler (compares and loop) and 106.8 ps at the top (scan inputs into the far quadrant), and the quadrant
+meets it with 50.0 ps (run 017's gap table). Laid out at the grade (run 017, commit a299ffc and its successors):
+
+| target | limit | base | final | run |
+|---|---|---|---|---|
+| setup SS / hold FF at 900 MHz | slack at least 0 | quadrant +21.4 / +14.2 ps, scheduler +49.1 / +12.9 ps, top not finished in run 017 | scheduler +48.1 / +21.6 ps, top not finished in run 017 | 017 |
+| setup SS / hold FF at 800 MHz, same layouts | slack at least 0 | quadrant +156.3 / +14.2 ps, scheduler +184.0 / +12.9 ps, top not finished in run 017 | scheduler +183.0 / +21.6 ps, top not finished in run 017 | 017 |
+| flat timing at 900 MHz, func and shift | slack at least 0 | setup +37.9 ps (SS), hold +12.2 ps (FF) | see run record 017 | 017 |
+| insertion and skew, SS | 595 ps, 100 ps | 484.5 ps, 65.2 ps (`clk`); 472.2 ps, 3.3 ps (`clk_axi`) | 501.7 ps, 82.4 ps (`clk`); 472.2 ps, 3.3 ps | 017 |
+| idle standard-cell power ratio at 900 MHz | at most 15% | 12.19% | see run record 017 | 017 |
+| SLVT share | at most 32% | top 11.31%, scheduler 10.71%, quadrant 0.93% | top 10.83%, scheduler 7.29% | 017 |
+| static drop at 900 MHz, SRAMs at 2.81 and 0.225 mW | 1.5% a level, 3% summed | 0.73% worst level, 1.20% summed | see run record 017 | 017 |
+| utilization, routed | quadrant 53%, scheduler 50% base, 57% to 59% final | 52.89%, 49.75% | 57.02% | 017 |
+| spare distance | 50, 30, 90 um | **quadrant 52.7 um (fails)**, scheduler 26.3 um, top 83.1 um | scheduler 25.8 um, top 83.1 um; quadrant as the base | 017 |
+
+| configuration, run 017 | record, 800 / 900 MHz | `--release`, 800 / 900 MHz |
+|---|---|---|
+| `ls_quad` / `ls_quad_900` | PASS / PASS | PASS / PASS |
+| `ls_sched` / `ls_sched_900` | PASS / PASS | PASS / PASS |
+| `ls_sched_final` / `ls_sched_final_900` | PASS / PASS | PASS / PASS |
+| `ukiah_ls` (800 MHz only) | PASS | not run |
+| `ukiah_ls_final` (800 MHz only) | not finished | not run |
+| `ukiah_ls_eco1` / `ukiah_ls_eco1_900` (shipped) | not finished / not finished | not run / not run |
+| `ukiah_ls_final_eco1` / `ukiah_ls_final_eco1_900` (shipped) | not finished / not run | not run / not run |
+
 ## Closed and open
 
 Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
@@ -98,9 +132,23 @@ views written from sign-off's extraction, and their manifests (`make handoff`,
 [runs/handoff-base.txt](runs/handoff-base.txt), [runs/handoff-final.txt](runs/handoff-final.txt),
 [runs/handoff-eco1.txt](runs/handoff-eco1.txt), [runs/handoff-final-eco1.txt](runs/handoff-final-eco1.txt)), whose
 SDC files read alone (`make check-handoff-sdc`); sign-off of all seven configurations, and every own check of the four
-revisions.
+revisions. For the 900 MHz grade: constraints that read the period of each grade (`CLK_PERIOD`), the grade's five
+configurations with the specification's limits, the gap table by path class (`scripts/gap_table.py`), the grade's
+hand-off SDCs and own checks, and its layouts, which meet timing at both grades.
 
 Nothing is pending: the last row of `signoff/pending`, the base scheduler's utilization, was closed in run 016 and the file removed.
+
+Open, for the 900 MHz grade (run record 017):
+
+- The grade's layouts (`make LAYOUT_GRADE=900`) fail one own check at both grades: the quadrant's repair buffer
+  `rebuffer690` on `wr_data[5]`, put in by setup repair after the spares, lies 52.7 um from a full spare group
+  against 50 um. They are therefore not main's default, and no release of the grade is made.
+- On those layouts the five partition configurations of both grades pass whole and with `--release`; the tops'
+  results are in the record. The quadrants' input hold budget (`make hold-budget`) was not measured on them.
+- The committed hand-off manifests under [runs/](runs/) are release 1.4's, without the `func_900` files that
+  `make handoff` now writes.
+- The power check's window script (`tools/sim_window.sh`) keeps a fixed 1,250 ps tolerance at the window's end,
+  slightly looser than one period at 900 MHz.
 
 Open, though no check fails on them:
 
@@ -129,20 +177,27 @@ The test command is
 
 It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks (also
 of the two configurations of the write error change),
-synthesis and placement of every level with the placement checks, the early sign-off on each placed layout, and the
+synthesis and placement of every level with the placement checks, the early sign-off on each placed layout (and on
+the partitions' at the 900 MHz grade), the check that the grade's configurations follow the 800 MHz ones, and the
 equivalence check of the placed quadrant, and checks that the final revision's RTL and the write error change's
 sources are their patches applied to the frozen files.
 
 `make signoff` builds every level of both revisions to GDS and their hand-off views (`make handoff-base
 handoff-final`), applies the write error change to both tops and writes their chain lists, views and mask lists (`make
 eco1-synth eco1-layout eco1-gds eco1-chains eco1-views eco1-masks`) and their hand-off views (`make handoff-eco1
-handoff-final-eco1`), each step a make of its own. It then runs the whole sign-off of `ls_quad`, `ls_sched`,
-`ls_sched_final`, `ukiah_ls`, `ukiah_ls_final`, `ukiah_ls_eco1` and `ukiah_ls_final_eco1` with `--record`, each top
-after its partitions, beside the own checks of the four revisions (`make own-checks`, `own-checks-final`,
-`own-checks-eco1`, `own-checks-final-eco1`), at most four jobs at once, and then reads every hand-off SDC alone against
-the recorded figures (`make check-handoff-sdc`) and every pin against release 1.1 and between the revisions (`make
-check-pins-release check-pins-eco1`). In run 016 `make -j2 signoff` took 146 minutes on 15 cores and exited
-0. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
+handoff-final-eco1`), each step a make of its own. It then runs the whole sign-off of the seven 800 MHz configurations
+`ls_quad`, `ls_sched`, `ls_sched_final`, `ukiah_ls`, `ukiah_ls_final`, `ukiah_ls_eco1` and `ukiah_ls_final_eco1`
+with `--record`, each top after its partitions, beside the own checks of the four revisions (`make own-checks`,
+`own-checks-final`, `own-checks-eco1`, `own-checks-final-eco1`), at most four jobs at once, and then reads every
+hand-off SDC alone against the recorded figures (`make check-handoff-sdc`) and every pin against release 1.1 and
+between the revisions (`make check-pins-release check-pins-eco1`). By default it builds release 1.4's layouts, byte for
+byte. `make signoff LAYOUT_GRADE=900` lays every level out at 900 MHz with the grade's settings instead, and adds the
+five configurations of the grade, `ls_quad_900`, `ls_sched_900`, `ls_sched_final_900`, `ukiah_ls_eco1_900` and
+`ukiah_ls_final_eco1_900`, the own checks at the grade (the same names with `-900`) and the grade's hand-off SDCs to
+the comparison. The grade's configurations are written from the 800 MHz ones by `make grade-configs`
+(`scripts/grade_configs.py`), and CI checks that they follow. Every constraint file reads the core clock's period from
+`CLK_PERIOD`; the netlists are synthesized at 800 MHz at either grade.
+`scripts/gap_table.py` gives a sign-off run's setup slack by path class, with the split of each class's worst path. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
 revisions to the pins of release 1.1 listed in [runs/pins-release-1.1.txt](runs/pins-release-1.1.txt) (written by
 `make pins-listing`). `make check-spares` holds every level's spare cells to the plan, `make trial` and
 `make trial-signoff` wire one spare group of each base level in metal alone and check the result frozen, and
