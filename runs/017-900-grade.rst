@@ -303,3 +303,86 @@ Verdicts on the grade's layouts (record run / ``--release``; setup SS / hold FF,
      - PASS / PASS
      - +183.0 / +21.6
      - +48.1 / +21.6
+   * - ``ukiah_ls`` (800 MHz only)
+     - PASS
+     - not run
+     - +170.2 / +12.2
+     -
+   * - ``ukiah_ls_final`` (800 MHz only)
+     - FAIL (mutants)
+     - not run
+     - +171.1 / +12.2
+     -
+   * - ``ukiah_ls_eco1`` / ``ukiah_ls_eco1_900``
+     - PASS / PASS
+     - PASS / not finished
+     - +170.2 / +12.2
+     - +35.3 / +12.2
+   * - ``ukiah_ls_final_eco1`` / ``ukiah_ls_final_eco1_900``
+     - PASS / PASS
+     - not finished / not finished
+     - +171.1 / +12.2
+     - +36.2 / +12.2
+
+``ukiah_ls_final``'s record run failed on mutants alone: "the bench did not start: prlimit: failed to execute
+.../mutants/bench0/test=axi_reset,...final.sh: Text file busy", the sign-off command's mutant runner under load, as
+seen once before in CI; its other checks passed (setup +171.1 ps, hold +12.2 ps). It was not run again for want of
+time. Runs marked "not run" or "not finished" had not ended when the session closed.
+
+Own checks on the same layouts (800 MHz sets from make signoff, 900 MHz sets by hand), base / final revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 800 MHz
+     - 900 MHz
+   * - flat timing, setup SS / hold FF (func), ps
+     - +172.8 / +12.2 (base)
+     - +37.9 / +12.2, +32.8 / +12.2; shift +327.4 / +12.2
+   * - clock tree, SS (limits 595 and 100 ps)
+     - ``clk`` 484.5 ps insertion, 65.2 ps skew (base), 501.7 and 82.4 ps (final); ``clk_axi`` 472.2 and 3.3 ps
+     - the same layouts and figures
+   * - idle ratio (15%)
+     - 12.21% / 12.87%
+     - 12.19% / 12.85% (changed tops 12.20%)
+   * - static drop, worst level / summed
+     - passes
+     - 0.73% / 1.26% (SRAMs at 2.81 and 0.225 mW), both revisions
+   * - SLVT share (32%)
+     - top 11.31%, scheduler 10.71%, quadrant 0.93%; final top 10.83%, scheduler 7.29%
+     - the same cells
+   * - utilization, routed
+     - quadrant 52.89%, scheduler 49.75%, final 57.02%, top 82.22% / 82.25%: PASS
+     - the same
+   * - change's new paths, setup SS / hold FF (23 pairs)
+     - +662.5 / +36.9 ps
+     - +531.8 / +36.9 ps
+   * - spares
+     - **FAIL**: quadrant ``rebuffer690`` 52.7 um from group 00 (50 um); scheduler 26.3 / 25.8 um, top 83.1 um pass
+     - the same layouts
+   * - scan, four-state, pins
+     - pass (chain 60: 56 flops, parity 0, flag after ``s_axil_rdata[25]``); masks M1-M4 and V1-V3 changed only
+     - the same layouts
+
+The final top's ECO added 597 cells and resized or removed none.
+
+Where the grade stands
+----------------------
+
+Two attempts, each from the table: the levels laid out at the grade (scheduler and top), then the quadrant's scan
+inputs and the final scheduler's floor; and the change's nets held low so that the write error change stays in metal.
+Every configuration whose runs ended passes at both grades but for ``ukiah_ls_final``'s mutant runner, and every own
+check passes at both grades but one: the quadrant's spare distance. ``rebuffer690``, the setup repair's buffer on
+``wr_data[5]`` at (21.9, 33.2) um, is placed after the spare groups, which stand at the k-centres of the cells and
+pins at global placement, and it falls 2.7 um beyond the plan's 50 um. Because that misses an 800 MHz figure too, the
+grade's layouts stay behind ``LAYOUT_GRADE=900`` and main builds release 1.4's (checked byte for byte, every routed
+level and both changed tops). No release 1.5 is made, and ``signoff/pending`` gets no row, since the three attempts
+are not spent.
+
+Next: cover the port paths in the spare placement (points along each port pin's way to its first loads, where
+repair buffers go) or place the spares after the placement repair, lay the quadrant out again, and run make signoff
+with ``LAYOUT_GRADE=900`` from a clean checkout, then ``--release`` on each configuration, with fewer jobs at once
+(four sign-off runs, own checks and two flat sessions ran the machine out of memory), and ``make hold-budget`` on
+the grade's layouts.
+

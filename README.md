@@ -31,7 +31,8 @@ Each figure names the run that made it. Runs are recorded in [runs/](runs/). The
 final revision is the patch in `eco/` on it, and the write error change is the second patch there. The figures below
 come from run 016, `make -j2 signoff` on a clean checkout of commit f6c0e35, which rebuilt both revisions and the
 changed tops from the committed files, and from the release runs on that checkout
-([runs/016-release-1.4.rst](runs/016-release-1.4.rst)). Release 1.4, the latest in
+([runs/016-release-1.4.rst](runs/016-release-1.4.rst)); a build of the current commit with the default layout grade
+gives the same routed levels and changed tops byte for byte (run record 017). Release 1.4, the latest in
 [doc/releases.rst](doc/releases.rst), is commit f6c0e35. The columns give the changed tops that release 1.4 ships,
 on the partitions of their revision. The run record compares every figure with release 1.3's.
 
@@ -92,13 +93,13 @@ meets it with 50.0 ps (run 017's gap table). Laid out at the grade (run 017, com
 
 | target | limit | base | final | run |
 |---|---|---|---|---|
-| setup SS / hold FF at 900 MHz | slack at least 0 | quadrant +21.4 / +14.2 ps, scheduler +49.1 / +12.9 ps, top not finished in run 017 | scheduler +48.1 / +21.6 ps, top not finished in run 017 | 017 |
-| setup SS / hold FF at 800 MHz, same layouts | slack at least 0 | quadrant +156.3 / +14.2 ps, scheduler +184.0 / +12.9 ps, top not finished in run 017 | scheduler +183.0 / +21.6 ps, top not finished in run 017 | 017 |
-| flat timing at 900 MHz, func and shift | slack at least 0 | setup +37.9 ps (SS), hold +12.2 ps (FF) | see run record 017 | 017 |
+| setup SS / hold FF at 900 MHz | slack at least 0 | quadrant +21.4 / +14.2 ps, scheduler +49.1 / +12.9 ps, top +35.3 / +12.2 ps | scheduler +48.1 / +21.6 ps, top +36.2 / +12.2 ps | 017 |
+| setup SS / hold FF at 800 MHz, same layouts | slack at least 0 | quadrant +156.3 / +14.2 ps, scheduler +184.0 / +12.9 ps, top +170.2 / +12.2 ps | scheduler +183.0 / +21.6 ps, top +171.1 / +12.2 ps | 017 |
+| flat timing at 900 MHz, func and shift | slack at least 0 | setup +37.9 ps (SS), hold +12.2 ps (FF) | setup +32.8 ps, hold +12.2 ps | 017 |
 | insertion and skew, SS | 595 ps, 100 ps | 484.5 ps, 65.2 ps (`clk`); 472.2 ps, 3.3 ps (`clk_axi`) | 501.7 ps, 82.4 ps (`clk`); 472.2 ps, 3.3 ps | 017 |
-| idle standard-cell power ratio at 900 MHz | at most 15% | 12.19% | see run record 017 | 017 |
+| idle standard-cell power ratio at 900 MHz | at most 15% | 12.19% | 12.85% | 017 |
 | SLVT share | at most 32% | top 11.31%, scheduler 10.71%, quadrant 0.93% | top 10.83%, scheduler 7.29% | 017 |
-| static drop at 900 MHz, SRAMs at 2.81 and 0.225 mW | 1.5% a level, 3% summed | 0.73% worst level, 1.20% summed | see run record 017 | 017 |
+| static drop at 900 MHz, SRAMs at 2.81 and 0.225 mW | 1.5% a level, 3% summed | 0.73% worst level, 1.26% summed | 0.73%, 1.26% | 017 |
 | utilization, routed | quadrant 53%, scheduler 50% base, 57% to 59% final | 52.89%, 49.75% | 57.02% | 017 |
 | spare distance | 50, 30, 90 um | **quadrant 52.7 um (fails)**, scheduler 26.3 um, top 83.1 um | scheduler 25.8 um, top 83.1 um; quadrant as the base | 017 |
 
@@ -108,9 +109,13 @@ meets it with 50.0 ps (run 017's gap table). Laid out at the grade (run 017, com
 | `ls_sched` / `ls_sched_900` | PASS / PASS | PASS / PASS |
 | `ls_sched_final` / `ls_sched_final_900` | PASS / PASS | PASS / PASS |
 | `ukiah_ls` (800 MHz only) | PASS | not run |
-| `ukiah_ls_final` (800 MHz only) | not finished | not run |
-| `ukiah_ls_eco1` / `ukiah_ls_eco1_900` (shipped) | not finished / not finished | not run / not run |
-| `ukiah_ls_final_eco1` / `ukiah_ls_final_eco1_900` (shipped) | not finished / not run | not run / not run |
+| `ukiah_ls_final` (800 MHz only) | FAIL | not run |
+| `ukiah_ls_eco1` / `ukiah_ls_eco1_900` (shipped) | PASS / PASS | PASS / not finished |
+| `ukiah_ls_final_eco1` / `ukiah_ls_final_eco1_900` (shipped) | PASS / PASS | not finished / not finished |
+
+`ukiah_ls_final` failed on mutants alone, where the sign-off command's mutant runner could not start a bench ("Text
+file busy") under load; it was not run again. "not finished" marks a release run that had not ended when the session
+closed.
 
 ## Closed and open
 
@@ -143,8 +148,9 @@ Open, for the 900 MHz grade (run record 017):
 - The grade's layouts (`make LAYOUT_GRADE=900`) fail one own check at both grades: the quadrant's repair buffer
   `rebuffer690` on `wr_data[5]`, put in by setup repair after the spares, lies 52.7 um from a full spare group
   against 50 um. They are therefore not main's default, and no release of the grade is made.
-- On those layouts the five partition configurations of both grades pass whole and with `--release`; the tops'
-  results are in the record. The quadrants' input hold budget (`make hold-budget`) was not measured on them.
+- On those layouts every record run passes at both grades but `ukiah_ls_final`'s (mutant runner, above); the
+  partitions pass `--release` at both grades and the changed base top at 800 MHz, and the other release runs did not
+  end in time. The quadrants' input hold budget (`make hold-budget`) was not measured on them.
 - The committed hand-off manifests under [runs/](runs/) are release 1.4's, without the `func_900` files that
   `make handoff` now writes.
 - The power check's window script (`tools/sim_window.sh`) keeps a fixed 1,250 ps tolerance at the window's end,
