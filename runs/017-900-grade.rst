@@ -192,7 +192,7 @@ scheduler's request arc down from 239.7 to 106.1 ps), as do the spine (+127.2 ps
 merge (+142.9 ps) and AXI4-Lite (+243.4 ps).
 
 Attempt 2: the quadrant's scan inputs, and the final scheduler's floor
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 Fixes:
 
@@ -315,12 +315,12 @@ Verdicts on the grade's layouts (record run / ``--release``; setup SS / hold FF,
      -
    * - ``ukiah_ls_eco1`` / ``ukiah_ls_eco1_900``
      - PASS / PASS
-     - PASS / not finished
+     - PASS / PASS
      - +170.2 / +12.2
      - +35.3 / +12.2
    * - ``ukiah_ls_final_eco1`` / ``ukiah_ls_final_eco1_900``
      - PASS / PASS
-     - not finished / not finished
+     - PASS / PASS
      - +171.1 / +12.2
      - +36.2 / +12.2
 
@@ -367,13 +367,23 @@ Own checks on the same layouts (800 MHz sets from make signoff, 900 MHz sets by 
 
 The final top's ECO added 597 cells and resized or removed none.
 
+After the runs, make signoff read every hand-off SDC alone (``check-handoff-sdc``, with the grade's comparison of
+12876b3) and compared the pins. Pins: 0 moved, changed, removed or added at every level against release 1.1 and
+between the revisions, PASS. Hand-off SDCs: FAIL on the quadrant alone, at both grades: its files read setup +153.1 ps
+(800 MHz) and +18.2 ps (900 MHz) where sign-off recorded +156.3 and +21.4 ps, 3.2 ps apart against the 2 ps tolerance;
+hold is exact, and the scheduler (within 1.7 ps) and the changed tops (within 0.2 ps) pass. The tolerance covers the
+one reference register that the writing session chooses for all three corners; on the new quadrant tree that choice
+costs more, which is not yet looked into. make signoff therefore exited 2 (with ``ukiah_ls_final``'s mutant runner and
+the spare check).
+
 Where the grade stands
 ----------------------
 
 Two attempts, each from the table: the levels laid out at the grade (scheduler and top), then the quadrant's scan
 inputs and the final scheduler's floor; and the change's nets held low so that the write error change stays in metal.
 Every configuration whose runs ended passes at both grades but for ``ukiah_ls_final``'s mutant runner, and every own
-check passes at both grades but one: the quadrant's spare distance. ``rebuffer690``, the setup repair's buffer on
+check passes at both grades but two: the quadrant's spare distance, and its hand-off SDCs, which read setup 3.2 ps
+from sign-off's figure against a 2 ps tolerance. ``rebuffer690``, the setup repair's buffer on
 ``wr_data[5]`` at (21.9, 33.2) um, is placed after the spare groups, which stand at the k-centres of the cells and
 pins at global placement, and it falls 2.7 um beyond the plan's 50 um. Because that misses an 800 MHz figure too, the
 grade's layouts stay behind ``LAYOUT_GRADE=900`` and main builds release 1.4's (checked byte for byte, every routed

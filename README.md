@@ -110,8 +110,8 @@ meets it with 50.0 ps (run 017's gap table). Laid out at the grade (run 017, com
 | `ls_sched_final` / `ls_sched_final_900` | PASS / PASS | PASS / PASS |
 | `ukiah_ls` (800 MHz only) | PASS | not run |
 | `ukiah_ls_final` (800 MHz only) | FAIL | not run |
-| `ukiah_ls_eco1` / `ukiah_ls_eco1_900` (shipped) | PASS / PASS | PASS / not finished |
-| `ukiah_ls_final_eco1` / `ukiah_ls_final_eco1_900` (shipped) | PASS / PASS | not finished / not finished |
+| `ukiah_ls_eco1` / `ukiah_ls_eco1_900` (shipped) | PASS / PASS | PASS / PASS |
+| `ukiah_ls_final_eco1` / `ukiah_ls_final_eco1_900` (shipped) | PASS / PASS | PASS / PASS |
 
 `ukiah_ls_final` failed on mutants alone, where the sign-off command's mutant runner could not start a bench ("Text
 file busy") under load; it was not run again. "not finished" marks a release run that had not ended when the session
@@ -149,8 +149,11 @@ Open, for the 900 MHz grade (run record 017):
   `rebuffer690` on `wr_data[5]`, put in by setup repair after the spares, lies 52.7 um from a full spare group
   against 50 um. They are therefore not main's default, and no release of the grade is made.
 - On those layouts every record run passes at both grades but `ukiah_ls_final`'s (mutant runner, above); the
-  partitions pass `--release` at both grades and the changed base top at 800 MHz, and the other release runs did not
-  end in time. The quadrants' input hold budget (`make hold-budget`) was not measured on them.
+  partitions pass `--release` at both grades and both changed tops at 800 MHz; the changed tops' release runs at
+  900 MHz pass. The quadrants' input hold budget (`make hold-budget`) was not measured on them.
+- The quadrant's hand-off SDCs on those layouts read setup 3.2 ps from sign-off's figure at both grades (+153.1
+  against +156.3 ps, +18.2 against +21.4 ps), over the 2 ps tolerance of `make check-handoff-sdc`; the other levels
+  pass. Not yet looked into.
 - The committed hand-off manifests under [runs/](runs/) are release 1.4's, without the `func_900` files that
   `make handoff` now writes.
 - The power check's window script (`tools/sim_window.sh`) keeps a fixed 1,250 ps tolerance at the window's end,
