@@ -305,7 +305,7 @@ Verdicts on the grade's layouts (record run / ``--release``; setup SS / hold FF,
      - +48.1 / +21.6
    * - ``ukiah_ls`` (800 MHz only)
      - PASS
-     - not run
+     - not finished
      - +170.2 / +12.2
      -
    * - ``ukiah_ls_final`` (800 MHz only)

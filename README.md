@@ -108,7 +108,7 @@ meets it with 50.0 ps (run 017's gap table). Laid out at the grade (run 017, com
 | `ls_quad` / `ls_quad_900` | PASS / PASS | PASS / PASS |
 | `ls_sched` / `ls_sched_900` | PASS / PASS | PASS / PASS |
 | `ls_sched_final` / `ls_sched_final_900` | PASS / PASS | PASS / PASS |
-| `ukiah_ls` (800 MHz only) | PASS | not run |
+| `ukiah_ls` (800 MHz only) | PASS | not finished |
 | `ukiah_ls_final` (800 MHz only) | FAIL | not run |
 | `ukiah_ls_eco1` / `ukiah_ls_eco1_900` (shipped) | PASS / PASS | PASS / PASS |
 | `ukiah_ls_final_eco1` / `ukiah_ls_final_eco1_900` (shipped) | PASS / PASS | PASS / PASS |
