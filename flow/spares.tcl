@@ -31,6 +31,13 @@ proc spare_logic_points {block} {
       lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+
+  # Repair after placement also buffers a port's net between its pin and its first loads,
+  # where no cell stood at global placement (a write data buffer 33 um in from its pin lay
+  # 52.7 um from the nearest group), so a level can have those ways covered too.
+  if {$::spare_port_ways} {
+    lappend points {*}[spare_port_way_points $block]
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -43,6 +50,69 @@ proc spare_logic_points {block} {
     }
   }
   return $points
+}
+
+# points along each signal port's way to the cells on its net
+# The way leaves the pin square to its edge, as the router leaves it, and turns once, at
+# the cell's row or column. Points stand one step apart and on a grid of that step, so
+# that ways sharing a trunk add each point once. Points over a macro take no cell.
+proc spare_port_way_points {block} {
+  set step [expr {4 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set grid {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] != "SIGNAL" || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set upright [expr {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set cell_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$upright} {
+        set legs [list [list $pin_x $pin_y $pin_x $cell_y] [list $pin_x $cell_y $cell_x $cell_y]]
+      } else {
+        set legs [list [list $pin_x $pin_y $cell_x $pin_y] [list $cell_x $pin_y $cell_x $cell_y]]
+      }
+      foreach leg $legs {
+        lassign $leg x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {$length / $step}]
+        for {set index 0} {$index <= $count} {incr index} {
+          set fraction [expr {$count == 0 ? 0.0 : double($index) / $count}]
+          set x [expr {round(($x0 + ($x1 - $x0) * $fraction) / double($step)) * $step}]
+          set y [expr {round(($y0 + ($y1 - $y0) * $fraction) / double($step)) * $step}]
+          set inside 0
+          foreach macro $macros {
+            lassign $macro left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+              set inside 1
+              break
+            }
+          }
+          if {!$inside} {
+            dict set grid [list $x $y] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $grid]
 }
 
 # Manhattan distance to the nearest centre, and that centre's index

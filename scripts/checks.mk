@@ -277,8 +277,9 @@ check-spares:
 
 # One spare of the quadrant is removed with its connections, and one input of another group
 # is taken off its tie net. The check must fail, and its faults beyond those of the intact
-# layout must name these two and nothing else. The group chosen leaves the largest distance
-# as it was.
+# layout must name these two and nothing else, but for one distance fault. Each of the
+# quadrant's groups is needed to keep its cells within reach, so the group left incomplete
+# leaves some cell beyond the distance.
 SPARES_BAD := $(CHECKS)/spares_bad
 SPARES_BAD_LEVEL := ls_quad
 SPARES_BAD_REMOVED := spare_g04_nand21
@@ -302,7 +303,8 @@ check-spares-bad:
 	master=$$(awk '$$1 == "-" && $$2 == "$(SPARES_BAD_REMOVED)" { print $$3; exit }' $(SPARES_BAD)/intact.def); \
 		group=$$(echo $(SPARES_BAD_REMOVED) | sed -E 's/^spare_g([0-9]+)_.*/\1/'); \
 		test -n "$$master" && test "$$(tail -1 $(SPARES_BAD)/bad.txt)" = FAIL && test ! -s $(SPARES_BAD)/gone.faults \
-		&& test "$$(wc -l < $(SPARES_BAD)/new.faults)" = 4 \
+		&& test "$$(grep -cv '^  distance: ' $(SPARES_BAD)/new.faults)" = 4 \
+		&& test "$$(grep -c '^  distance: ' $(SPARES_BAD)/new.faults)" -le 1 \
 		&& grep -qx '  kept: $(SPARES_BAD_REMOVED) removed' $(SPARES_BAD)/new.faults \
 		&& grep -qx '  tied: $(SPARES_BAD_FLOATING) open' $(SPARES_BAD)/new.faults \
 		&& grep -qxE "  count: $$master [0-9]+ of [0-9]+" $(SPARES_BAD)/new.faults \

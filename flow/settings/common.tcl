@@ -92,6 +92,8 @@ set spare_group {
 set spare_order [dict keys $spare_group]
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_pattern spare_*
+# whether the groups also cover the ways from the ports to their first loads
+set spare_port_ways 0
 
 # timing repair
 set repair_corners {SS FF}

@@ -22,8 +22,12 @@ set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
 # spare cells
+# The quadrant's write data ports fan out to all eight banks from the south edge, and their
+# repair buffers stand on the way in, away from any cell of global placement, so the
+# groups also cover the ways from the ports to their first loads.
 set spare_groups 11
 set spare_distance 50
+set spare_port_ways 1
 
 # timing repair
 # At 900 MHz the quadrant's layout has about 50 ps to spare but little area room, so its
