@@ -47,7 +47,7 @@ global_connect
 detailed_route -output_drc $out_dir/9_droute_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 puts "route_violations [violation_count $out_dir/9_droute_drc.rpt]"
-if {[info exists change_nets]} {
+if {[info exists change_edits]} {
   set misses [tool_net_layer_misses]
   puts "change_nets_off_layers $misses"
   if {$misses > 0} {

@@ -6,13 +6,17 @@ load_stage 7_cts $repair_corners
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-if {[info exists change_nets]} {
-  set nets [get_nets $change_nets]
-  if {[llength $nets] != [llength $change_nets]} {
-    error "not every net of $change_nets is in the design"
-  }
-  tool_net_layers $nets $change_layers
+
+# nets of the metal change
+# The change's own queries find the nets that it takes pins from, so that a new synthesis
+# with other generated names holds the right ones.
+if {[info exists change_edits]} {
+  source $flow_dir/metal_eco_query.tcl
+  set change_nets [nets_losing_pins $change_edits]
+  puts "change_nets [lmap net $change_nets {$net getName}]"
+  tool_net_layers [lmap net $change_nets {get_nets [$net getName]}] $change_layers
 }
+
 global_route -congestion_report_file $out_dir/8_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -22,7 +22,7 @@ PNR_SCRIPT_4_global_place := flow/global_place.tcl
 PNR_SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
 PNR_SCRIPT_6_place := flow/place.tcl flow/spares.tcl
 PNR_SCRIPT_7_cts := flow/cts.tcl flow/scan_restitch.tcl
-PNR_SCRIPT_8_groute := flow/global_route.tcl
+PNR_SCRIPT_8_groute := flow/global_route.tcl flow/metal_eco_query.tcl
 PNR_SCRIPT_9_droute := flow/detail_route.tcl
 PNR_SCRIPT_10_finish := flow/finish.tcl
 PNR_PREVIOUS_2_grid := 1_floorplan
@@ -34,6 +34,9 @@ PNR_PREVIOUS_7_cts := 6_place
 PNR_PREVIOUS_8_groute := 7_cts
 PNR_PREVIOUS_9_droute := 8_groute
 PNR_PREVIOUS_10_finish := 9_droute
+# the top's settings read the metal change's edits for the nets that it takes pins from
+PNR_SETTINGS_ukiah_ls := eco/eco1/ukiah_ls.edits
+
 PNR_BLOCKS_ukiah_ls := $(foreach block,$(PNR_PARTITIONS),$(PNR_DIR)/$(block)/abstract/$(block).lef \
 	$(foreach corner,$(PNR_CORNERS),$(PNR_DIR)/$(block)/abstract/$(block)_$(corner).lib))
 

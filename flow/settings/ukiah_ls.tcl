@@ -46,11 +46,12 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # routing of the write error change's nets
-# The change (release 1.3) takes the loads of _06050_ and the read data register's input
-# from _05595_, and it may rewire only M1 to M4. A net that loses a pin is routed again whole,
-# so these two stay on M2 to M4 in the top laid out at 900 MHz, which routed _05595_ on M5.
+# The change (release 1.3) may rewire only M1 to M4, and a net that loses a pin to it is
+# routed again whole. Those nets are found with the change's own queries on its edits and
+# stay on M2 to M4 in the top laid out at 900 MHz, which had routed the read data register's
+# input on M5.
 if {$layout_grade == 900} {
-  set change_nets {_05595_ _06050_}
+  set change_edits [file normalize $flow_dir/../eco/eco1/ukiah_ls.edits]
   set change_layers M2-M4
 }
 
