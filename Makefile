@@ -5,17 +5,15 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Speed grades: the core clock's period in ps, which every SDC reads from CLK_PERIOD. The
-# netlists are synthesized at 800 MHz, as in release 1.4, and each level is laid out at the
-# period of LAYOUT_PERIOD_LEVEL. The own checks read the 800 MHz grade unless told otherwise.
+# netlists are synthesized at 800 MHz, as in release 1.4, and every level is laid out at
+# 900 MHz, whose layouts serve both grades. The own checks read the 800 MHz grade unless
+# told otherwise.
 PERIOD_800 := 1250
 PERIOD_900 := 1111
 SYNTH_PERIOD := $(PERIOD_800)
-# LAYOUT_GRADE=900 lays every level out at 900 MHz, with the grade's settings; the default
-# builds release 1.4's layouts.
-LAYOUT_GRADE ?= 800
-LAYOUT_PERIOD_ls_quad := $(PERIOD_$(LAYOUT_GRADE))
-LAYOUT_PERIOD_ls_sched := $(PERIOD_$(LAYOUT_GRADE))
-LAYOUT_PERIOD_ukiah_ls := $(PERIOD_$(LAYOUT_GRADE))
+LAYOUT_PERIOD_ls_quad := $(PERIOD_900)
+LAYOUT_PERIOD_ls_sched := $(PERIOD_900)
+LAYOUT_PERIOD_ukiah_ls := $(PERIOD_900)
 export CLK_PERIOD := $(PERIOD_800)
 
 include tools/tools.mk
@@ -127,11 +125,10 @@ grade-configs-check:
 # and the own checks of each revision share the same jobs on the same layouts.
 # The 900 MHz grade's configurations sign off the same layouts, after their 800 MHz twins.
 SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
-SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 \
-	$(if $(filter 900,$(LAYOUT_GRADE)),$(SIGNOFF_CONFIGS_900))
+SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1 \
-	$(if $(filter 900,$(LAYOUT_GRADE)),own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900)
+	own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900
 
 # The layouts are built in steps, each a make of its own that shares the jobs of make -j, because
 # the change's stages read routed files without naming them as prerequisites.

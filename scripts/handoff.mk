@@ -228,9 +228,8 @@ HANDOFF_TIMING := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HAND
 
 # Each grade is held to its own runs, on its mission mode SDC and the shift SDC.
 # $(call handoff_timing_compare,FIGURES)
-# The 900 MHz grade's figures are recorded only from layouts made for it (LAYOUT_GRADE=900).
 handoff_timing_compare = $(HANDOFF_PYTHON) scripts/handoff_timing.py --figures $(1) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	--grade 800 func,shift $(HANDOFF_SIGNOFF) $(if $(filter 900,$(LAYOUT_GRADE)),--grade 900 func_900,shift $(HANDOFF_SIGNOFF_900))
+	--grade 800 func,shift $(HANDOFF_SIGNOFF) --grade 900 func_900,shift $(HANDOFF_SIGNOFF_900)
 
 .PHONY: check-handoff-sdc
 check-handoff-sdc: $(HANDOFF_TIMING) scripts/handoff_timing.py
@@ -259,7 +258,7 @@ check-handoff-sdc-bad: $(HANDOFF)/base/manifest.txt $(HANDOFF_SEQ) scripts/hando
 	$(call handoff_timing_break,unconstrained,grep -v 'set_output_delay.*iss_rd0_valid' ls_sched_func.sdc > broken && mv broken ls_sched_func.sdc,unconstrained endpoint iss_rd0_valid,$(HANDOFF_SIGNOFF_FIGURES))
 	sed 's/^ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma).*/ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma)1.0/' $(HANDOFF_SIGNOFF_FIGURES) > $(HANDOFF_CHECK_BAD)/figures.csv
 	$(call handoff_timing_break,tolerance,true,+1000.0 ps,$(HANDOFF_CHECK_BAD)/figures.csv)
-	$(if $(filter 900,$(LAYOUT_GRADE)),$(call handoff_timing_break,grade-period,cp --remove-destination ls_sched_func.sdc ls_sched_func_900.sdc,base/ls_sched at 900 MHz: setup,$(HANDOFF_SIGNOFF_FIGURES),func_900))
+	$(call handoff_timing_break,grade-period,cp --remove-destination ls_sched_func.sdc ls_sched_func_900.sdc,base/ls_sched at 900 MHz: setup,$(HANDOFF_SIGNOFF_FIGURES),func_900)
 	@echo "check-handoff-sdc-bad: every broken copy failed with its message"
 
 # worst setup paths of one level

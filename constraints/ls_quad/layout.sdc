@@ -10,7 +10,5 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 # The top brings the scan inputs from its west and south edges to the far quadrants'
 # pins over up to 440 um, 240 ps after its 500 ps port budget. At 900 MHz that misses, so
-# the grade's layout repairs the scan input paths against 800 ps.
-if {$clk_period < 1250} {
-  set_input_delay {*}[at_mean_arrival clk] -max 800 [get_ports scan_in*]
-}
+# the layout repairs the scan input paths against 800 ps.
+set_input_delay {*}[at_mean_arrival clk] -max 800 [get_ports scan_in*]

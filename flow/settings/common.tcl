@@ -1,9 +1,3 @@
-# speed grade of the layout: 900 where the core clock's period (CLK_PERIOD, ps) is under 1,250
-set layout_grade 800
-if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) < 1250} {
-  set layout_grade 900
-}
-
 # libraries
 set vt_flavors {RVT LVT SLVT}
 set vt_lef_tags {R L SL}

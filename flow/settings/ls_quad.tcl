@@ -30,10 +30,8 @@ set spare_distance 50
 set spare_port_ways 1
 
 # timing repair
-# At 900 MHz the quadrant's layout has about 50 ps to spare but little area room, so its
-# setup repair after the tree tries threshold voltages in each cell's own footprint first,
-# and gives slack beyond its margin back as area, as the base scheduler's does.
-if {$layout_grade == 900} {
-  set setup_vt_first 1
-  set setup_spend_slack 1
-}
+# At 900 MHz the quadrant has about 50 ps to spare but little area room, so its setup
+# repair after the tree tries threshold voltages in each cell's own footprint first, and
+# gives slack beyond its margin back as area, as the base scheduler's does.
+set setup_vt_first 1
+set setup_spend_slack 1

@@ -53,7 +53,7 @@ if {$revision == "base"} {
 # and padded, and it routed at 56.76%, under its 57% floor, with hold at +12.3 ps in the
 # block. Its hold repair keeps 20 ps in hand, for the 4 to 6 ps that flat timing loses
 # against the block's own.
-if {$revision == "final" && $layout_grade == 900} {
+if {$revision == "final"} {
   set hold_margin 20
 }
 

@@ -48,12 +48,10 @@ set clock_layers {M4 M7}
 # routing of the write error change's nets
 # The change (release 1.3) may rewire only M1 to M4, and a net that loses a pin to it is
 # routed again whole. Those nets are found with the change's own queries on its edits and
-# stay on M2 to M4 in the top laid out at 900 MHz, which had routed the read data register's
+# stay on M2 to M4, since the top laid out at 900 MHz had routed the read data register's
 # input on M5.
-if {$layout_grade == 900} {
-  set change_edits [file normalize $flow_dir/../eco/eco1/ukiah_ls.edits]
-  set change_layers M2-M4
-}
+set change_edits [file normalize $flow_dir/../eco/eco1/ukiah_ls.edits]
+set change_layers M2-M4
 
 # spare cells
 set spare_groups 10
