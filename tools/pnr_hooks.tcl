@@ -19,6 +19,11 @@ proc tool_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
 
+# setup repair that, with the clock missed, still closes the ends within reach
+proc tool_close_reachable {on} {
+  set_opt_config -close_reachable $on
+}
+
 # nets of tool_net_layers whose wires leave their range
 proc tool_net_layer_misses {} {
   sta::redirect_string_begin
