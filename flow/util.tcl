@@ -268,16 +268,23 @@ proc sram_delay_report {} {
 # Setup repair after the clock tree. With setup_vt_first, a first pass only swaps cells to
 # faster threshold voltages in their own footprints, so that sizing up is left to the ends
 # that this does not mend. With setup_spend_slack, the repair gives slack beyond its margin
-# back as area and power.
+# back as area and power. With setup_close_reachable, a repair whose worst end cannot be
+# mended still closes the other ends that it can.
 proc repair_setup_after_tree {} {
-  global setup_margin setup_vt_first setup_spend_slack
+  global setup_margin setup_vt_first setup_spend_slack setup_close_reachable
   if {$setup_spend_slack} {
     tool_spend_slack 1
+  }
+  if {$setup_close_reachable} {
+    tool_close_reachable 1
   }
   if {$setup_vt_first} {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
   }
   repair_timing -setup -setup_margin $setup_margin
+  if {$setup_close_reachable} {
+    tool_close_reachable 0
+  }
   if {$setup_spend_slack} {
     tool_spend_slack 0
   }

@@ -93,9 +93,11 @@ set spare_port_ways 0
 set repair_corners {SS FF}
 # Setup repair after the clock tree, at the tree and at global route (repair_setup_after_tree).
 # A level's settings may have it try threshold voltages alone first, in each cell's own
-# footprint, and let it give slack beyond its margin back as area.
+# footprint, let it give slack beyond its margin back as area, and have it close the ends
+# within reach when its worst end cannot be mended.
 set setup_vt_first 0
 set setup_spend_slack 0
+set setup_close_reachable 0
 set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The SRAM inputs' delay cells clear the hold margin by one cell step (HB1, 13 ps at FF),
