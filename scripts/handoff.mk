@@ -230,7 +230,7 @@ HANDOFF_TIMING := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HAND
 # $(call handoff_timing_compare,FIGURES)
 # The 900 MHz grade's figures are recorded only from layouts made for it (LAYOUT_GRADE=900).
 handoff_timing_compare = $(HANDOFF_PYTHON) scripts/handoff_timing.py --figures $(1) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	--grade 800 func,shift $(HANDOFF_SIGNOFF) $(if $(filter 900,$(LAYOUT_GRADE)),--grade 900 func_900,shift $(HANDOFF_SIGNOFF_900))
+	--grade 800 func,shift $(HANDOFF_SIGNOFF) $(if $(filter 900,$(LAYOUT_GRADE)),--grade 900 func_900$(handoff_comma)shift $(HANDOFF_SIGNOFF_900))
 
 .PHONY: check-handoff-sdc
 check-handoff-sdc: $(HANDOFF_TIMING) scripts/handoff_timing.py
