@@ -76,9 +76,10 @@ count and area of the differing shapes.
        three files carry the same parasitics.
    * - SDC
      - constraints of the modes ``func`` and ``shift``, written for each level from ``constraints/LEVEL/func.sdc`` and
-       ``shift.sdc`` on its own layout, with every port budget resolved to a reference register (see "Hand-off
-       constraints"). ``func`` comes once for each speed grade: ``LEVEL_func.sdc`` at 800 MHz and
-       ``LEVEL_func_900.sdc`` at 900 MHz. ``shift`` serves both grades. Release 1.4's layouts do not meet the
+       ``shift.sdc`` on its own layout, with every port budget resolved to a reference register of one corner (see
+       "Hand-off constraints"), one file for each of SS, TT and FF. ``func`` comes once for each speed grade:
+       ``LEVEL_func_CORNER.sdc`` at 800 MHz and ``LEVEL_func_900_CORNER.sdc`` at 900 MHz. ``shift``
+       (``LEVEL_shift_CORNER.sdc``) serves both grades. Release 1.4's layouts do not meet the
        900 MHz grade; its layouts (``make LAYOUT_GRADE=900``) are not released yet (run record 017).
 
 .. list-table::
@@ -111,10 +112,11 @@ Hand-off constraints
 --------------------
 
 Each hand-off SDC is written by ``make handoff`` from the level's own constraint file. A timing session reads the
-copied netlist, SPEF and Liberty views of the level at SS, TT and FF, applies the constraint file on the built clock
-tree and writes the constraints back out as the timer holds them. The files therefore read in any SDC reader with the
+copied netlist, SPEF and Liberty views of the level at one corner, applies the constraint file on the built clock tree
+and writes the constraints back out as the timer holds them. The files therefore read in any SDC reader with the
 hand-off views and the kit's libraries. The first line of each file names the script and the constraint file that it
-was written from, and the comments of that file give the reasons for the exceptions.
+was written from, the second names its corner, and the comments of the constraint file give the reasons for the
+exceptions. A chip flow reads the file of the corner that it times, with the Liberty and SPEF views of that corner.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +149,18 @@ was written from, and the comments of that file give the reasons for the excepti
        from either
 
 Port budgets count from the mean clock arrival at the level's registers, with the SRAMs, the partitions, the clock
-gates and the divider left out. The writing session picks, for each clock, the register whose arrival lies nearest
-that mean at all three corners and names its clock pin as the reference, so the budgets follow the tree at every corner
-without any procedure in the reader. The comment lines at the head of each file name those registers with their
-arrival and the mean at SS, TT and FF. On the layouts of run 016 the two agree within 1.6 ps on ``clk`` and 0.9 ps
-on ``clk_axi``. The references are written afresh from each layout, so a new clock tree brings new reference
-registers.
+gates and the divider left out. A register's arrival is taken midway between its early and late arrival. The writing
+session picks, for each clock, the register whose arrival lies nearest that mean at the file's corner and names its
+clock pin as the reference, which is the register that the sign-off command picks at that corner. The comment lines
+at the head of each file name those registers with their arrival, early and late arrival, and the mean. The
+references are written afresh from each layout, so a new clock tree brings new reference registers.
+
+A setup check takes the reference register's late arrival and a hold check its early one, and two registers equally
+near the mean can differ there by a few ps. The files are therefore written for each corner. On the quadrant of
+run 017, the register nearest the mean at all three corners (``g_bank[6].u_bank.read_data[12]``) lies within 0.2 ps
+of the mean at each, but its late arrival at SS is 291.2 ps against 294.4 ps at the register that sign-off picks at SS
+(``g_bank[3].u_bank.read_data[56]``). The single file of each mode that was written up to run 017 therefore read the
+quadrant's setup 3.2 ps worse than sign-off.
 
 Every clock gate of the kit (``ICGx*``) has a timing arc from ``CLK`` to ``GCLK`` for the falling edge alone, with a
 condition on ``ENA`` and ``SE``. When case analysis holds ``SE`` at 1, as ``scan_en`` does in ``shift``, OpenSTA takes
@@ -163,17 +171,18 @@ removed, as the sign-off command's timing reads them, and a chip flow that times
 
 ``make check-handoff-sdc`` reads every hand-off SDC of both revisions into a fresh OpenSTA session with only the
 level's hand-off netlist and SPEF, the kit's Liberty, and either the SRAM's Liberty (partitions) or the partitions'
-hand-off Liberty views (top). It runs one session for each mode at SS and at FF. The check fails on an error, on any
-warning while the SDC is read, on an object that is not found, on an unconstrained endpoint or any other finding of
-``check_setup``, and when the worst setup or hold of a level lies more than 2 ps from the figure that the sign-off
-command recorded for that level in ``runs/signoff.csv``: ``func`` and ``shift`` against the 800 MHz configurations,
-``func_900`` and ``shift`` against the grade's (``ls_quad_900``, ``ls_sched_900``, ``ls_sched_final_900``,
-``ukiah_ls_eco1_900``, ``ukiah_ls_final_eco1_900``), the latter only for layouts built with ``LAYOUT_GRADE=900``.
-The grade is signed off on the changed tops, which the release ships, so the unchanged tops' ``func_900`` files are
-read and checked but have no recorded figure to meet. An endpoint that only a ``set_max_delay`` reaches, such as the
-first stage of a reset synchronizer, counts as constrained. ``make check-handoff-sdc-bad`` shows the check failing on
-copies that source a missing file, name a missing port or leave an output without a delay, and on a recorded figure
-moved beyond the tolerance, and, with ``LAYOUT_GRADE=900``, on a ``func_900`` file that carries the 800 MHz period.
+hand-off Liberty views (top). It reads the SS and FF files of each mode, each in a session of its own corner. The TT
+files are held by the manifest's checks only. The check fails on an error, on any warning while the SDC is read, on an
+object that is not found, on an unconstrained endpoint or any other finding of ``check_setup``, and when the worst
+setup or hold of a level lies more than 2 ps from the figure that the sign-off command recorded for that level in
+``runs/signoff.csv``: ``func`` and ``shift`` against the 800 MHz configurations, ``func_900`` and ``shift`` against
+the grade's (``ls_quad_900``, ``ls_sched_900``, ``ls_sched_final_900``, ``ukiah_ls_eco1_900``,
+``ukiah_ls_final_eco1_900``), the latter only for layouts built with ``LAYOUT_GRADE=900``. The grade is signed off on
+the changed tops, which the release ships, so the unchanged tops' ``func_900`` files are read and checked but have no
+recorded figure to meet. An endpoint that only a ``set_max_delay`` reaches, such as the first stage of a reset
+synchronizer, counts as constrained. ``make check-handoff-sdc-bad`` shows the check failing on copies that source a
+missing file, name a missing port or leave an output without a delay, and on a recorded figure moved beyond the
+tolerance, and, with ``LAYOUT_GRADE=900``, on a ``func_900`` file that carries the 800 MHz period.
 
 The hand-off SPEF files are extracted again from each routed level by OpenROAD's extractor with the platform's rules
 and its layer and via resistances, which is how the sign-off command extracts a layout: on the quadrant the two files
@@ -181,9 +190,11 @@ are the same, byte for byte, but for the date. The partitions' Liberty views are
 so a view and the level's hand-off SPEF agree. Up to release 1.1 the views came from the router's own extraction,
 which carried 5.7% more wire capacitance in the quadrant and 8.8% more in the scheduler.
 
-The tolerance of 2 ps covers the one reference register that the writing session chooses for all three corners, where
-sign-off chooses one at each corner. With sign-off's own parasitics this left every hold figure exact and each setup
-figure within 0.7 ps on the layouts of run 011. The figures of the current release are in the release notes.
+The tolerance of 2 ps was set while one file of each mode served all three corners with a reference register that
+sign-off does not pick. With a file for each corner the references are the ones that sign-off names, and on the
+layouts of run 017 every level of the four revisions then reads sign-off's worst setup and hold at both grades to
+0.1 ps. The manifest fails a file whose second line names another corner than its file name. The figures of the
+current release are in the release notes.
 
 
 Port timing

@@ -6,9 +6,11 @@ HANDOFF_LEVELS := ls_quad ls_sched ukiah_ls
 HANDOFF_BLOCKS_ukiah_ls := ls_quad ls_sched
 HANDOFF_CORNERS := SS TT FF
 
-# SDCs by mode and speed grade
+# SDCs by mode, speed grade and corner
 # Every grade has its own mission mode SDC, written from the same func.sdc with the grade's core
 # clock period in ps. The 800 MHz file keeps the plain mode name, and shift serves every grade.
+# Each comes once for each corner, with its port delays counted from that corner's own
+# reference registers.
 HANDOFF_SDCS := func func_900 shift
 HANDOFF_SDC_MODE_func_900 := func
 HANDOFF_SDC_PERIOD_func := $(PERIOD_800)
@@ -110,26 +112,28 @@ $(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_PLATFORM)/lib/NLDM/%.lib scripts/clock_gate_
 	$(HANDOFF_PYTHON) scripts/clock_gate_liberty.py $< $@
 
 # constraints with resolved port references
-# Each SDC is written from a timing session on the copied views, so that it reads without
-# the sign-off installation's SDC procedures. The top's session takes its partitions' copied views.
-# The period is set here for every file, so that a make run with another CLK_PERIOD writes the
-# same package.
-# $(call handoff_sdc_rule,REVISION,LEVEL,SDC)
+# Each SDC is written from a timing session on the copied views of one corner, so that it reads
+# without the sign-off installation's SDC procedures. The top's session takes its partitions'
+# copied views. The period is set here for every file, so that a make run with another
+# CLK_PERIOD writes the same package.
+# $(call handoff_sdc_rule,REVISION,LEVEL,SDC,CORNER)
 define handoff_sdc_rule
-$$(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $$(HANDOFF_CONSTRAINTS)/$(2)/$$(or $$(HANDOFF_SDC_MODE_$(3)),$(3)).sdc scripts/handoff_sdc.tcl \
+$$(HANDOFF)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: $$(HANDOFF_CONSTRAINTS)/$(2)/$$(or $$(HANDOFF_SDC_MODE_$(3)),$(3)).sdc scripts/handoff_sdc.tcl \
 		scripts/handoff_libraries.tcl $$(HANDOFF_SEQ)
 	@test -n "$$(HANDOFF_SDC_PERIOD_$(3))" || { echo "$$@: no core clock period for $(3)"; exit 1; }
 	@mkdir -p $$(HANDOFF_WORK)/$(1)
-	LEVEL=$(2) MODE=$$(or $$(HANDOFF_SDC_MODE_$(3)),$(3)) CLK_PERIOD=$$(HANDOFF_SDC_PERIOD_$(3)) GRADE="$$(HANDOFF_SDC_GRADE_$(3))" \
-		FOLDER=$$(HANDOFF)/$(1) BLOCKS="$$(HANDOFF_BLOCKS_$(2))" PLATFORM_DIR=$$(HANDOFF_PLATFORM) SEQ_DIR=$$(HANDOFF_LIBERTY) \
-		RESULT=$$@ WRITTEN=$$(HANDOFF_WORK)/$(1)/$(2)_$(3).written.sdc \
+	LEVEL=$(2) MODE=$$(or $$(HANDOFF_SDC_MODE_$(3)),$(3)) CORNER=$(4) CLK_PERIOD=$$(HANDOFF_SDC_PERIOD_$(3)) \
+		GRADE="$$(HANDOFF_SDC_GRADE_$(3))" FOLDER=$$(HANDOFF)/$(1) BLOCKS="$$(HANDOFF_BLOCKS_$(2))" \
+		PLATFORM_DIR=$$(HANDOFF_PLATFORM) SEQ_DIR=$$(HANDOFF_LIBERTY) \
+		RESULT=$$@ WRITTEN=$$(HANDOFF_WORK)/$(1)/$(2)_$(3)_$(4).written.sdc \
 		$$(HANDOFF_OPENROAD) -threads 1 -no_init -no_splash -exit scripts/handoff_sdc.tcl \
-		> $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log 2>&1 || { tail -5 $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log; rm -f $$@; exit 1; }
-	@test -s $$@ || { echo "$$@: not written, see $$(HANDOFF_WORK)/$(1)/$(2)_$(3).log"; exit 1; }
+		> $$(HANDOFF_WORK)/$(1)/$(2)_$(3)_$(4).log 2>&1 || { tail -5 $$(HANDOFF_WORK)/$(1)/$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "$$@: not written, see $$(HANDOFF_WORK)/$(1)/$(2)_$(3)_$(4).log"; exit 1; }
 endef
 $(foreach revision,base final eco1 final-eco1,$(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS), \
-	$(eval $(call handoff_sdc_rule,$(revision),$(level),$(sdc))))))
-handoff_sdc_files = $(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/$(1)/$(level)/$(level)_$(sdc).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(revision),$(level),$(sdc),$(corner)))))))
+handoff_sdc_files = $(foreach level,$(HANDOFF_LEVELS),$(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(HANDOFF)/$(1)/$(level)/$(level)_$(sdc)_$(corner).sdc)))
 
 # The manifest writer holds each mission mode SDC to its grade's period.
 handoff_manifest = $(HANDOFF_PYTHON) scripts/handoff.py --clock-period func=$(PERIOD_800) func_900=$(PERIOD_900) --revision
@@ -180,10 +184,11 @@ handoff-bad: handoff-base handoff-eco1
 	$(call handoff_break,netlist-empty,rm ls_quad/ls_quad.v && touch ls_quad/ls_quad.v,ls_quad/ls_quad.v: empty)
 	$(call handoff_break,netlist-module,cp --remove-destination ls_sched/ls_sched.v ls_quad/ls_quad.v,ls_quad/ls_quad.v: has no module ls_quad)
 	$(call handoff_break,netlist-cut,head -n 100 ukiah_ls/ukiah_ls.v > broken && mv broken ukiah_ls/ukiah_ls.v,ukiah_ls/ukiah_ls.v: does not end with endmodule)
-	$(call handoff_break,sdc-clock,grep -v create_clock ls_quad/ls_quad_shift.sdc > broken && mv broken ls_quad/ls_quad_shift.sdc,ls_quad/ls_quad_shift.sdc: has no create_clock)
-	$(call handoff_break,sdc-grade,cp --remove-destination ls_sched/ls_sched_func.sdc ls_sched/ls_sched_func_900.sdc,ls_sched/ls_sched_func_900.sdc: clk has the period 1250 ps$(handoff_comma) not 1111 ps)
-	$(call handoff_break,sdc-source,{ cat ls_sched/ls_sched_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > broken && mv broken ls_sched/ls_sched_func.sdc,ls_sched/ls_sched_func.sdc: calls source)
-	$(call handoff_break,sdc-reference,sed '0$(handoff_comma)/-reference_pin/s/-reference_pin \[get_pins {[^}]*}\]//' ukiah_ls/ukiah_ls_shift.sdc > broken && mv broken ukiah_ls/ukiah_ls_shift.sdc,ukiah_ls/ukiah_ls_shift.sdc: has a port delay without a reference pin)
+	$(call handoff_break,sdc-clock,grep -v create_clock ls_quad/ls_quad_shift_FF.sdc > broken && mv broken ls_quad/ls_quad_shift_FF.sdc,ls_quad/ls_quad_shift_FF.sdc: has no create_clock)
+	$(call handoff_break,sdc-grade,cp --remove-destination ls_sched/ls_sched_func_SS.sdc ls_sched/ls_sched_func_900_SS.sdc,ls_sched/ls_sched_func_900_SS.sdc: clk has the period 1250 ps$(handoff_comma) not 1111 ps)
+	$(call handoff_break,sdc-source,{ cat ls_sched/ls_sched_func_TT.sdc; echo 'source /opt/signoff/sdc.tcl'; } > broken && mv broken ls_sched/ls_sched_func_TT.sdc,ls_sched/ls_sched_func_TT.sdc: calls source)
+	$(call handoff_break,sdc-reference,sed '0$(handoff_comma)/-reference_pin/s/-reference_pin \[get_pins {[^}]*}\]//' ukiah_ls/ukiah_ls_shift_SS.sdc > broken && mv broken ukiah_ls/ukiah_ls_shift_SS.sdc,ukiah_ls/ukiah_ls_shift_SS.sdc: has a port delay without a reference pin)
+	$(call handoff_break,sdc-corner,cp --remove-destination ls_quad/ls_quad_func_SS.sdc ls_quad/ls_quad_func_FF.sdc,ls_quad/ls_quad_func_FF.sdc: is written for the SS corner)
 	$(call handoff_break,chains-line,sed '1s/ [^ ]*$$//' ukiah_ls/ukiah_ls_scan_chains.txt > broken && mv broken ukiah_ls/ukiah_ls_scan_chains.txt,ukiah_ls/ukiah_ls_scan_chains.txt: line 1 has 4 fields)
 	$(call handoff_break,masks-area,sed '/^M2$(handoff_comma)/s/[^$(handoff_comma)]*$$/many/' ukiah_ls/ukiah_ls_masks.csv > broken && mv broken ukiah_ls/ukiah_ls_masks.csv,ukiah_ls/ukiah_ls_masks.csv: layer M2 gives the area many,eco1)
 	$(call handoff_break,extra-file,touch ls_quad/ls_quad.def,ls_quad/ls_quad.def: unexpected file)
@@ -250,16 +255,16 @@ define handoff_timing_break
 	grep -F -- '$(3)' $(HANDOFF_CHECK_BAD)/$(1).md
 	rm -rf $(HANDOFF_CHECK_BAD)/$(1)
 endef
-handoff_sdc_edit = { head -n 1 ls_sched_func.sdc; $(1); tail -n +2 ls_sched_func.sdc; } > broken && mv broken ls_sched_func.sdc
+handoff_sdc_edit = { head -n 1 ls_sched_func_SS.sdc; $(1); tail -n +2 ls_sched_func_SS.sdc; } > broken && mv broken ls_sched_func_SS.sdc
 
 .PHONY: check-handoff-sdc-bad
 check-handoff-sdc-bad: $(HANDOFF)/base/manifest.txt $(HANDOFF_SEQ) scripts/handoff_timing.tcl scripts/handoff_timing.py
 	$(call handoff_timing_break,missing-source,$(call handoff_sdc_edit,echo 'source $(HANDOFF_CHECK_BAD)/missing.tcl'),missing.tcl": no such file or directory,$(HANDOFF_SIGNOFF_FIGURES))
 	$(call handoff_timing_break,missing-port,$(call handoff_sdc_edit,echo 'set_false_path -from [get_ports no_such_port]'),no_such_port,$(HANDOFF_SIGNOFF_FIGURES))
-	$(call handoff_timing_break,unconstrained,grep -v 'set_output_delay.*iss_rd0_valid' ls_sched_func.sdc > broken && mv broken ls_sched_func.sdc,unconstrained endpoint iss_rd0_valid,$(HANDOFF_SIGNOFF_FIGURES))
+	$(call handoff_timing_break,unconstrained,grep -v 'set_output_delay.*iss_rd0_valid' ls_sched_func_SS.sdc > broken && mv broken ls_sched_func_SS.sdc,unconstrained endpoint iss_rd0_valid,$(HANDOFF_SIGNOFF_FIGURES))
 	sed 's/^ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma).*/ls_sched$(handoff_comma)setup_slack_ns$(handoff_comma)1.0/' $(HANDOFF_SIGNOFF_FIGURES) > $(HANDOFF_CHECK_BAD)/figures.csv
 	$(call handoff_timing_break,tolerance,true,+1000.0 ps,$(HANDOFF_CHECK_BAD)/figures.csv)
-	$(if $(filter 900,$(LAYOUT_GRADE)),$(call handoff_timing_break,grade-period,cp --remove-destination ls_sched_func.sdc ls_sched_func_900.sdc,base/ls_sched at 900 MHz: setup,$(HANDOFF_SIGNOFF_FIGURES),func_900))
+	$(if $(filter 900,$(LAYOUT_GRADE)),$(call handoff_timing_break,grade-period,cp --remove-destination ls_sched_func_SS.sdc ls_sched_func_900_SS.sdc,base/ls_sched at 900 MHz: setup,$(HANDOFF_SIGNOFF_FIGURES),func_900))
 	@echo "check-handoff-sdc-bad: every broken copy failed with its message"
 
 # worst setup paths of one level

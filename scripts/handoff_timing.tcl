@@ -4,7 +4,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set folder $::env(FOLDER)
 set blocks $::env(BLOCKS)
-set sdc $folder/$level/${level}_$mode.sdc
+set sdc $folder/$level/${level}_${mode}_$corner.sdc
 set result_lines [list "revision $::env(REVISION)" "level $level" "mode $mode" "corner $corner"]
 
 # hand-off views

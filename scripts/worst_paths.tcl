@@ -11,7 +11,7 @@ foreach file [handoff_liberty_files $folder $corner $blocks] {
 }
 read_verilog $folder/$level/$level.v
 link_design $level
-read_sdc $folder/$level/${level}_$mode.sdc
+read_sdc $folder/$level/${level}_${mode}_$corner.sdc
 read_spef $folder/$level/${level}_$corner.spef
 
 # Paths from the ports named in EXCLUDE_FROM, such as the scan ports in mission mode, can be
