@@ -119,16 +119,20 @@ grade-configs-check:
 	python3 scripts/grade_configs.py --check
 
 # every level of both revisions to GDS and its hand-off views, the changed tops of release 1.3,
-# the whole sign-off of each configuration, then the project's own checks on each revision, and
-# the hand-off constraints read alone against the figures that the sign-off runs recorded
-# A top's run needs its partitions' runs, so the runs follow that order, at most four at once,
-# and the own checks of each revision share the same jobs on the same layouts.
-# The 900 MHz grade's configurations sign off the same layouts, after their 800 MHz twins.
+# the whole sign-off of each configuration and its release run, then the project's own checks
+# on each revision at both grades and the quadrants' hold budget, and the hand-off
+# constraints read alone against the figures that the sign-off runs recorded
+# A top's run needs its partitions' runs, so the runs follow that order, and each release run
+# follows its configuration's record run. The own checks of each revision share the same
+# jobs on the same layouts. Three jobs at once keep the machine under 40 GiB: one sign-off run
+# peaked at 11.7 GiB (partition) and 13.2 GiB (top), and one set of own checks at 11.4 GiB in
+# its power simulation (run 018).
+# The 900 MHz grade's configurations sign off the same layouts as their 800 MHz twins.
 SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1 \
-	own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900
+	own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900 hold-budget
 
 # The layouts are built in steps, each a make of its own that shares the jobs of make -j, because
 # the change's stages read routed files without naming them as prerequisites.
@@ -136,7 +140,7 @@ SIGNOFF_STEPS ?= "handoff-base handoff-final" "eco1-synth eco1-layout" "eco1-gds
 	"handoff-eco1 handoff-final-eco1"
 signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || exit 1; done
-	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs $(SIGNOFF_OWN_CHECKS) || status=1; \
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs signoff-releases $(SIGNOFF_OWN_CHECKS) || status=1; \
 	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; $(MAKE) check-pins-eco1 || status=1; \
 	exit $$status
 
@@ -155,14 +159,28 @@ signoff-run-$(1): $$(addprefix signoff-run-,$$(SIGNOFF_NEEDS_$(1)))
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
+# release run of each configuration, in a folder of its own, after its record run
+define signoff_release
+.PHONY: signoff-release-$(1)
+signoff-release-$(1): signoff-run-$(1)
+	@mkdir -p $$(BUILD)/signoff-releases && rm -f $$(BUILD)/signoff-releases/$(1).status
+	$$(SIGNOFF) run signoff/$(1).toml --release --out $$(BUILD)/signoff-releases/$(1) > $$(BUILD)/signoff-releases/$(1).log 2>&1; \
+		echo $$$$? > $$(BUILD)/signoff-releases/$(1).status; tail -n 1 $$(BUILD)/signoff-releases/$(1).log
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_release,$(config))))
+
 # A failed partition run still lets its tops run, and the runs fail together at the end.
-.PHONY: signoff-runs
-signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-		echo "$$config: exit $$(cat $(BUILD)/signoff-runs/$$config.status 2>/dev/null || echo none), \
-			$$(tail -n 1 $(BUILD)/signoff-runs/$$config.log 2>/dev/null)"; \
-		test "$$(cat $(BUILD)/signoff-runs/$$config.status 2>/dev/null)" = 0 || status=1; \
+# $(call signoff_statuses,FOLDER)
+signoff_statuses = status=0; for config in $(SIGNOFF_CONFIGS); do \
+		echo "$$config: exit $$(cat $(1)/$$config.status 2>/dev/null || echo none), \
+			$$(tail -n 1 $(1)/$$config.log 2>/dev/null)"; \
+		test "$$(cat $(1)/$$config.status 2>/dev/null)" = 0 || status=1; \
 	done; exit $$status
+.PHONY: signoff-runs signoff-releases
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@$(call signoff_statuses,$(BUILD)/signoff-runs)
+signoff-releases: $(addprefix signoff-release-,$(SIGNOFF_CONFIGS))
+	@$(call signoff_statuses,$(BUILD)/signoff-releases)
 
 # small layout pictures for the documents, made from each level's routed picture, with the
 # spare groups framed
