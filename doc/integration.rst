@@ -79,8 +79,7 @@ count and area of the differing shapes.
        ``shift.sdc`` on its own layout, with every port budget resolved to a reference register of one corner (see
        "Hand-off constraints"), one file for each of SS, TT and FF. ``func`` comes once for each speed grade:
        ``LEVEL_func_CORNER.sdc`` at 800 MHz and ``LEVEL_func_900_CORNER.sdc`` at 900 MHz. ``shift``
-       (``LEVEL_shift_CORNER.sdc``) serves both grades. Release 1.4's layouts do not meet the
-       900 MHz grade; its layouts (``make LAYOUT_GRADE=900``) are not released yet (run record 017).
+       (``LEVEL_shift_CORNER.sdc``) serves both grades, since every level is laid out at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +176,12 @@ object that is not found, on an unconstrained endpoint or any other finding of `
 setup or hold of a level lies more than 2 ps from the figure that the sign-off command recorded for that level in
 ``runs/signoff.csv``: ``func`` and ``shift`` against the 800 MHz configurations, ``func_900`` and ``shift`` against
 the grade's (``ls_quad_900``, ``ls_sched_900``, ``ls_sched_final_900``, ``ukiah_ls_eco1_900``,
-``ukiah_ls_final_eco1_900``), the latter only for layouts built with ``LAYOUT_GRADE=900``. The grade is signed off on
+``ukiah_ls_final_eco1_900``). The grade is signed off on
 the changed tops, which the release ships, so the unchanged tops' ``func_900`` files are read and checked but have no
 recorded figure to meet. An endpoint that only a ``set_max_delay`` reaches, such as the first stage of a reset
 synchronizer, counts as constrained. ``make check-handoff-sdc-bad`` shows the check failing on copies that source a
 missing file, name a missing port or leave an output without a delay, and on a recorded figure moved beyond the
-tolerance, and, with ``LAYOUT_GRADE=900``, on a ``func_900`` file that carries the 800 MHz period.
+tolerance, and on a ``func_900`` file that carries the 800 MHz period.
 
 The hand-off SPEF files are extracted again from each routed level by OpenROAD's extractor with the platform's rules
 and its layer and via resistances, which is how the sign-off command extracts a layout: on the quadrant the two files

@@ -363,16 +363,17 @@ grades. Register to register, the grade leaves (1,111 - 33.4 - 59.5 - 30) / 1.05
 to its first register 1,111 - 500 - 33.4, about 578 ps. The partitions' outside shares stay in ps as well, so the grade
 takes its 139 ps from the inside shares and the top's wire.
 
-The grade's layouts (``make LAYOUT_GRADE=900``) lay every level out at 1,111 ps, and synthesis keeps its 800 MHz
-target, so the netlists do not change. The fixes
-that the gap on release 1.4's layouts called for add little area: threshold voltages swapped in each cell's own
-footprint before any sizing (quadrant and base scheduler), slack above the margin given back as area, and long top
-wires rebuffered against the grade's period. Two layout-only budgets follow from measured arrivals: the quadrant's
-layout repairs its scan inputs against 800 ps, since the top brings them from its edges over up to 440 um, and the
-scheduler's layout keeps its 650 ps on the requests. ``scan_en`` keeps in layout the window it had at 800 MHz, because
-sign-off times it only in shift mode. The top holds the two nets that the write error change cuts on M2 to M4, so
-that the change stays in metal alone. On those layouts the quadrant's farthest repair buffer lies 52.7 um from a spare
-group, over the 50 um above, so the grade is not released yet; the figures are in run record 017.
+Every level is laid out at 1,111 ps, and synthesis keeps its 800 MHz target, so the netlists do not change. One set
+of layouts serves both grades. The fixes that the gap on release 1.4's layouts called for add little area: threshold
+voltages swapped in each cell's own footprint before any sizing (quadrant and base scheduler), slack above the margin
+given back as area, and long top wires rebuffered against the grade's period. Two layout-only budgets follow from
+measured arrivals: the quadrant's layout repairs its scan inputs against 800 ps, since the top brings them from its
+edges over up to 440 um, and the scheduler's layout keeps its 650 ps on the requests. ``scan_en`` keeps in layout the
+window it had at 800 MHz, because sign-off times it only in shift mode. That window is out of reach across the top,
+so the top's setup repair is told to close the ends within reach as well. The top holds the nets that the write
+error change takes pins from on M2 to M4, found with the change's own queries, so that the change stays in metal
+alone. The quadrant's spare groups also cover the ways from its ports to their first loads, where setup repair puts
+port buffers after the groups are placed (runs 017 and 018).
 
 Floorplan
 ---------
@@ -724,7 +725,10 @@ Placement
 The groups are inserted in the placement stage, right after global placement, and before timing-driven placement and
 its repair. Their places are the centres of the clusters of the level's logic cells and of the pins where port buffers
 and hold cells will go (the level's ports, the SRAM pins and the partition pins), chosen so that the farthest such point
-is as near as possible to a centre, by Manhattan distance. Each group is set in the free row stretch nearest its centre,
+is as near as possible to a centre, by Manhattan distance. In the quadrant the points also lie every 4 um along each
+port's way to the cells on its net (off the pin's edge, one turn, none over a macro), because setup repair after the
+groups buffers those nets where no cell stood: on the quadrant laid out at 900 MHz a write data buffer 33 um in from its
+pin lay 52.7 um from the nearest group before (run 017). Each group is set in the free row stretch nearest its centre,
 locked, with every input on the group's low tie and every output open, and cells and tie nets are held from resizing,
 buffering and removal. No logic cell of a level is farther from the centre of a full group than the distance below,
 which ``make check-spares`` measures on the routed layout.
