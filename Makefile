@@ -126,7 +126,7 @@ grade-configs-check:
 # follows its configuration's record run. The own checks of each revision share the same
 # jobs on the same layouts. Three jobs at once keep the machine under 40 GiB: one sign-off run
 # peaked at 11.7 GiB (partition) and 13.2 GiB (top), and one set of own checks at 11.4 GiB in
-# its power simulation (run 018).
+# its power simulation, measured on the layouts of run 017.
 # The 900 MHz grade's configurations sign off the same layouts as their 800 MHz twins.
 SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
