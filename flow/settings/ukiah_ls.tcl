@@ -55,7 +55,7 @@ set clock_layers {M4 M7}
 # routed again whole. Those nets are found with the change's own queries on its edits and
 # stay on M2 to M4, since the top laid out at 900 MHz had routed the read data register's
 # input on M5.
-set change_edits [file normalize $flow_dir/../eco/eco1/ukiah_ls.edits]
+set change_edits [file normalize [file join [file dirname [info script]] .. .. eco eco1 ukiah_ls.edits]]
 set change_layers M2-M4
 
 # spare cells
