@@ -124,13 +124,16 @@ grade-configs-check:
 # constraints read alone against the figures that the sign-off runs recorded
 # A top's run needs its partitions' runs, so the runs follow that order, and each release run
 # follows its configuration's record run. The own checks of each revision share the same
-# jobs on the same layouts. Three jobs at once keep the machine under 40 GiB: one sign-off run
-# peaked at 11.7 GiB (partition) and 13.2 GiB (top), and one set of own checks at 11.4 GiB in
-# its power simulation, measured on the layouts of run 017.
+# jobs on the same layouts. On the layouts of run 017, one sign-off run on all 15 cores peaked
+# at 11.7 GiB (partition) and 13.6 GiB (top, in routing, with 9.8 GiB through drc), and one
+# set of own checks at 7.7 GiB in its power simulations. Three jobs at once, each sign-off
+# run on five cores, share the cores without overload and keep the runs' parallel sessions,
+# and with them the machine, under 40 GiB.
 # The 900 MHz grade's configurations sign off the same layouts as their 800 MHz twins.
 SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
 SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1 \
 	own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900 hold-budget
 
@@ -154,7 +157,7 @@ define signoff_run
 .PHONY: signoff-run-$(1)
 signoff-run-$(1): $$(addprefix signoff-run-,$$(SIGNOFF_NEEDS_$(1)))
 	@mkdir -p $$(BUILD)/signoff-runs && rm -f $$(BUILD)/signoff-runs/$(1).status
-	$$(SIGNOFF) run signoff/$(1).toml --record > $$(BUILD)/signoff-runs/$(1).log 2>&1; \
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --record > $$(BUILD)/signoff-runs/$(1).log 2>&1; \
 		echo $$$$? > $$(BUILD)/signoff-runs/$(1).status; tail -n 1 $$(BUILD)/signoff-runs/$(1).log
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
@@ -164,7 +167,7 @@ define signoff_release
 .PHONY: signoff-release-$(1)
 signoff-release-$(1): signoff-run-$(1)
 	@mkdir -p $$(BUILD)/signoff-releases && rm -f $$(BUILD)/signoff-releases/$(1).status
-	$$(SIGNOFF) run signoff/$(1).toml --release --out $$(BUILD)/signoff-releases/$(1) > $$(BUILD)/signoff-releases/$(1).log 2>&1; \
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --release --out $$(BUILD)/signoff-releases/$(1) > $$(BUILD)/signoff-releases/$(1).log 2>&1; \
 		echo $$$$? > $$(BUILD)/signoff-releases/$(1).status; tail -n 1 $$(BUILD)/signoff-releases/$(1).log
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_release,$(config))))
