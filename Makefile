@@ -124,7 +124,8 @@ grade-configs-check:
 # constraints read alone against the figures that the sign-off runs recorded
 # A top's run needs its partitions' runs, so the runs follow that order, and each release run
 # follows its configuration's record run. The own checks of each revision share the same
-# jobs on the same layouts. On the layouts of run 017, one sign-off run on all 15 cores peaked
+# jobs on the same layouts, and take free jobs ahead of the release runs, which need only
+# their record runs. On the layouts of run 017, one sign-off run on all 15 cores peaked
 # at 11.7 GiB (partition) and 13.6 GiB (top, in routing, with 9.8 GiB through drc), and one
 # set of own checks at 7.7 GiB in its power simulations. Three jobs at once, each sign-off
 # run on five cores, share the cores without overload and keep the runs' parallel sessions,
@@ -143,7 +144,7 @@ SIGNOFF_STEPS ?= "handoff-base handoff-final" "eco1-synth eco1-layout" "eco1-gds
 	"handoff-eco1 handoff-final-eco1"
 signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || exit 1; done
-	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs signoff-releases $(SIGNOFF_OWN_CHECKS) || status=1; \
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs $(SIGNOFF_OWN_CHECKS) signoff-releases || status=1; \
 	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; $(MAKE) check-pins-eco1 || status=1; \
 	exit $$status
 

@@ -194,18 +194,20 @@ sources are their patches applied to the frozen files.
 `make signoff` builds every level of both revisions to GDS and their hand-off views (`make handoff-base
 handoff-final`), applies the write error change to both tops and writes their chain lists, views and mask lists (`make
 eco1-synth eco1-layout eco1-gds eco1-chains eco1-views eco1-masks`) and their hand-off views (`make handoff-eco1
-handoff-final-eco1`), each step a make of its own. It then runs the whole sign-off of the seven 800 MHz configurations
-`ls_quad`, `ls_sched`, `ls_sched_final`, `ukiah_ls`, `ukiah_ls_final`, `ukiah_ls_eco1` and `ukiah_ls_final_eco1`
-with `--record`, each top after its partitions, beside the own checks of the four revisions (`make own-checks`,
-`own-checks-final`, `own-checks-eco1`, `own-checks-final-eco1`), at most four jobs at once, and then reads every
-hand-off SDC alone against the recorded figures (`make check-handoff-sdc`) and every pin against release 1.1 and
-between the revisions (`make check-pins-release check-pins-eco1`). By default it builds release 1.4's layouts, byte for
-byte. `make signoff LAYOUT_GRADE=900` lays every level out at 900 MHz with the grade's settings instead, and adds the
-five configurations of the grade, `ls_quad_900`, `ls_sched_900`, `ls_sched_final_900`, `ukiah_ls_eco1_900` and
-`ukiah_ls_final_eco1_900`, the own checks at the grade (the same names with `-900`) and the grade's hand-off SDCs to
-the comparison. The grade's configurations are written from the 800 MHz ones by `make grade-configs`
-(`scripts/grade_configs.py`), and CI checks that they follow. Every constraint file reads the core clock's period from
-`CLK_PERIOD`; the netlists are synthesized at 800 MHz at either grade.
+handoff-final-eco1`), each step a make of its own. Every level is laid out at 900 MHz, and the netlists are
+synthesized at 800 MHz, so one set of layouts serves both grades. It then runs the whole sign-off of the twelve
+configurations with `--record`, each top after its partitions, and the `--release` run of each after its record run:
+the seven 800 MHz configurations `ls_quad`, `ls_sched`, `ls_sched_final`, `ukiah_ls`, `ukiah_ls_final`,
+`ukiah_ls_eco1` and `ukiah_ls_final_eco1`, and the five of the 900 MHz grade, `ls_quad_900`, `ls_sched_900`,
+`ls_sched_final_900`, `ukiah_ls_eco1_900` and `ukiah_ls_final_eco1_900`. Beside them run the own checks of the four
+revisions at both grades (`make own-checks`, `own-checks-final`, `own-checks-eco1`, `own-checks-final-eco1` and the
+same names with `-900`) and the quadrants' hold budget (`make hold-budget`), three jobs at once with each sign-off run
+on five cores (`SIGNOFF_JOBS`, `SIGNOFF_CORES`), which keeps the machine under 40 GiB. Last, it reads every hand-off
+SDC alone against the recorded figures (`make check-handoff-sdc`) and every pin against release 1.1 and between the
+revisions (`make check-pins-release check-pins-eco1`). The grade's configurations are written from the 800 MHz ones
+by `make grade-configs` (`scripts/grade_configs.py`), and CI checks that they follow. Every constraint file reads the
+core clock's period from `CLK_PERIOD`. Release 1.4's layouts, laid out at 800 MHz, are rebuilt by `make signoff` on
+a checkout of commit f6c0e35.
 `scripts/gap_table.py` gives a sign-off run's setup slack by path class, with the split of each class's worst path. `make check-pins` compares every pin between the revisions, and `make check-pins-release` holds both
 revisions to the pins of release 1.1 listed in [runs/pins-release-1.1.txt](runs/pins-release-1.1.txt) (written by
 `make pins-listing`). `make check-spares` holds every level's spare cells to the plan, `make trial` and
