@@ -124,19 +124,21 @@ grade-configs-check:
 # constraints read alone against the figures that the sign-off runs recorded
 # A top's run needs its partitions' runs, so the runs follow that order, and each release run
 # follows its configuration's record run. The own checks of each revision share the same
-# jobs on the same layouts, and take free jobs ahead of the release runs, which need only
-# their record runs. On the layouts of run 017, one sign-off run on all 15 cores peaked
-# at 11.7 GiB (partition) and 13.6 GiB (top, in routing, with 9.8 GiB through drc), and one
-# set of own checks at 7.7 GiB in its power simulations. Three jobs at once, each sign-off
-# run on five cores, share the cores without overload and keep the runs' parallel sessions,
-# and with them the machine, under 40 GiB.
+# jobs on the same layouts. Each set runs its checks one after another on up to four
+# cores, so two sets come first and the tops then start one at a time as jobs free up,
+# and the release runs come last. On the layouts of run 017, one sign-off run on all 15
+# cores peaked at 11.7 GiB (partition) and 13.6 GiB (top, in routing, with 9.8 GiB through
+# drc), and one set of own checks at 7.7 GiB in its power simulations. Four jobs at once,
+# each sign-off run on four cores, keep the cores busy and, with the tops' peaks apart,
+# the machine under 40 GiB.
 # The 900 MHz grade's configurations sign off the same layouts as their 800 MHz twins.
 SIGNOFF_CONFIGS_900 := ls_quad_900 ls_sched_900 ls_sched_final_900 ukiah_ls_eco1_900 ukiah_ls_final_eco1_900
 SIGNOFF_CONFIGS := $(LEVELS) ls_sched_final ukiah_ls_final ukiah_ls_eco1 ukiah_ls_final_eco1 $(SIGNOFF_CONFIGS_900)
-SIGNOFF_JOBS ?= 3
-SIGNOFF_CORES ?= 5
-SIGNOFF_OWN_CHECKS := own-checks own-checks-final own-checks-eco1 own-checks-final-eco1 \
-	own-checks-900 own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900 hold-budget
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= 4
+SIGNOFF_OWN_CHECKS_FIRST := own-checks own-checks-900
+SIGNOFF_OWN_CHECKS := own-checks-final own-checks-eco1 own-checks-final-eco1 \
+	own-checks-final-900 own-checks-eco1-900 own-checks-final-eco1-900 hold-budget
 
 # The layouts are built in steps, each a make of its own that shares the jobs of make -j, because
 # the change's stages read routed files without naming them as prerequisites.
@@ -144,7 +146,8 @@ SIGNOFF_STEPS ?= "handoff-base handoff-final" "eco1-synth eco1-layout" "eco1-gds
 	"handoff-eco1 handoff-final-eco1"
 signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || exit 1; done
-	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) signoff-runs $(SIGNOFF_OWN_CHECKS) signoff-releases || status=1; \
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_OWN_CHECKS_FIRST) signoff-runs $(SIGNOFF_OWN_CHECKS) \
+		signoff-releases || status=1; \
 	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; $(MAKE) check-pins-eco1 || status=1; \
 	exit $$status
 
