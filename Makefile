@@ -125,8 +125,9 @@ grade-configs-check:
 # A top's run needs its partitions' runs, so the runs follow that order, and each release run
 # follows its configuration's record run. The own checks of each revision share the same
 # jobs on the same layouts. Each set runs its checks one after another on up to four
-# cores, so two sets come first and the tops then start one at a time as jobs free up,
-# and the release runs come last. On the layouts of run 017, one sign-off run on all 15
+# cores, so two sets come first and the tops then start one at a time as jobs free up.
+# The hand-off constraints are read against the recorded figures once every record run has
+# ended, beside the release runs. On the layouts of run 017, one sign-off run on all 15
 # cores peaked at 11.7 GiB (partition) and 13.6 GiB (top, in routing, with 9.8 GiB through
 # drc), and one set of own checks at 7.7 GiB in its power simulations. Four jobs at once,
 # each sign-off run on four cores, keep the cores busy and, with the tops' peaks apart,
@@ -146,9 +147,8 @@ SIGNOFF_STEPS ?= "handoff-base handoff-final" "eco1-synth eco1-layout" "eco1-gds
 	"handoff-eco1 handoff-final-eco1"
 signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || exit 1; done
-	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_OWN_CHECKS_FIRST) signoff-runs $(SIGNOFF_OWN_CHECKS) \
-		signoff-releases || status=1; \
-	$(MAKE) check-handoff-sdc || status=1; $(MAKE) check-pins-release || status=1; $(MAKE) check-pins-eco1 || status=1; \
+	status=0; $(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_OWN_CHECKS_FIRST) signoff-runs $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) check-handoff-sdc check-pins-release check-pins-eco1 signoff-releases || status=1; \
 	exit $$status
 
 SIGNOFF_NEEDS_ukiah_ls := ls_quad ls_sched
