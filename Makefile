@@ -166,10 +166,12 @@ signoff-run-$(1): $$(addprefix signoff-run-,$$(SIGNOFF_NEEDS_$(1)))
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
-# release run of each configuration, in a folder of its own, after its record run
+# release run of each configuration, in a folder of its own
+# make signoff runs these in a make of its own after the record runs, so they name no record
+# run as a prerequisite, which that make would run again.
 define signoff_release
 .PHONY: signoff-release-$(1)
-signoff-release-$(1): signoff-run-$(1)
+signoff-release-$(1):
 	@mkdir -p $$(BUILD)/signoff-releases && rm -f $$(BUILD)/signoff-releases/$(1).status
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --release --out $$(BUILD)/signoff-releases/$(1) > $$(BUILD)/signoff-releases/$(1).log 2>&1; \
 		echo $$$$? > $$(BUILD)/signoff-releases/$(1).status; tail -n 1 $$(BUILD)/signoff-releases/$(1).log
