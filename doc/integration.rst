@@ -89,13 +89,13 @@ count and area of the differing shapes.
      - base
      - final
    * - ``ukiah_ls``
-     - routed top of run 016
-     - the base top's layout with the final scheduler's views and 349 cells added by the ECO (run 016)
+     - routed top of run 018, laid out at 900 MHz
+     - the base top's layout with the final scheduler's views and 564 cells added by the ECO (run 018)
    * - ``ls_sched``
-     - routed scheduler of run 016
-     - final scheduler, placed afresh in the base floorplan and routed (run 016)
+     - routed scheduler of run 018, laid out at 900 MHz
+     - final scheduler, placed afresh in the base floorplan and routed at 900 MHz (run 018)
    * - ``ls_quad``
-     - routed quadrant of run 016
+     - routed quadrant of run 018, laid out at 900 MHz
      - the same layout and views as the base
 
 The top's LEF carries the same outline and pins in both revisions. The GDS, netlist, Liberty and SPEF must be taken
@@ -192,7 +192,7 @@ which carried 5.7% more wire capacitance in the quadrant and 8.8% more in the sc
 The tolerance of 2 ps was set while one file of each mode served all three corners with a reference register that
 sign-off does not pick. With a file for each corner the references are the ones that sign-off names, and on the
 layouts of run 017 every level of the four revisions then reads sign-off's worst setup and hold at both grades to
-0.1 ps. The manifest fails a file whose second line names another corner than its file name. The figures of the
+0.1 ps, and on those of run 018 every compared level reads them exactly, to the 0.1 ps printed. The manifest fails a file whose second line names another corner than its file name. The figures of the
 current release are in the release notes.
 
 
@@ -614,8 +614,8 @@ beside its layout (``scan_chains.txt``). The longest chain has 392 flip-flops in
 The write error change puts group 9's spare flip-flop into chain 60 of both tops. The change finds its place by query:
 the flag follows the first register from ``s_axil_rdata[7]`` along the chain whose scan output is wired on M1 to M4,
 since the change holds every layer from V4 up. In release 1.3 that was ``s_axil_rdata[7]`` itself, ahead of
-``clear``; in the layouts of run 016 (release 1.4) it is ``s_axil_rdata[0]``, four registers along, ahead of
-``s_axil_rdata[28]``. The place follows the routed wires, so a later rebuild may move it within the chain. Every flip-flop of the kit drives its scan output from QN, so the flag turns the
+``clear``; in the layouts of run 016 (release 1.4) it was ``s_axil_rdata[0]``, four registers along, and in those of
+run 018 it is ``s_axil_rdata[21]``, one register along, ahead of ``s_axil_rdata[27]``. The place follows the routed wires, so a later rebuild may move it within the chain. Every flip-flop of the kit drives its scan output from QN, so the flag turns the
 chain's inversion parity as well as lengthening it. The changed tops' chain list gives the chain's parity, and is
 delivered with the top's views (``ukiah_ls_scan_chains.txt``).
 

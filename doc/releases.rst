@@ -5,27 +5,12 @@ A release is the commit whose ``make signoff``, from a clean checkout with an em
 its entry, and the ``signoff run --release`` of each configuration on that checkout. Each entry is written in the commit
 after the run, because a commit cannot name its own hash. The commit's files rebuild every result of the release.
 
-Release 1.5
------------
-
-Commit FILL_COMMIT, run 018 (``runs/018-release-1.5.rst``). Every level is laid out at 900 MHz, and the one set of
-layouts signs off at both speed grades: ``clk`` at 1.25 and 1.111 ns, ``clk_axi`` at 2.5 and 2.222 ns. The RTL, the
-netlists (synthesized at 800 MHz), the outlines, the pins and the write error change are release 1.4's. The quadrant's
-spare groups also cover the ways from its ports to their first loads, the top's setup repair after the tree closes
-the ends within reach, and the hand-off SDCs come in one file for each corner. The write error change was applied
-again by make to the rebuilt tops.
-
-FILL_TABLE
-
-Release 1.4's layouts, laid out at 800 MHz, are rebuilt by ``make signoff`` on a checkout of commit f6c0e35; the
-commits after it build release 1.5's.
-
-FILL_OPEN
-
 Release 1.4
 -----------
 
-Commit f6c0e35, run 016 (``runs/016-release-1.4.rst``). The base scheduler routes at 49.64% of its core, within the
+Commit f6c0e35, run 016 (``runs/016-release-1.4.rst``). Its layouts are laid out at 800 MHz. Later commits lay every
+level out at 900 MHz (run 018), so release 1.4's layouts are rebuilt by ``make signoff`` on a checkout of commit
+f6c0e35. The base scheduler routes at 49.64% of its core, within the
 plan's 49% +- 1 (50.32% in release 1.3), with the same RTL, outline, pins, spares and taps. Its clock tree aims its
 slew at the libraries' pace with smaller buffers, and its setup repair after the tree tries faster threshold voltages
 in each cell's footprint before it sizes and gives slack beyond its margin back as area. Every level of both revisions
