@@ -341,4 +341,39 @@ quadrant was laid out against. The cause was not looked into in this run. The to
 closes ends within reach, and the new quadrant's tree are the changes that can move these arrivals. A fix at the
 top, whose hold repair would have to see the quadrant's input budget, needs another top layout.
 
-RELEASE_LINE
+Release runs (``signoff run CONFIG -j 4 --release --out build/signoff-releases/CONFIG``, from 14:34). The machine's
+memory in use peaked at 29.0 GB with the four shipped tops at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``ls_quad``
+     - SIGNOFF PASS ls_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``ls_sched``
+     - SIGNOFF PASS ls_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - ``ls_sched_final``
+     - SIGNOFF PASS ls_sched_final: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   * - ``ls_quad_900``
+     - SIGNOFF PASS ls_quad_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``ls_sched_900``
+     - SIGNOFF PASS ls_sched_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - ``ls_sched_final_900``
+     - SIGNOFF PASS ls_sched_final_900: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   * - ``ukiah_ls``
+     - SIGNOFF PASS ukiah_ls: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   * - ``ukiah_ls_final``
+     - SIGNOFF PASS ukiah_ls_final: 31 passed; not applicable: antenna, rebuilt, faults
+   * - ``ukiah_ls_eco1``
+     - SIGNOFF PASS ukiah_ls_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   * - ``ukiah_ls_final_eco1``
+     - SIGNOFF PASS ukiah_ls_final_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   * - ``ukiah_ls_eco1_900``
+     - SIGNOFF PASS ukiah_ls_eco1_900: 31 passed; not applicable: antenna, rebuilt, faults
+   * - ``ukiah_ls_final_eco1_900``
+     - SIGNOFF PASS ukiah_ls_final_eco1_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every configuration passed ``--release``. Release 1.5 is not made from this run: the quadrants' input hold budget
+is not kept on 13 write data pins, and the sign-off phase did not run end to end as one ``make signoff`` of one
+commit. Both call for another run, after a top layout whose hold repair sees the quadrants' 30 ps budget.

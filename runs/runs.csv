@@ -71,8 +71,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 017,2026-12-25,ls_sched_final,trial at 900 MHz,51.0,0,12.3,0,,,afc8a1c,"laid out at 1.111 ns: 56.76% routed under the 57% floor with 86 hold cells; hold margin 20 ps: 57.02%"
 017,2026-12-25,ls_quad,trial at 900 MHz,21.4,0,14.2,0,,,afc8a1c,"laid out at 1.111 ns, scan inputs repaired against 800 ps, threshold voltage first and area recovery: routed 52.89%"
 017,2026-12-25,ukiah_ls,trial at 900 MHz,29.0,0,12.8,0,,,afc8a1c,"both tops +29.0 ps at 900 MHz and +163.9 ps at 800 MHz; first layout -48.5 ps on 4 scan inputs into u_quad3 (quadrant's scan input arc 96.7 ps)"
-018,2026-12-25,ls_quad,release 1.5,56.4,0,14.5,0,0,2607.2,1513bd0,"laid out at 900 MHz with the spare groups also along the ports' ways to their first loads: largest spare distance 41.1 um (52.7 in run 017), routed 52.78%; +191.3 ps at 800 MHz; ls_quad and ls_quad_900 SIGNOFF PASS"
-018,2026-12-25,ls_sched,release 1.5,49.1,0,12.9,0,0,2880.2,1513bd0,"byte for byte run 017's layout; +184.0 ps at 800 MHz; routed 49.75%; ls_sched and ls_sched_900 SIGNOFF PASS"
-018,2026-12-25,ls_sched_final,release 1.5,48.1,0,21.6,0,0,3310.7,1513bd0,"byte for byte run 017's layout; +183.0 ps at 800 MHz; routed 57.02%; ls_sched_final and ls_sched_final_900 SIGNOFF PASS"
-018,2026-12-25,ukiah_ls,release 1.5,28.8,0,12.5,0,0,1662.4,1513bd0,"top setup repair also closes the ends within reach (-0.1 ps at 900 MHz without, hand-off read); changed top +28.8 ps at 900 MHz, +163.7 ps at 800 MHz; change clean in the seventh round, 40 nets routed; ukiah_ls, ukiah_ls_eco1 and ukiah_ls_eco1_900 SIGNOFF PASS"
-018,2026-12-25,ukiah_ls_final,release 1.5,29.2,0,12.5,0,0,1698.6,1513bd0,"final top ECO 564 cells added, none moved or resized; changed top +29.2 ps at 900 MHz, +164.1 ps at 800 MHz; change clean in the fourth round, 46 nets routed; ukiah_ls_final, ukiah_ls_final_eco1 and ukiah_ls_final_eco1_900 SIGNOFF PASS"
+018,2026-12-25,ls_quad,release 1.5,56.4,0,14.5,0,0,2607.2,1513bd0,"laid out at 900 MHz with the spare groups also along the ports' ways to their first loads: largest spare distance 41.1 um (52.7 in run 017), routed 52.78%; +191.3 ps at 800 MHz; ls_quad and ls_quad_900 SIGNOFF PASS, whole and --release"
+018,2026-12-25,ls_sched,release 1.5,49.1,0,12.9,0,0,2880.2,1513bd0,"byte for byte run 017's layout; +184.0 ps at 800 MHz; routed 49.75%; ls_sched and ls_sched_900 SIGNOFF PASS, whole and --release"
+018,2026-12-25,ls_sched_final,release 1.5,48.1,0,21.6,0,0,3310.7,1513bd0,"byte for byte run 017's layout; +183.0 ps at 800 MHz; routed 57.02%; ls_sched_final and ls_sched_final_900 SIGNOFF PASS, whole and --release"
+018,2026-12-25,ukiah_ls,release 1.5,28.8,0,12.5,0,0,1662.4,1513bd0,"top setup repair also closes the ends within reach (-0.1 ps at 900 MHz without, hand-off read); changed top +28.8 ps at 900 MHz, +163.7 ps at 800 MHz; change clean in the seventh round, 40 nets routed; ukiah_ls, ukiah_ls_eco1 and ukiah_ls_eco1_900 SIGNOFF PASS, whole and --release"
+018,2026-12-25,ukiah_ls_final,release 1.5,29.2,0,12.5,0,0,1698.6,1513bd0,"final top ECO 564 cells added, none moved or resized; changed top +29.2 ps at 900 MHz, +164.1 ps at 800 MHz; change clean in the fourth round, 46 nets routed; ukiah_ls_final, ukiah_ls_final_eco1 and ukiah_ls_final_eco1_900 SIGNOFF PASS, whole and --release"

@@ -71,18 +71,18 @@ revision. The run record compares every figure with release 1.4's.
 
 | configuration | `--record` (run 018) | `--release` (run 018) | setup SS / hold FF (ps) |
 |---|---|---|---|
-| `ls_quad` (every revision) | SIGNOFF PASS | not finished | +191.3 / +14.5 |
-| `ls_quad_900` | SIGNOFF PASS | not started | +56.4 / +14.5 |
-| `ls_sched` | SIGNOFF PASS | not finished | +184.0 / +12.9 |
-| `ls_sched_900` | SIGNOFF PASS | not started | +49.1 / +12.9 |
-| `ls_sched_final` | SIGNOFF PASS | not finished | +183.0 / +21.6 |
-| `ls_sched_final_900` | SIGNOFF PASS | not started | +48.1 / +21.6 |
-| `ukiah_ls` (base top without the change) | SIGNOFF PASS | not started | +163.7 / +12.5 |
-| `ukiah_ls_final` (final top without the change) | SIGNOFF PASS | not started | +164.1 / +12.5 |
-| `ukiah_ls_eco1` (base top, shipped) | SIGNOFF PASS | not finished | +163.7 / +12.5 |
-| `ukiah_ls_final_eco1` (final top, shipped) | SIGNOFF PASS | not started | +164.1 / +12.5 |
-| `ukiah_ls_eco1_900` (base top, shipped) | SIGNOFF PASS | not started | +28.8 / +12.5 |
-| `ukiah_ls_final_eco1_900` (final top, shipped) | SIGNOFF PASS | not started | +29.2 / +12.5 |
+| `ls_quad` (every revision) | SIGNOFF PASS | SIGNOFF PASS | +191.3 / +14.5 |
+| `ls_quad_900` | SIGNOFF PASS | SIGNOFF PASS | +56.4 / +14.5 |
+| `ls_sched` | SIGNOFF PASS | SIGNOFF PASS | +184.0 / +12.9 |
+| `ls_sched_900` | SIGNOFF PASS | SIGNOFF PASS | +49.1 / +12.9 |
+| `ls_sched_final` | SIGNOFF PASS | SIGNOFF PASS | +183.0 / +21.6 |
+| `ls_sched_final_900` | SIGNOFF PASS | SIGNOFF PASS | +48.1 / +21.6 |
+| `ukiah_ls` (base top without the change) | SIGNOFF PASS | SIGNOFF PASS | +163.7 / +12.5 |
+| `ukiah_ls_final` (final top without the change) | SIGNOFF PASS | SIGNOFF PASS | +164.1 / +12.5 |
+| `ukiah_ls_eco1` (base top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +163.7 / +12.5 |
+| `ukiah_ls_final_eco1` (final top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +164.1 / +12.5 |
+| `ukiah_ls_eco1_900` (base top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +28.8 / +12.5 |
+| `ukiah_ls_final_eco1_900` (final top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +29.2 / +12.5 |
 
 ## Closed and open
 
@@ -108,15 +108,16 @@ manifests (`make handoff`, [runs/handoff-base.txt](runs/handoff-base.txt),
 [runs/handoff-final-eco1.txt](runs/handoff-final-eco1.txt)), whose SDC files read alone (`make check-handoff-sdc`);
 both speed grades on one set of layouts, with constraints that read each grade's period (`CLK_PERIOD`), the grade's
 five configurations with the specification's limits and the gap table by path class (`scripts/gap_table.py`); the
-record runs of all twelve configurations and every own check of the four revisions at both grades, with the
-quadrants' hold budget (run 018).
+record and release runs of all twelve configurations and every own check of the four revisions at both grades,
+with the quadrants' hold budget (run 018).
 
 Nothing is pending in `signoff/pending`.
 
 Open:
 
-- The `--release` runs of run 018 started at 14:34, shipped tops first, and had not ended when this was written. Release 1.5 is made once all twelve pass; until then release
-  1.4 (commit f6c0e35) is the latest release.
+- Release 1.5 is not made. Every configuration passes `--release` on run 018's checkout, but the quadrants' hold
+  budget below is not kept, and `make signoff` has not run end to end as committed. Release 1.4 (commit f6c0e35)
+  is the latest release.
 - `make signoff` as committed has not run end to end: run 018's sign-off phase was started again twice on the same
   layouts as the Makefile's sign-off steps were reordered, and its release runs came from a script with the rule's
   own command after the release rule's prerequisites were found to restart the record runs (fixed in 4531441).
