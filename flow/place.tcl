@@ -11,8 +11,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 estimate_parasitics -placement
 
 # repair
-# The scan enable tree keeps its buffers through repair. Its paths count only in shift mode,
-# and the repair would otherwise string the far branches into long chains.
+# The scan enable tree keeps its buffers through repair. Sign-off times its paths only in
+# shift mode, on the 10 ns shift clock, and the repair would otherwise string the far
+# branches into long chains.
 set scan_tree [get_cells scan_en_buffer_*]
 set_dont_touch $scan_tree
 if {$buffer_ports} {

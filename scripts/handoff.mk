@@ -101,9 +101,11 @@ $(foreach revision,base final eco1 final-eco1,$(foreach level,$(HANDOFF_LEVELS),
 
 # sequential cells
 # Every clock gate of the kit has a timing arc conditioned on its enables for the falling
-# edge alone. With the scan enable held high by case analysis, as in shift mode, the timer
-# takes that arc and drops the unconditional one, so no rising edge passes the gate and the
-# registers behind it are left unclocked. The sessions read copies without that condition.
+# edge alone. Where case analysis holds the scan enable high, the timer takes that arc and
+# drops the unconditional one, so no rising edge passes the gate and the registers behind
+# it are left unclocked. No mode of this block's SDCs holds it high, but the sessions read
+# copies without that condition, as sign-off's timing does, so that a file read with the
+# scan enable held high is timed the same way.
 HANDOFF_LIBERTY ?= $(HANDOFF_WORK)/liberty
 HANDOFF_SEQ := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS), \
 	$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))

@@ -1,4 +1,5 @@
 # clock
+# The mode covers shift, with scan_en high, and capture at the shift clock, with scan_en low.
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -16,9 +17,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
-# shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -29,9 +27,11 @@ set shift_clock [at_mean_arrival clk]
 
 # every port
 # The tester takes 2 ns of the shift period at the top's pins and the top's wires up to
-# 1 ns more. Every input comes from the top's spine registers, whose earliest arrival is
-# budgeted as in mission mode.
-set clocked_inputs [get_ports -filter "direction == input" {rst_in rd* wr* scan_in*}]
+# 1 ns more. Every input but scan_en comes from the top's spine registers, whose earliest
+# arrival is budgeted as in mission mode. scan_en comes from the top's pin through the top's
+# buffers and takes the same budget, so that its switches between shift and capture are
+# timed into the scan flops' scan enables and the clock gates' test enables.
+set clocked_inputs [get_ports -filter "direction == input" {rst_in rd* wr* scan_in* scan_en}]
 set_input_delay {*}$shift_clock -max 3000 $clocked_inputs
 set_input_delay {*}$shift_clock -min 30 $clocked_inputs
 set_output_delay {*}$shift_clock -max 3000 [all_outputs]

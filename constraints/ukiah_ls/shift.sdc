@@ -1,6 +1,9 @@
 # clock
-# In shift mode every clock gate is open, the divider's too, so the AXI4-Lite
-# registers take clk and no generated clock is made.
+# The mode covers shift, with scan_en high, and capture at the shift clock, with scan_en low.
+# With scan_en high every clock gate is open, the divider's too, so the AXI4-Lite registers
+# take every edge of clk. In capture the divider passes every other edge, which gives their
+# paths a setup window at least as long and the same hold edge, so they are timed on clk
+# alone and no generated clock is made.
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -10,9 +13,6 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-
-# shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
@@ -24,8 +24,10 @@ source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival clk]
 
 # every clocked port
-# The tester drives and strobes the pins 2 ns from the shift edge.
-set clocked_inputs [get_ports -filter "direction == input && name != s_axil_aresetn" {rd* wr* axil_phase s_axil_* scan_in*}]
+# The tester drives and strobes the pins 2 ns from the shift edge. scan_en is one of the
+# inputs, so that its switches between shift and capture are timed into the scan flops'
+# scan enables and the clock gates' test enables.
+set clocked_inputs [get_ports -filter "direction == input && name != s_axil_aresetn" {rd* wr* axil_phase s_axil_* scan_in* scan_en}]
 set_input_delay {*}$shift_clock -max 2000 $clocked_inputs
 set_input_delay {*}$shift_clock -min 0 $clocked_inputs
 set_output_delay {*}$shift_clock -max 2000 [all_outputs]

@@ -43,9 +43,10 @@ set buffer_ports 1
 # is repaired with 40 ps in hand.
 set setup_margin 40
 # The layout constraints time scan_en into the quadrants within the core clock's period,
-# which its tree across the die misses by 570 ps and which no sign-off mode times. The
-# repair, led by that end, left the scan inputs' mission paths into the far quadrant
-# 0.1 ps short at 900 MHz, so it is told to close the ends within reach as well.
+# which its tree across the die misses by 570 ps. Sign-off times it on the 10 ns shift
+# clock alone, and not in that window. The repair, led by that end, left the scan inputs'
+# mission paths into the far quadrant 0.1 ps short at 900 MHz, so it is told to close the
+# ends within reach as well.
 set setup_close_reachable 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
