@@ -150,7 +150,8 @@ port until that tag's response has returned, and must take every response in the
 Latency is counted in core edges from the request's handshake (edge 0) to the edge that loads the response onto
 ``rdN_rsp_*``. A read that is granted in the cycle after its handshake returns at edge 8. Every read passes the same
 pipeline depth, so a read that waits ``w`` cycles in its queue returns at edge ``8 + w``. A read that no bank conflict,
-older write or reservation holds returns within 9 edges. In the final revision an older write no longer holds a read
+older write or reservation holds returns within 9 edges. A read that waits behind an older read of its port that a
+bank conflict or an older write holds is held by it as well. In the final revision an older write no longer holds a read
 (see "Final revision: write-to-read forwarding").
 
 Each cycle the store can perform one read from each read port and one write, three accesses in all, when they are to
@@ -220,7 +221,7 @@ Cases at one resource
    * - read and write of one address accepted at one edge
      - the read is older and returns the old data
    * - reads of one address on both ports at one edge
-     - both return the same data; order between them is free
+     - both return the same data; the read of port 0 is the older
    * - two writes of one address in successive cycles
      - the younger one's data remains
    * - write, then read of its address while the write is queued
@@ -279,7 +280,8 @@ A forwarded read passes the same pipeline as any read. A read granted in the cyc
 response at edge ``n + 7``, and a read granted in the cycle after its handshake returns at edge 8, whether forwarded or
 not. In the base a read that follows a queued write to its address waits at least until that write is granted, and
 returns at least 8 edges after that grant. In the final revision a read that no bank conflict or reservation holds
-returns within 9 edges. A read whose own older write takes their common bank first is held by a bank conflict, like a
+returns within 9 edges. A read that waits behind an older read of its port that a bank conflict holds is held by it as
+well. A read whose own older write takes their common bank first is held by a bank conflict, like a
 read that meets any older access to its bank.
 
 Write-queue entries and flow control
@@ -302,7 +304,7 @@ Resets during forwarding
 
 A core reset discards a forwarded read in flight like any other read, without a response, and frees every write-queue
 entry, also those held by forwarded reads. A write among the requests that the reset discards may or may not be
-performed, as in the base. Ready rises in the first cycle after the reset ends, and the first write accepted then takes
+performed, as in the base. This includes a queued write whose data a forwarded read has already returned. Ready rises in the first cycle after the reset ends, and the first write accepted then takes
 entry 0. A read accepted in that cycle is never forwarded from a write accepted before the reset. The AXI4-Lite reset
 has no effect on forwarding.
 
@@ -366,7 +368,7 @@ AXI4-Lite clock
 that ends every cycle in which ``axil_phase`` is high at the pin, so an agent that gates its own clock with
 ``axil_phase`` shares those edges. ``axil_phase`` must alternate, high in one core cycle and low in the next. The
 gate's enable is the second register and not the first (q2 and not q1), which under alternation equals q2. If the phase
-stays high or stays low, the enable is low and ``clk_axi`` stops, so it never runs faster than 400 MHz. The two phase
+stays high or stays low, the enable is low and ``clk_axi`` stops, so it never runs faster than half of ``clk``. The two phase
 registers have no reset and follow ``axil_phase`` two edges after it settles. The AXI4-Lite agent must be idle while
 ``axil_phase`` stops or starts, because ``clk_axi`` can give one edge more at a stop and one fewer at a start than the
 agent's own clock.
@@ -448,8 +450,11 @@ when no older, queued, not-held read of its address exists. A conflict counter t
 to bank conflicts alone.
 
 The counters are 32 bits wide, saturate at ``0xFFFFFFFF``, count in the core clock domain while ``COUNT_EN`` is 1, and
-are cleared by the core reset. A write of ``CLEAR`` clears them at both core edges of the next ``clk_axi`` cycle, so
-events in those two cycles are not counted. A counter read returns the value that the counter holds just before the ``clk_axi`` edge that
+are cleared by the core reset. An event of the cycle that ends at core edge ``n`` is counted at edge ``n + 1`` if
+``COUNT_EN`` is 1 in the cycle that ends there. A write-back error is an event of the cycle after its handshake. A
+write of ``CLEAR`` zeroes the counters at both core edges of the next ``clk_axi`` cycle, so the events of the cycles
+that end at the edge that raises ``bvalid`` and at the core edge after it are not counted, and later ones are. A
+counter read returns the value that the counter holds just before the ``clk_axi`` edge that
 follows the read address handshake.
 
 ``WRITE_ERROR`` is set at the ``clk_axi`` edge that raises ``bvalid`` for a write answered with SLVERR, whatever the
@@ -461,9 +466,10 @@ read address handshake. A read whose address handshake is at or after the edge t
 therefore returns 1, and one whose handshake is earlier returns the bit's previous value. The same holds for a
 ``CLEAR`` write, with 0.
 
-Handshakes are registered. ``awready`` and ``wready`` are high while no write is in progress. The address and data may
-arrive in either order or together. The write is performed at the ``clk_axi`` edge after both have been accepted, and
-``bvalid`` is raised with it. ``awready`` and ``wready`` rise again after the response is accepted. ``arready`` is high
+Handshakes are registered. ``awready`` falls at the edge that accepts the address and ``wready`` at the edge that
+accepts the data. Both rise again at the edge that accepts the response. The address and data may arrive in either
+order or together. The write is performed at the ``clk_axi`` edge after both have been accepted, and ``bvalid`` is
+raised with it. ``arready`` is high
 while no read is in progress. After the address handshake, ``rvalid`` rises at the next edge with the data and stays
 high until ``rready``. Reads and writes proceed independently. While ``bvalid`` or ``rvalid`` is low, ``bresp``,
 ``rresp`` and ``rdata`` keep the last response's values, and they are 0 after the AXI4-Lite reset until the first
@@ -494,8 +500,9 @@ Core reset. The core logic's synchronous reset rises at the fourth or fifth risi
 falls (the synchronizer decides which) and falls at the fourth or fifth edge after ``rst_n`` rises. The logic is in
 reset while it is high. ``rdN_req_ready``,
 ``wr_req_ready`` and ``rdN_rsp_valid`` change only at ``clk`` edges. They fall at the edge at which the logic enters reset
-and stay low while it is in reset, so no request is accepted and no response is returned by logic in reset. Requests
-accepted at or before that edge are discarded without a response, and a write among them may or may not be
+and stay low while it is in reset, so no request is accepted and no response is returned by logic in reset. Reads
+accepted at or before that edge that have not returned are discarded without a response. A write still queued at that
+edge, or granted in one of the two cycles that end there, may or may not be performed. Every earlier write is
 performed. Ready
 rises again in the first cycle after the logic leaves reset, and a request accepted in that cycle is served normally.
 The operand engine must treat its outstanding tags as lost once it has asserted ``rst_n``.
@@ -513,7 +520,9 @@ after the reset is answered and sets the bit as at any other time.
 Transfers between the domains. ``CTRL`` and the ``CLEAR`` flag pass from the AXI4-Lite domain to the core, and the
 counters and ``STATUS`` pass the other way. Both clocks come from ``clk``, so these paths are timed and need no
 synchronizer. A core reset alone leaves a read of a counter in progress to complete, with the counter's value at the
-sampling edge (0 if the core was in reset then). An AXI4-Lite reset alone leaves the counters counting.
+sampling edge (0 if the sampling edge comes two or more core edges after the edge at which the logic entered reset; a
+read that samples at the edge right after it returns ``CORE_RESET`` 1 with ``BUSY`` and the counters as they were
+before the reset). An AXI4-Lite reset alone leaves the counters counting.
 
 Minimum lengths. ``rst_n`` must stay low for at least 4 cycles of ``clk`` with ``clk`` running. ``s_axil_aresetn`` must
 stay low for at least 4 cycles of ``clk_axi`` (8 cycles of ``clk``) with ``clk`` running and ``axil_phase``

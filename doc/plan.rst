@@ -252,7 +252,7 @@ clock root and sees an early clock, which leaves an input path too little time.
 
 The divider has no reset, so neither reset stops ``clk_axi``, and its registers are known two edges after
 ``axil_phase`` is. Under alternation q1 is the complement of q2, so the enable equals q2. A phase held high or held low
-makes q1 equal to q2, which closes the gate, so ``clk_axi`` never runs faster than 400 MHz. In shift mode ``scan_en`` opens the divider's gate as well, so the
+makes q1 equal to q2, which closes the gate, so ``clk_axi`` never runs faster than half of ``clk``. With ``scan_en`` high the divider's gate opens as well, so the
 AXI4-Lite registers shift on ``clk``.
 
 Paths between ``clk`` and ``clk_axi`` are synchronous and are timed as one core period, because every ``clk_axi`` edge is
