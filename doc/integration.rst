@@ -136,7 +136,7 @@ exceptions. A chip flow reads the file of the corner that it times, with the Lib
      - 0.95 early and 1.05 late on cell and net delays. In the quadrant the SRAM cell also takes 0.90 and 1.10 on its
        delays and 1.10 on its checks.
    * - case analysis
-     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``
+     - ``scan_en`` held at 0 in ``func``. In ``shift`` it is an input with its port delays, like ``scan_in``.
    * - drivers and loads
      - as under "Port timing" and "Partition port budgets", one command for each port
    * - port delays
@@ -162,11 +162,11 @@ of the mean at each, but its late arrival at SS is 291.2 ps against 294.4 ps at 
 quadrant's setup 3.2 ps worse than sign-off.
 
 Every clock gate of the kit (``ICGx*``) has a timing arc from ``CLK`` to ``GCLK`` for the falling edge alone, with a
-condition on ``ENA`` and ``SE``. When case analysis holds ``SE`` at 1, as ``scan_en`` does in ``shift``, OpenSTA takes
-that arc and drops the unconditional one, so no rising edge passes the gate. Read with the kit's files as they are,
-``shift`` leaves 7,168 endpoints of each quadrant, 3,328 of the scheduler and 2,645 of the top unconstrained. The
-sessions of ``make handoff`` and ``make check-handoff-sdc`` read the kit's sequential Liberty files with that condition
-removed, as the sign-off command's timing reads them, and a chip flow that times ``shift`` must do the same.
+condition on ``ENA`` and ``SE``. When case analysis holds ``SE`` at 1, OpenSTA takes that arc and drops the
+unconditional one, so no rising edge passes the gate and the registers behind it are left unclocked. No hand-off SDC
+holds ``scan_en`` at 1, but a chip's test constraints may. The sessions of ``make handoff`` and ``make
+check-handoff-sdc`` read the kit's sequential Liberty files with that condition removed, as the sign-off command's
+timing reads them, and a chip flow that holds the scan enable high must do the same.
 
 ``make check-handoff-sdc`` reads every hand-off SDC of both revisions into a fresh OpenSTA session with only the
 level's hand-off netlist and SPEF, the kit's Liberty, and either the SRAM's Liberty (partitions) or the partitions'
@@ -245,9 +245,9 @@ revisions and both speed grades, since they are given in ps.
      - 2,000 ps, 0
      - 4 fF
    * - ``scan_en``
-     -
+     - ``clk``
      - held at 0
-     - held at 1
+     - 2,000 ps, 0
      - ``BUFx4_ASAP7_75t_R``
    * - ``rst_n``
      - none
@@ -268,8 +268,9 @@ revisions and both speed grades, since they are given in ps.
 Every core output and every AXI4-Lite output is a register output. The AXI4-Lite ready and valid outputs are also forced
 low by ``s_axil_aresetn`` through one gate, so they may change while that reset pin changes.
 
-``scan_en`` is a constant in both sign-off modes. Only the layout constraints time it, as a ``clk`` input with 500 ps at
-800 MHz, so its switching between shift and capture was repaired during layout but is not covered by sign-off.
+``scan_en`` is held at 0 in ``func``. ``shift`` times it as an input at its port budget on the 10 ns clock, so both of
+its switches between shift and capture are timed into the scan flops' ``SE`` pins and the clock gates' test enables,
+at every level and in the hand-off SDCs. ``shift`` covers capture at the shift clock as well.
 
 Partition port budgets
 ----------------------
@@ -309,7 +310,7 @@ and the same port entries in its sign-off configuration as the base.
      - ``BUFx4_ASAP7_75t_R``
    * - ``scan_en``
      - held at 0
-     - held at 1
+     - 3,000 ps, 0
      - ``BUFx4_ASAP7_75t_R``
 
 .. list-table:: ``ls_quad``
@@ -330,7 +331,7 @@ and the same port entries in its sign-off configuration as the base.
      - 5 fF
    * - ``scan_en``
      - held at 0
-     - held at 1
+     - 3,000 ps, 30 ps
      - ``BUFx4_ASAP7_75t_R``
 
 Both partitions take ``clk`` from a ``BUFx8_ASAP7_75t_R`` with the top's uncertainties.
@@ -339,7 +340,8 @@ Each minimum input budget is held against the earliest arrival at its input grou
 ``func`` and counted from the mean clock arrival at the partition's registers. Every input is measured at the cells
 that it drives inside the partition. ``make hold-budget`` measures the layouts at hand and prints one line for each
 group, from which the table below is refreshed. Its figures are from the layouts of run 016, the earliest of the four
-quadrants where a group has four instances. ``scan_en`` is held constant in both modes and has no arrival.
+quadrants where a group has four instances. ``scan_en`` is held at 0 in ``func`` and has no arrival there. Its arrival at the partitions in ``shift`` is held by
+flat hold in ``shift`` (``make check-timing``), not by this table.
 
 .. list-table:: earliest arrival at FF in ps, from the partition's mean clock arrival
    :header-rows: 1
@@ -510,8 +512,8 @@ Clocks and ``axil_phase``
 for scan shift. The block makes ``clk_axi`` from ``clk``
 and ``axil_phase``. The chip drives ``axil_phase`` from a register on ``clk`` and clocks the configuration agent with
 ``clk`` gated by the same phase. The agent's clock then shares the edges of ``clk_axi``, as the Ukiah-LS interface
-describes under "AXI4-Lite clock", together with what a stopped or held phase does. In shift mode ``axil_phase`` is
-ignored, because ``scan_en`` opens the divider's gate along with the other clock gates.
+describes under "AXI4-Lite clock", together with what a stopped or held phase does. While ``scan_en`` is high
+``axil_phase`` is ignored, because ``scan_en`` opens the divider's gate along with the other clock gates.
 
 .. list-table::
    :header-rows: 1

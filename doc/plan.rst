@@ -231,12 +231,15 @@ Clocks and modes
      - 0
      - mission mode and capture
    * - ``shift``
-     - ``clk`` 10 ns, every clock gate open
-     - 1
-     - scan shift at 100 MHz
+     - ``clk`` 10 ns, no generated clock
+     - input
+     - scan shift at 100 MHz, and capture at the shift clock
 
-Capture runs at the shift clock with ``scan_en`` low. That is the functional logic at a slower clock, so it needs no
-mode of its own.
+Capture runs at the shift clock with ``scan_en`` low. ``shift`` leaves ``scan_en`` free, an input at the mode's port
+budget, so it times capture at the shift clock and both switches of ``scan_en`` into the scan flops' ``SE`` pins and
+the clock gates' test enables. It times the AXI4-Lite registers on ``clk`` alone: with ``scan_en`` high they take
+every edge, and in capture the divider passes every other edge, which gives a setup window at least as long and the
+same hold edge.
 
 ``clk_axi`` is ``clk`` passed by an ``ls_clock_gate`` whose enable is q2 and not q1, where q1 and q2 are ``axil_phase``
 registered twice. The generated clock is declared on the gate's output with edges 1, 2 and 5 of ``clk``. The edge rule is set at the
@@ -369,7 +372,7 @@ voltages swapped in each cell's own footprint before any sizing (quadrant and ba
 given back as area, and long top wires rebuffered against the grade's period. Two layout-only budgets follow from
 measured arrivals: the quadrant's layout repairs its scan inputs against 800 ps, since the top brings them from its
 edges over up to 440 um, and the scheduler's layout keeps its 650 ps on the requests. ``scan_en`` keeps in layout the
-window it had at 800 MHz, because sign-off times it only in shift mode. That window is out of reach across the top,
+window it had at 800 MHz, because sign-off times it only in shift mode, on the 10 ns shift clock. That window is out of reach across the top,
 so the top's setup repair is told to close the ends within reach as well. The top holds the nets that the write
 error change takes pins from on M2 to M4, found with the change's own queries, so that the change stays in metal
 alone. The quadrant's spare groups also cover the ways from its ports to their first loads, where setup repair puts
