@@ -81,6 +81,12 @@ foreach {check side} {setup max hold min} {
   puts $report $paths
 }
 
+# paths from the scan enable, which shift mode times as an input and mission mode holds low
+foreach {check side} {setup max hold min} {
+  with_output_to_variable path [list report_checks -from [get_ports scan_en] -path_delay $side -digits 1]
+  puts $report "$check from scan_en\n$path"
+}
+
 # paths between levels
 foreach level $partition_levels {
   foreach inst [dict get $partitions $level] {
