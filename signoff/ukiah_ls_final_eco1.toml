@@ -62,8 +62,7 @@ load_ff = 4
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axil_aresetn"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pins and each passes a two-flop synchronizer on its own clock"
+reason = "both resets are asynchronous at the pins and each passes a two-flop synchronizer on its own clock, in mission mode and in capture at the shift clock"
 
 [[inserted]]
 hold = { scan_en = 0 }
