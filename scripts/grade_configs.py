@@ -40,6 +40,13 @@ def grade_config(root, name):
         raise SystemExit(f"signoff/{base}.toml: not one mode with the 800 MHz period")
     body = "".join(lines[1:]).replace(PERIOD_800, PERIOD_900)
     body = body.replace("the 800 MHz grade's core clock period", "the 900 MHz grade's core clock period")
+    # each partition's power and verdict come from the grade's own run of it
+    reports = re.findall(r'^report = "build/signoff/(\w+)/report.json"$', body, re.M)
+    for report in reports:
+        if f"{report}_900" not in GRADE:
+            raise SystemExit(f"signoff/{base}.toml: no 900 MHz configuration of the partition run {report}")
+    body = re.sub(r'^report = "build/signoff/(\w+)/report.json"$', r'report = "build/signoff/\1_900/report.json"', body,
+                  flags=re.M)
     if "\n[power]" in body:
         raise SystemExit(f"signoff/{base}.toml: has a [power] table already")
     return (f'include = "signoff/{limits}.limits.toml"\n'

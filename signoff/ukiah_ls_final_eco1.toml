@@ -28,12 +28,16 @@ name = "ls_sched"
 lef = "build/pnr-final/ls_sched/abstract/ls_sched.lef"
 gds = "build/pnr-final/ls_sched/ls_sched.gds"
 lib = { slow = "build/pnr-final/ls_sched/abstract/ls_sched_SS.lib", typical = "build/pnr-final/ls_sched/abstract/ls_sched_TT.lib", fast = "build/pnr-final/ls_sched/abstract/ls_sched_FF.lib" }
+# the power and verdict of this grade's run of the partition, which shares its layout with the other grade's
+report = "build/signoff/ls_sched_final/report.json"
 
 [[macro]]
 name = "ls_quad"
 lef = "build/pnr/ls_quad/abstract/ls_quad.lef"
 gds = "build/pnr/ls_quad/ls_quad.gds"
 lib = { slow = "build/pnr/ls_quad/abstract/ls_quad_SS.lib", typical = "build/pnr/ls_quad/abstract/ls_quad_TT.lib", fast = "build/pnr/ls_quad/abstract/ls_quad_FF.lib" }
+# the power and verdict of this grade's run of the partition, which shares its layout with the other grade's
+report = "build/signoff/ls_quad/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
