@@ -192,7 +192,10 @@ which carried 5.7% more wire capacitance in the quadrant and 8.8% more in the sc
 The tolerance of 2 ps was set while one file of each mode served all three corners with a reference register that
 sign-off does not pick. With a file for each corner the references are the ones that sign-off names, and on the
 layouts of run 017 every level of the four revisions then reads sign-off's worst setup and hold at both grades to
-0.1 ps, and on those of run 018 every compared level reads them exactly, to the 0.1 ps printed. The manifest fails a file whose second line names another corner than its file name. The figures of the
+0.1 ps, and on those of run 018 every compared level reads them exactly, to the 0.1 ps printed. In run 019, with
+``scan_en`` timed in ``shift``, the same holds on the same layouts, and each ``shift`` file reads its level's
+``shift`` figures as sign-off gives them (the final scheduler, for example, +5,980.5 ps setup and +40.6 ps hold at
+SS). The manifest fails a file whose second line names another corner than its file name. The figures of the
 current release are in the release notes.
 
 

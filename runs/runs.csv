@@ -76,3 +76,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 018,2026-12-25,ls_sched_final,release 1.5,48.1,0,21.6,0,0,3310.7,1513bd0,"byte for byte run 017's layout; +183.0 ps at 800 MHz; routed 57.02%; ls_sched_final and ls_sched_final_900 SIGNOFF PASS, whole and --release"
 018,2026-12-25,ukiah_ls,release 1.5,28.8,0,12.5,0,0,1662.4,1513bd0,"top setup repair also closes the ends within reach (-0.1 ps at 900 MHz without, hand-off read); changed top +28.8 ps at 900 MHz, +163.7 ps at 800 MHz; change clean in the seventh round, 40 nets routed; ukiah_ls, ukiah_ls_eco1 and ukiah_ls_eco1_900 SIGNOFF PASS, whole and --release"
 018,2026-12-25,ukiah_ls_final,release 1.5,29.2,0,12.5,0,0,1698.6,1513bd0,"final top ECO 564 cells added, none moved or resized; changed top +29.2 ps at 900 MHz, +164.1 ps at 800 MHz; change clean in the fourth round, 46 nets routed; ukiah_ls_final, ukiah_ls_final_eco1 and ukiah_ls_final_eco1_900 SIGNOFF PASS, whole and --release"
+019,2026-12-25,ls_quad,scan_en in shift,56.4,0,14.5,0,0,2607.2,01dbc59,"run 018's layout rebuilt byte for byte; shift mode times scan_en as an input (3,000 / 30 ps): shift setup +5976.3 ps from scan_en, timed endpoints 24,096 to 28,811; +191.3 ps at 800 MHz; ls_quad and ls_quad_900 SIGNOFF PASS, whole and --release"
+019,2026-12-25,ls_sched,scan_en in shift,49.1,0,12.9,0,0,2880.2,01dbc59,"run 018's layout rebuilt byte for byte; shift mode times scan_en as an input (3,000 / 0 ps): shift setup +6055.0 ps from scan_en; +184.0 ps at 800 MHz; ls_sched and ls_sched_900 SIGNOFF PASS, whole and --release"
+019,2026-12-25,ls_sched_final,scan_en in shift,48.1,0,21.6,0,0,3310.7,01dbc59,"run 018's layout rebuilt byte for byte; shift setup +5980.5 ps from scan_en; +183.0 ps at 800 MHz; ls_sched_final and ls_sched_final_900 SIGNOFF PASS, whole and --release"
+019,2026-12-25,ukiah_ls,scan_en in shift,28.8,0,12.5,0,0,1662.4,cec24cb,"run 018's layout rebuilt byte for byte; shift mode times scan_en as an input (2,000 / 0 ps); first top runs failed crossings (reset crossings listed for mission mode only), fixed in 01dbc59; flat scan_en setup +6317.2 ps SS, hold +23.4 ps FF; changed top +28.8 ps at 900 MHz, +163.7 ps at 800 MHz; ukiah_ls, ukiah_ls_eco1 and ukiah_ls_eco1_900 SIGNOFF PASS (800 MHz tops again on cec24cb with their partition runs named, 106.2 mW); ukiah_ls_eco1_900 --release PASS, ukiah_ls_eco1 --release on 01dbc59 failed record only (power 106.2 against 118.0 recorded from the 900 MHz partition runs)"
+019,2026-12-25,ukiah_ls_final,scan_en in shift,29.2,0,12.5,0,0,1698.6,cec24cb,"run 018's layout rebuilt byte for byte; flat scan_en setup +6306.4 ps SS, hold +23.4 ps FF; changed top +29.2 ps at 900 MHz, +164.1 ps at 800 MHz; ukiah_ls_final, ukiah_ls_final_eco1 and ukiah_ls_final_eco1_900 SIGNOFF PASS (800 MHz tops again on cec24cb, 106.8 mW); ukiah_ls_final_eco1_900 --release PASS, ukiah_ls_final_eco1 --release on 01dbc59 failed record only (power 107.7 against 118.6)"

@@ -29,21 +29,28 @@ that it took framed in magenta (`make doc/layout/ukiah_ls_eco1_change.png`, same
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in [runs/](runs/). The RTL is frozen at commit 3588e8b, the
-final revision is the patch in `eco/` on it, and the write error change is the second patch there. The figures below
-come from run 018 on commit 1513bd0, whose `make signoff` laid every level out at 900 MHz from an empty build
-folder, with its sign-off phase started again twice and its release runs by a script ([runs/018-release-1.5.rst](runs/018-release-1.5.rst)). The 800 MHz grade has `clk` at 1.25 ns and `clk_axi`
+final revision is the patch in `eco/` on it, and the write error change is the second patch there. Shift mode times
+`scan_en` as an input since commit 12d6bd9. Run 019 rebuilt every layout from an empty build folder on a clean clone
+of that commit, byte for byte run 018's, and signed off every configuration on the checkout of commit 01dbc59 (the
+four 800 MHz tops again on cec24cb, which names their partitions' runs), with the flat timing, the change's new
+paths and the hand-off SDCs ([runs/019-scan-enable.rst](runs/019-scan-enable.rst));
+the rows marked 019 come from it. The other rows come from run 018 on commit 1513bd0, whose `make signoff` laid every
+level out at 900 MHz from an empty build folder, with its sign-off phase started again twice and its release runs by
+a script ([runs/018-release-1.5.rst](runs/018-release-1.5.rst)); none of their checks reads the shift constraints. The 800 MHz grade has `clk` at 1.25 ns and `clk_axi`
 at 2.5 ns, the 900 MHz grade 1.111 and 2.222 ns, setup uncertainty 3% of each period, and hold, shift and every port
 budget are the same at both. The columns give the changed tops that a release ships, on the partitions of their
 revision. The run record compares every figure with release 1.4's.
 
 | target | limit | base | final | run |
 |---|---|---|---|---|
-| setup at SS, 1.25 ns (800 MHz), 5% OCV, extracted | slack at least 0 | +191.3 ps quadrant, +184.0 ps scheduler, +163.7 ps top | +183.0 ps scheduler, +164.1 ps top | 018 |
-| setup at SS, 1.111 ns (900 MHz), the same | slack at least 0 | +56.4 ps quadrant, +49.1 ps scheduler, +28.8 ps top | +48.1 ps scheduler, +29.2 ps top | 018 |
-| hold at SS and FF, both grades | slack at least 0 | +14.5 ps quadrant, +12.9 ps scheduler, +12.5 ps top | +21.6 ps scheduler, +12.5 ps top | 018 |
-| flat timing across the levels, func and shift, 800 MHz | slack at least 0 | setup +147.6 ps (SS), hold +12.5 ps (FF) | setup +147.0 ps, hold +12.5 ps | 018 |
-| flat timing, 900 MHz | slack at least 0 | setup +12.7 ps (SS), hold +12.5 ps (FF) | setup +12.1 ps, hold +12.5 ps | 018 |
-| paths into and out of the write error flag and into `STATUS` bit 2, both modes | slack at least 0 | setup at least +640.2 ps at 800 MHz and +509.5 ps at 900 MHz (SS), hold at least +20.0 ps (FF), 23 pairs | the same | 018 |
+| setup at SS, 1.25 ns (800 MHz), 5% OCV, extracted | slack at least 0 | +191.3 ps quadrant, +184.0 ps scheduler, +163.7 ps top | +183.0 ps scheduler, +164.1 ps top | 019 |
+| setup at SS, 1.111 ns (900 MHz), the same | slack at least 0 | +56.4 ps quadrant, +49.1 ps scheduler, +28.8 ps top | +48.1 ps scheduler, +29.2 ps top | 019 |
+| hold at SS and FF, both grades and modes | slack at least 0 | +14.5 ps quadrant, +12.9 ps scheduler, +12.5 ps top | +21.6 ps scheduler, +12.5 ps top | 019 |
+| shift mode at 10 ns with `scan_en` timed as an input, every level, both grades | slack at least 0 | setup SS +5,976.3 ps quadrant and +6,055.0 ps scheduler (both from `scan_en`), +307.1 ps top (from `s_axil_aresetn`); hold as the row above | setup +5,980.5 ps scheduler, +301.1 ps top | 019 |
+| `scan_en` switching between shift and capture, flat across the levels, shift mode | slack at least 0 | setup +6,317.2 ps (SS), hold +23.4 ps (FF), both grades | setup +6,306.4 ps, hold +23.4 ps | 019 |
+| flat timing across the levels, func and shift, 800 MHz | slack at least 0 | setup +147.6 ps (SS), hold +12.5 ps (FF) | setup +147.0 ps, hold +12.5 ps | 019 |
+| flat timing, 900 MHz | slack at least 0 | setup +12.7 ps (SS), hold +12.5 ps (FF) | setup +12.1 ps, hold +12.5 ps | 019 |
+| paths into and out of the write error flag and into `STATUS` bit 2, both modes | slack at least 0 | setup at least +640.2 ps at 800 MHz and +509.5 ps at 900 MHz (SS), hold at least +20.0 ps (FF); 23 pairs in func, 25 in shift with `scan_en` into the flag's and the bit's scan enables | the same | 019 |
 | sustained accesses a cycle, uniform addresses | at least 2.7 | 2.958 | 2.955 | 018 |
 | unblocked read latency | at most 9 cycles | 8 | 8 | 018 |
 | insertion delay across the hierarchy, SS | 595 ps (clk), 714 ps (clk_axi) | 508.7 ps, 492.1 ps | 524.3 ps, 492.1 ps | 018 |
@@ -66,23 +73,23 @@ revision. The run record compares every figure with release 1.4's.
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 018 |
 | mutants caught | 26 of 30, 14 of 20 control | quadrant 28 and 16 (own bench), scheduler 29 and 19, top 30 and 20 (register file and top logic) | scheduler 29 and 20, top 30 and 20 | 018 |
 | quadrants' input hold budget, earliest flat arrival at FF | the plan's 30 ps | **as early as 16.1 ps: 13 `wr_data` pins of `u_quad0` and `u_quad2` under 30 ps (misses); hold is met flat** | not measured | 018 |
-| hand-off SDC read alone, worst slack against sign-off | within 2 ps | equal at both grades (one file a corner) | equal at both grades | 018 |
+| hand-off SDC read alone, worst slack against sign-off | within 2 ps | equal at both grades (one file a corner), `shift` files with `scan_en` timed | equal at both grades | 019 |
 | cells, synthesized and routed | 19,000, 21,500, 9,000 (estimates) | quadrant 9,630 and 15,374; scheduler 14,978 and 18,234; top 3,764 and 14,459 | scheduler 17,947 and 22,090; top 15,023 | 018 |
 
-| configuration | `--record` (run 018) | `--release` (run 018) | setup SS / hold FF (ps) |
-|---|---|---|---|
-| `ls_quad` (every revision) | SIGNOFF PASS | SIGNOFF PASS | +191.3 / +14.5 |
-| `ls_quad_900` | SIGNOFF PASS | SIGNOFF PASS | +56.4 / +14.5 |
-| `ls_sched` | SIGNOFF PASS | SIGNOFF PASS | +184.0 / +12.9 |
-| `ls_sched_900` | SIGNOFF PASS | SIGNOFF PASS | +49.1 / +12.9 |
-| `ls_sched_final` | SIGNOFF PASS | SIGNOFF PASS | +183.0 / +21.6 |
-| `ls_sched_final_900` | SIGNOFF PASS | SIGNOFF PASS | +48.1 / +21.6 |
-| `ukiah_ls` (base top without the change) | SIGNOFF PASS | SIGNOFF PASS | +163.7 / +12.5 |
-| `ukiah_ls_final` (final top without the change) | SIGNOFF PASS | SIGNOFF PASS | +164.1 / +12.5 |
-| `ukiah_ls_eco1` (base top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +163.7 / +12.5 |
-| `ukiah_ls_final_eco1` (final top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +164.1 / +12.5 |
-| `ukiah_ls_eco1_900` (base top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +28.8 / +12.5 |
-| `ukiah_ls_final_eco1_900` (final top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +29.2 / +12.5 |
+| configuration | `--record` (run 019) | `--release` (run 019) | setup SS / hold FF (ps) | shift setup SS (ps) |
+|---|---|---|---|---|
+| `ls_quad` (every revision) | SIGNOFF PASS | SIGNOFF PASS | +191.3 / +14.5 | +5,976.3 |
+| `ls_quad_900` | SIGNOFF PASS | SIGNOFF PASS | +56.4 / +14.5 | +5,976.3 |
+| `ls_sched` | SIGNOFF PASS | SIGNOFF PASS | +184.0 / +12.9 | +6,055.0 |
+| `ls_sched_900` | SIGNOFF PASS | SIGNOFF PASS | +49.1 / +12.9 | +6,055.0 |
+| `ls_sched_final` | SIGNOFF PASS | SIGNOFF PASS | +183.0 / +21.6 | +5,980.5 |
+| `ls_sched_final_900` | SIGNOFF PASS | SIGNOFF PASS | +48.1 / +21.6 | +5,980.5 |
+| `ukiah_ls` (base top without the change) | SIGNOFF PASS | stopped, no verdict | +163.7 / +12.5 | +307.9 |
+| `ukiah_ls_final` (final top without the change) | SIGNOFF PASS | stopped, no verdict | +164.1 / +12.5 | +307.9 |
+| `ukiah_ls_eco1` (base top, shipped) | SIGNOFF PASS | **SIGNOFF FAIL** (record: partition power, on 01dbc59), not run again | +163.7 / +12.5 | +307.1 |
+| `ukiah_ls_final_eco1` (final top, shipped) | SIGNOFF PASS | **SIGNOFF FAIL** (record: partition power, on 01dbc59), not run again | +164.1 / +12.5 | +301.1 |
+| `ukiah_ls_eco1_900` (base top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +28.8 / +12.5 | +307.1 |
+| `ukiah_ls_final_eco1_900` (final top, shipped) | SIGNOFF PASS | SIGNOFF PASS | +29.2 / +12.5 | +301.1 |
 
 ## Closed and open
 
@@ -109,23 +116,35 @@ manifests (`make handoff`, [runs/handoff-base.txt](runs/handoff-base.txt),
 both speed grades on one set of layouts, with constraints that read each grade's period (`CLK_PERIOD`), the grade's
 five configurations with the specification's limits and the gap table by path class (`scripts/gap_table.py`); the
 record and release runs of all twelve configurations and every own check of the four revisions at both grades,
-with the quadrants' hold budget (run 018).
+with the quadrants' hold budget (run 018); `scan_en` timed as an input in shift mode at every level, in the flat
+timing and in the hand-off SDCs, so that its switches between shift and capture are bounded, with the twelve
+configurations signed off again on the same layouts (run 019).
 
 Nothing is pending in `signoff/pending`.
 
 Open:
 
-- Release 1.5 is not made. Every configuration passes `--release` on run 018's checkout, but the quadrants' hold
-  budget below is not kept, and `make signoff` has not run end to end as committed. Release 1.4 (commit f6c0e35)
-  is the latest release.
+- Release 1.5 is not made. Every configuration passes its record run in run 019, and every partition and both
+  900 MHz shipped tops pass `--release`, but the quadrants' hold budget below is not kept, `make signoff` has not
+  run end to end as committed, and the 800 MHz shipped tops' release runs, which failed on the partitions' power
+  alone, have not run again since its fix. Release 1.4 (commit f6c0e35) is the latest release.
+- The 800 MHz tops had recorded the power of the partitions' 900 MHz runs (118.0 mW base, 118.6 mW final, as in run
+  018), because their configurations named no partition run and the two grades' runs of a partition share its
+  layout. The release runs of `ukiah_ls_eco1` and `ukiah_ls_final_eco1` then took the 800 MHz runs, found 106.2 and
+  107.7 mW and failed `record` (every other check passed). Since cec24cb every top names its grade's partition runs.
+  The 800 MHz tops' record runs, run again on it, pass with 106.2 mW (base) and 106.8 mW (final). The
+  900 MHz tops' power and levels checks on it give their recorded 118.8 and 119.5 mW, but their whole record runs
+  were not repeated on it.
 - `make signoff` as committed has not run end to end: run 018's sign-off phase was started again twice on the same
   layouts as the Makefile's sign-off steps were reordered, and its release runs came from a script with the rule's
-  own command after the release rule's prerequisites were found to restart the record runs (fixed in 4531441).
+  own command after the release rule's prerequisites were found to restart the record runs (fixed in 4531441). Run
+  019 ran the same steps and runs by hand, on the same layouts, with the top runs started again once their crossing
+  entry was fixed.
 - The quadrants' input hold budget: flat, 13 `wr_data` pins of `u_quad0` and `u_quad2` arrive as early as 16.1 ps
   after the quadrant's mean clock arrival at FF, under the 30 ps that the quadrant's constraints promise (earliest
   32.0 ps on release 1.4's layouts). Hold is met across the boundary (flat +12.5 ps, and the quadrants' endpoints
   read no worse flat than alone), so no sign-off check or own check fails on it, but the budget is not kept
-  (`make hold-budget`, run 018).
+  (`make hold-budget`, runs 018 and 019).
 
 Open, though no check fails on them:
 
