@@ -34,7 +34,9 @@ Changes
 Run 019
 -------
 
-A clean clone of 12d6bd9 on a machine that held nothing of run 018's build, with an empty build folder. The layout steps of ``make signoff``
+A clean clone of 12d6bd9 on a machine that held nothing of run 018's build, with an empty build folder. ``make
+signoff`` was not run as one command: its steps, record runs, own checks and release runs were started by hand,
+as below. The layout steps of ``make signoff``
 (``SIGNOFF_STEPS``, each as ``make -j3 STEP``) ran from 22:27 to 23:05. The checkout was moved forward to 4a36ff5
 at 23:12 and to 01dbc59 at 23:47; those commits change documents, the flat timing report and the top
 configurations' crossing entry, no layout input.
